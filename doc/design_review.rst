@@ -1,0 +1,156 @@
+======================================
+Operand Register File Design Review
+======================================
+
+The architecture plan was reviewed against the requirements before design work
+began, and three later cases were worked through the specification. Each
+finding is listed below with its failing case, its severity, the fix or the
+reason for none, and the test or run that covers it. Severity is serious for
+wrong data, a lost or repeated transfer, a hang or a missed target, moderate
+for a broken rule or budget that a check would catch late, and minor for a
+fault that a standard check catches. Bench runs are named by their plusarg.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 31 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - opd_ready was registered in the top strip and again at the slice, so
+       the output FIFOs advanced two edges after a transfer. An operand set
+       taken at edge t stayed on the pins and was taken again at t+1.
+       Waiting for the registered ready instead capped the port at 0.33
+       operations per cycle.
+     - Serious
+     - opd_ready goes unregistered to every slice's output stage (ordy_ready,
+       with its own input budget). Valid, warp and id share the data FIFO, and
+       a registered copy keeps the scheduler's FIFO count.
+     - stalls, and the ordy_ready paths in the slice, top and flat timing
+   * - R2
+     - A collector lived until four cycles after its last grant, 4.47 cycles
+       on average, so three collectors could give at most 0.67 operations per
+       cycle against 0.7. A cycle model gave 0.64 at three and 0.82 at four,
+       and a spare crossbar register dropped four collectors to 0.69.
+     - Serious
+     - The output FIFO entry is reserved at allocation and the last operand is
+       written into it, so a collector is free three cycles after its last
+       grant. NUM_COLLECTORS may only take values whose modelled rate meets
+       their target.
+     - model/throughput.py, and workload on both revisions
+   * - R3
+     - The four slices executed a wake in the same cycle, so two wakes per
+       cycle started eight physical banks (16 macros). With scan_en high every
+       bank clock opened at once and the macros saw shifting data on their
+       enables.
+     - Serious
+     - The sequencer counts physical banks, slices 0 and 1 start one cycle
+       before slices 2 and 3, and a new bank index starts at most every second
+       cycle. hint_delay states the wait. In shift the macro enables are low
+       and the bank clock gates closed.
+     - the testbench's two-bank assertion, sleep_burst, and the scan shift
+       simulation
+   * - R4
+     - The cache directory held no lane mask. A result for warp 3 register 7
+       (bank 1, row 17) with lanes 0x000F left lanes 4 to 15 stale, the next
+       read returned them, and the write-back put them into the bank.
+     - Serious
+     - Each entry keeps a lane-valid mask, slices write by lane, the write-back
+       uses the mask as the macro write mask, and a read of a partly valid
+       entry takes the bank.
+     - partial, and the message model's two partial writes to one register
+       (model not yet written)
+   * - R5
+     - Warp 7 issued an operation writing r12 and then its exit. A new warp in
+       slot 7 wrote r12, and the old result arrived later and overwrote the new
+       warp's register.
+     - Serious
+     - The warp scheduler sends an exit only after every result of the warp
+       has been accepted, and the block holds the exit behind that warp's
+       results in its result buffer.
+     - exit, the testbench's assertion on the rule, and model/orf_pipeline.m
+   * - R6
+     - With synchronous resets a registered op_ready stayed high one edge into
+       the core reset and an operation was lost. A register write requested
+       during the register port reset was still performed. Read data was
+       cleared by a core reset while rp_ack stayed high. Credits held in the
+       result buffer were lost for good.
+     - Moderate
+     - Ready, acknowledge and credit outputs are gated by the raw reset pins,
+       rp_req is registered in reg_clk before it crosses, rp_rdata is held in
+       reg_clk flip-flops, and the credits restart from zero. The reset
+       interval at the pins is specified.
+     - core_reset, reg_reset, regport and credit
+   * - R7
+     - Three stacked macros left a north band of 2,920 um² for about 4,100
+       flip-flops and the crossbar selects, 70 to 78 % full before scan, while
+       the channels stayed nearly empty.
+     - Moderate
+     - Full-height macro columns, with the result buffer and cache at the
+       channel ends and the collectors, crossbar and output FIFO across the
+       north part.
+     - the slice's first placement density map and congestion report, not
+       yet run
+   * - R8
+     - With every scheduler input registered the first grant is at I+3, and
+       the pop returns two edges after the grant, so an entry still looked
+       queued at G+1 and G+2 and could be dispatched twice.
+     - Moderate
+     - The scheduler masks an entry from its grant until the top's pop
+       returns.
+     - full_rate, and model/orf_pipeline.m
+   * - R9
+     - Utilization counted the macros, so 4 % more cells gave 51.5 % and not
+       the required 53 %.
+     - Moderate
+     - Utilization is cell area over the core less the macros.
+     - make check-floorplan, seen to fail once on a bad input
+   * - R10
+     - 2,120 north pins at 0.2 um needed 424 um on a 420 um edge, and a
+       slice's 512 data pins needed 102 um on a 100 um slice.
+     - Moderate
+     - Slice data pins on M5 at three tracks, die data pins straight above
+       them, the other north pins on M7.
+     - make check-floorplan (pin sides and pitch)
+   * - R11
+     - Strips of 6.6 um beside macro columns got no tap cells, since rows
+       under 14 um beside a macro get none.
+     - Minor
+     - The outer columns abut the slice edges and the middle pair stands back
+       to back.
+     - the tap rule of signoff run --early on orf_slice
+   * - R12
+     - A proposed IR split of 0.4 % in the partition and 2.6 % in the top
+       rested on a slice estimate that counted 24 mW of macro power.
+     - None
+     - Not adopted. The sign-off command adds its 2.0 mW per macro to the
+       Liberty's clock power, so a slice's own drop stays near its 0.8 %
+       share. The bump pitch is derived in the specification instead.
+     - the IR figures of the first full runs of orf_slice and orf, not yet
+       run
+   * - S1
+     - A bank woken for a replayed operation could go to sleep again before
+       the operation was dispatched, and the replay could wait indefinitely.
+     - Serious
+     - Replay entries, outstanding collector requests and write-backs count
+       as demand, and demand blocks sleep.
+     - wake_replay, and model/orf_pipeline.m
+   * - S2
+     - A read of a partly valid dirty entry took the missing lanes from the
+       bank in the cycle in which the entry's write-back wrote that row, and
+       returned old data.
+     - Serious
+     - A hit on a partly valid dirty entry waits until the write-back is
+       issued, then reads the whole word from the bank at least one cycle
+       later.
+     - wb_hazard, partial, and the message model (not yet written)
+   * - S3
+     - The block returned its initial credits while the result sender was
+       still in reset, and they were lost, so no result could ever be sent.
+     - Serious
+     - The first credit follows the end of the internal reset by
+       CREDIT_DELAY (16) cycles, and the sender is reset with the block.
+     - credit

@@ -1,0 +1,335 @@
+=================================
+Operand Register File Interface
+=================================
+
+1 Ports
+=======
+
+The block orf takes decoded operations from the warp scheduler, delivers their
+source operands to the execution lanes, takes results back from the lanes and
+holds a register port for control. Its ports are listed below by interface. The
+budget is the external input or output delay at the pin after the rising edge
+of the port's clock in the functional mode.
+
+===========  ===  =====  =======  ======  ======================================================
+Port         Dir  Width  Clock    Budget  Meaning
+===========  ===  =====  =======  ======  ======================================================
+clk          in   1                       core clock, 1.25 ns
+rst_n        in   1               async   core reset, active low
+reg_clk      in   1                       register port clock, 10 ns, asynchronous to clk
+reg_rst_n    in   1               async   register port reset, active low
+op_valid     in   1      clk      500 ps  an operation is offered
+op_data      in   64     clk      500 ps  operation word (section 2)
+op_ready     out  1      clk      500 ps  the intake can take an operation
+hint_valid   out  1      clk      600 ps  an operation entered the replay queue
+hint_warp    out  5      clk      600 ps  warp of that operation
+hint_delay   out  5      clk      600 ps  cycles until its banks can be read (section 5.4)
+opd_valid    out  1      clk      550 ps  an operand set is offered
+opd_warp     out  5      clk      550 ps  warp of the operand set
+opd_id       out  16     clk      550 ps  id of the operation, as given in op_data
+opd_data     out  1536   clk      550 ps  three sources of 16 lanes (section 4)
+opd_ready    in   1      clk      550 ps  the lanes take the operand set
+res_valid    in   1      clk      625 ps  a result is sent, using one credit
+res_tag      in   40     clk      625 ps  destination and lane mask (section 3)
+res_data     in   512    clk      625 ps  result lanes, lane l at bits 32l+31:32l
+res_credit   out  1      clk      625 ps  one credit returned per cycle high
+rp_req       in   1      reg_clk  4 ns    register access requested
+rp_write     in   1      reg_clk  4 ns    write when high, read when low
+rp_addr      in   8      reg_clk  4 ns    word address (section 7)
+rp_wdata     in   32     reg_clk  4 ns    write data
+rp_ack       out  1      reg_clk  4 ns    access done
+rp_rdata     out  32     reg_clk  4 ns    read data
+scan_en      in   1                       shift when high, held low in the functional mode
+scan_in      in   9                       chain inputs, chains 0 to 7 on clk and 8 on reg_clk
+scan_out     out  9                       chain outputs
+===========  ===  =====  =======  ======  ======================================================
+
+The scan ports have 625 ps in the functional mode and 2.5 ns in the shift mode,
+in which both clocks run at 10 ns. Their inputs are driven by BUFx4_ASAP7_75t_R
+and their outputs loaded with 4 fF.
+
+2 Operation Word
+================
+
+op_data holds the fields below.
+
+=====  ==========  ===============================================================
+Bits   Field       Meaning
+=====  ==========  ===============================================================
+4:0    warp        warp slot, 0 to 23
+9:5    src0        register of source 0
+10     src0_valid  source 0 is read
+15:11  src1        register of source 1
+16     src1_valid  source 1 is read
+21:17  src2        register of source 2
+22     src2_valid  source 2 is read
+25:23  last_use    bit s marks the last read of source s, ignored by the base
+26     exit        the warp exits with this operation
+42:27  id          returned on opd_id
+63:43  reserved    ignored
+=====  ==========  ===============================================================
+
+A warp slot of 24 or more is not allowed. An exit operation yields its operand
+set like any other. Once it has been allocated, the base revision releases all
+32 registers of the warp, and they read undefined values until results write
+them again.
+
+3 Result Tag
+============
+
+res_tag holds the fields below. res_data carries all 16 lanes, and only the
+lanes set in the mask are written.
+
+=====  ==========  ===============================================================
+Bits   Field       Meaning
+=====  ==========  ===============================================================
+4:0    warp        warp slot, 0 to 23
+9:5    register    destination register
+25:10  lanes       bit l set writes lane l
+39:26  reserved    ignored
+=====  ==========  ===============================================================
+
+4 Operand Set
+=============
+
+Source s (0 to 2), lane l (0 to 15) of an operand set is opd_data[512s+32l +:
+32], so source 2 lane 15 is bits 1535:1504. A source whose valid bit is 0 reads
+as zeros. A lane that no result has written since the core reset, or since its
+warp's exit, reads an undefined value.
+
+5 Transfer Rules
+================
+
+5.1 Operations
+--------------
+
+An operation is accepted at each rising clk edge at which op_valid and op_ready
+are both high, and op_data is sampled at that edge only. op_ready comes from a
+flip-flop and does not depend on op_valid. It is low while the input register
+and the intake queue together hold INTAKE_DEPTH (8) operations, and during the
+core reset. The sender may raise or drop op_valid in any cycle.
+
+5.2 Operand sets
+----------------
+
+Every accepted operation yields one operand set. Operand sets leave in the
+order of allocation. The operations of one warp are allocated in arrival order,
+and an operation sent to the replay queue can be passed by newer operations of
+other warps.
+
+An operand set is transferred at each rising clk edge at which opd_valid and
+opd_ready are both high. opd_valid, opd_warp, opd_id and opd_data come from
+flip-flops. Once opd_valid is high, all four hold until the transfer, except
+that a core reset drops opd_valid at once. opd_ready is not registered inside
+the block. It reaches the output stage of every slice in the same cycle, so a
+new operand set can follow in the next cycle and the port carries one operand
+set per cycle. No output depends combinationally on opd_ready, so the receiver
+may derive opd_ready from opd_valid.
+
+An operation accepted at edge I can give its operand set on the pins after edge
+I+7 at the earliest. Later than that, the latency depends on bank conflicts,
+wakes and stalls, and no bound is given.
+
+5.3 Results and credits
+-----------------------
+
+The result port is credit based, with RESULT_DEPTH (6) credits and no ready
+signal. Each cycle in which res_credit is high returns one credit. The sender
+may assert res_valid only while it holds a credit, and each rising clk edge at
+which res_valid is high transfers one result and uses one credit. res_tag and
+res_data are sampled at that edge. A credit whose pulse ends at edge t can be
+used for a transfer at edge t+1 at the earliest. The sender never holds more
+than RESULT_DEPTH credits.
+
+The block returns a credit when a result leaves its result buffer for the
+result cache. A result can wait there while every cache entry is dirty and the
+banks that their write-backs need are waking, so the sender must not assume a
+rate of return.
+
+After rst_n the sender holds no credit. It must be reset by the same rst_n, or
+held in reset at least as long, and must be counting before the first credit
+arrives. Let E1 be the first rising clk edge after rst_n rises, with rst_n
+rising at least a setup time before it. The block returns its RESULT_DEPTH
+initial credits as pulses on consecutive cycles. res_credit is high in the
+cycles that follow edges E(CREDIT_DELAY + 3) to E(CREDIT_DELAY + 8), which is
+E19 to E24 at CREDIT_DELAY = 16. The first result can then be transferred at
+E21.
+
+5.4 Replay hint
+---------------
+
+An operation whose valid source lies in a bank that is not awake, or whose warp
+already has an operation waiting, enters the replay queue instead of a
+collector. hint_valid is high for one cycle for each such operation, one cycle
+after the operation entered the queue. hint_warp is its warp. hint_delay is the
+number of cycles, counted from the cycle in which it entered the queue, until
+the last of its banks that was not awake can be granted a read. It is zero when
+every bank was awake and the operation only keeps its warp's order, and it
+saturates at 31. The hint is informational and asks nothing of the warp
+scheduler.
+
+6 Register Port
+===============
+
+The register port is a four-phase handshake on reg_clk.
+
+1. The requester drives rp_write, rp_addr and, for a write, rp_wdata, and raises
+   rp_req. These stay stable until rp_ack rises.
+2. The block performs the access in the core domain and raises rp_ack. After a
+   read, rp_rdata holds the register's value from the edge at which rp_ack rises
+   until the next access is acknowledged. After a write, rp_rdata is zero.
+3. The requester drops rp_req.
+4. The block drops rp_ack, and the next request may then start.
+
+In the functional mode rp_ack rises at the third rising reg_clk edge after the
+edge that first samples rp_req high, and falls likewise after rp_req falls. A
+core reset delays an access as section 8.3 states.
+
+7 Register Map
+==============
+
+The registers are listed below by word address. Unused bits read 0, writes to
+read-only registers and to unlisted addresses are ignored, and unlisted
+addresses read 0. Every register is reset by rst_n, and reg_rst_n resets none.
+
+=======  ========  ======  ==========  ======================================================
+Address  Name      Access  Reset       Fields
+=======  ========  ======  ==========  ======================================================
+0x00     ID        RO      0x0F0A0100  31:0 block identifier
+0x01     CTRL      RW      0x00001001  0 sleep_enable, 15:8 idle_limit in cycles
+0x02     STATUS    RO      0x00000100  5:0 awake mask by bank index, 8 intake queue empty
+0x03     OPS       RO      0x00000000  31:0 operand sets transferred at opd\_, wrapping
+0x04     REPLAYS   RO      0x00000000  31:0 operations entered into the replay queue, wrapping
+0x05     WAKES     RO      0x00000000  31:0 bank wakes started, one per bank index, wrapping
+0x06     SCRATCH   RW      0x00000000  31:0 free for software
+=======  ========  ======  ==========  ======================================================
+
+With sleep_enable low, no bank goes to sleep, but the banks still start asleep
+after reset and wake on demand. With it high, an awake bank with no demand
+sleeps at once if it holds no live register, and otherwise after idle_limit
+cycles without a read or write-back. A write to CTRL applies from the second
+clk cycle after the core performs it. A read of a counter returns its value at
+the clk edge at which the core performs the access.
+
+8 Resets
+========
+
+8.1 Reset interval
+------------------
+
+rst_n and reg_rst_n are asserted asynchronously and each must stay low for at
+least four rising edges of reg_clk, with both clocks running. The reset
+interval at the pins lasts from the pin falling until the third rising edge of
+its own clock after the pin rises. During the core reset interval op_ready,
+res_credit, opd_valid and hint_valid are low from the moment rst_n falls.
+During the register port reset interval rp_ack is low from the moment reg_rst_n
+falls, and rp_rdata is zero from the third reg_clk edge after it.
+
+8.2 First access after a reset
+------------------------------
+
+The table gives the first transfer that each port can make after its reset.
+Edges are counted from the rising edge of reset as in section 5.3.
+
+=========  ===================================================================
+Port       First transfer
+=========  ===================================================================
+op\_       op_ready rises after E3, and an operation can be accepted at E4
+res\_      at E21, after the first initial credit
+opd\_      the operand set of the first operation
+rp\_       rp_req is sampled from the third reg_clk edge, and a request raised
+           in the first cycle after the reset interval is performed normally
+=========  ===================================================================
+
+8.3 Core reset alone
+--------------------
+
+A core reset clears the intake queue, collectors, output FIFOs, result buffers,
+cache directory, replay queue, live table and bank states (all banks asleep),
+and resets the registers of the map. Operations not yet delivered and results
+already accepted are lost, and no hint follows. The macros keep their data, but
+every register reads undefined until a result writes it after the reset.
+
+The warp scheduler sees op_ready fall at once. The lanes see opd_valid fall at
+once, possibly without a transfer, and must discard any operand set not taken.
+The result sender is reset with the block and starts again at zero credits.
+
+On the register port, rp_ack falls within four reg_clk edges of rst_n falling
+and stays low until the core reset ends. If rp_req is high when it ends, the
+access is performed then, even if it had been performed before the reset, and
+is acknowledged as usual. A write that is requested across a core reset
+therefore takes effect after it, and a read returns a value from after it.
+
+8.4 Register port reset alone
+-----------------------------
+
+A register port reset clears the register port's reg_clk flip-flops. The
+requester must keep rp_req low during reg_rst_n and start a new access after
+the reset interval. The core side sees the request fall and completes its half
+of the handshake. A write whose request had already crossed may have taken
+effect, and no rp_ack is given for it. Core traffic and the register map are
+not affected.
+
+9 Ordering Rules
+================
+
+The outcome wherever two requests meet on one register, address or resource is
+given below, or the order is stated to be free.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Case
+     - Outcome
+   * - Read and result on one register
+     - A result accepted at or before the edge at which the operation is
+       accepted is seen by the operation's read. A result accepted later may
+       or may not be seen, and that order is free. The warp scheduler must not
+       issue a read of a register whose result is still outstanding.
+   * - Two results to one register
+     - They are applied in arrival order, and each writes only the lanes of its
+       mask. A lane set in both masks holds the later result.
+   * - Partial lane masks
+     - A lane holds the last result whose mask included it. A lane that no mask
+       has included since the core reset or the warp's exit is undefined.
+   * - Read that hits during a write-back
+     - The read returns the newest data. It is taken from the cache entry while
+       all 16 lanes are valid. A partly valid entry waiting for its write-back
+       holds the read until the write-back is issued, and the read then takes
+       the bank at least one cycle later. Only the latency is visible.
+   * - Exit and results of its warp
+     - The warp scheduler must send the exit only after every result of the
+       warp has been accepted. The block also holds the exit until those
+       results have left its result buffer. A result of the warp accepted after
+       its exit is a protocol error and may reach the slot's next warp.
+   * - Exit and older operations of its warp
+     - Older operations and the exit's own sources read the warp's values. The
+       release does not change them.
+   * - New warp in an exited slot
+     - Its operations follow the exit in warp order, and its registers read
+       undefined values until written.
+   * - Replay and newer operations of the same warp
+     - Newer operations of the warp enter the replay queue behind it and leave
+       after it. Newer operations of other warps may leave before it.
+   * - Operations of different warps
+     - Their operand sets leave in allocation order, and no other order is
+       given.
+   * - Credit and result in one cycle
+     - A transfer at edge t uses a credit held before t. A credit sampled at
+       edge t serves a transfer at t+1 at the earliest.
+   * - Result without a credit
+     - A protocol error, with an undefined outcome.
+   * - Register port write to CTRL and bank decisions
+     - Decisions up to the first clk cycle after the core performs the write
+       may use the old value, and that order is free.
+   * - Counter read and counted event
+     - An event in the cycle in which the core performs the read may or may not
+       be counted, and that order is free.
+   * - Register port and operations
+     - Independent, and the order is free.
+   * - Register port and either reset
+     - As sections 8.3 and 8.4 state.
+   * - Two register port accesses
+     - Sequential by protocol, because a request starts only after rp_ack of
+       the previous one has fallen.
