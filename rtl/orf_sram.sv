@@ -1,0 +1,42 @@
+// ============================================================================
+// orf_sram.sv  Wrapper of one 128x64 register file macro
+// ============================================================================
+
+module orf_sram
+  import orf_pkg::*;
+(
+  input  logic                    clk,
+  input  logic                    read_enable,
+  input  logic [ROW_W-1:0]        read_row,
+  input  logic                    write_enable,
+  input  logic [ROW_W-1:0]        write_row,
+  input  logic [SLICE_BITS/2-1:0] write_data,
+  input  logic [SLICE_BITS/2-1:0] write_mask,
+  output logic [SLICE_BITS/2-1:0] read_data
+);
+
+  fakeregfile_128x64 u_macro (
+    .rclk      (clk),
+    .wclk      (clk),
+    .ren_in    (read_enable),
+    .wen_in    (write_enable),
+    .raddr_in  (read_row),
+    .waddr_in  (write_row),
+    .wdata_in  (write_data),
+    .wmask_in  (write_mask),
+    .rdata_out (read_data)
+  );
+
+  // --------------------------------------------------------------------------
+  // Checks
+  // --------------------------------------------------------------------------
+
+  // The macro returns the old word here, but the scheduler must never ask for it
+  always_ff @(posedge clk) begin
+    if (read_enable && write_enable) begin
+      no_same_row: assert (read_row != write_row)
+        else $error("read and write of row %0d at one edge", read_row);
+    end
+  end
+
+endmodule
