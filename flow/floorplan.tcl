@@ -1,0 +1,203 @@
+# ============================================================================
+# floorplan.tcl  Outline, macro columns, rows, taps and pins
+# ============================================================================
+
+source [file join [file dirname [info script]] setup.tcl]
+
+read_kit
+read_verilog $::env(FLOW_NETLIST)
+link_design $level
+read_constraints
+
+set db    [ord::get_db]
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+source [file join [file dirname [info script]] pins.tcl]
+
+# ----------------------------------------------------------------------------
+# Outline
+# ----------------------------------------------------------------------------
+
+set cell_area  0.0
+set macro_area 0.0
+set macros     {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area   [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+        lappend macros $inst
+    } else {
+        set cell_area [expr {$cell_area + $area}]
+    }
+}
+
+foreach lib [$db getLibs] {
+    set site [$lib findSite $floorplan(site)]
+    if {$site ne "NULL"} break
+}
+set site_width  [um [$site getWidth]]
+set row_height  [um [$site getHeight]]
+set core_height [expr {$floorplan(rows) * $row_height}]
+
+# Core width from the plan's basis: cells over the core less the macros
+if {$floorplan(core_width) ne ""} {
+    set core_width $floorplan(core_width)
+} else {
+    set core_area  [expr {$macro_area + $cell_area / $floorplan(utilization)}]
+    set core_width [expr {ceil($core_area / $core_height / $site_width) * $site_width}]
+}
+
+proc outline {width height} {
+    initialize_floorplan -die_area  [list 0 0 $width $height] \
+                         -core_area [list 0 0 $width $height] \
+                         -site $::floorplan(site)
+    source $::env(KIT_TRACKS)
+}
+
+outline $core_width $core_height
+
+# The north and south pins may need a wider core than the cells do. The
+# outline then grows to the least width that holds them, and the
+# utilization falls below its target.
+set bound area
+foreach edge {north south} {
+    if {![info exists floorplan(pins,$edge)]} {
+        continue
+    }
+    lassign $floorplan(pins,$edge) layers groups
+    set count [llength [pin_order $groups]]
+    set far   [dbu [expr {2 * $core_width + 100}]]
+    set slots [edge_slots $edge $layers $far]
+    set last  [um [lindex $slots [expr {$count - 1}] 0]]
+    set need  [expr {ceil(($last + $floorplan(pin_corner_margin)) / $site_width) * $site_width}]
+    if {$need > $core_width + 1e-6} {
+        set core_width $need
+        set bound      pins
+        set bound_edge $edge
+    }
+}
+if {$bound ne "area"} {
+    outline $core_width $core_height
+}
+
+puts [format "outline: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um, utilization %.1f %%, set by %s" \
+    $cell_area $macro_area $core_width $core_height \
+    [expr {100.0 * $cell_area / ($core_width * $core_height - $macro_area)}] \
+    [expr {$bound eq "area" ? "the cell area" : "the $bound_edge pins"}]]
+set record [open $build/2_floorplan.outline w]
+puts $record "width $core_width"
+puts $record "height $core_height"
+puts $record "bound $bound"
+close $record
+
+# ----------------------------------------------------------------------------
+# Macro columns
+# ----------------------------------------------------------------------------
+
+# Outer columns abut the west and east core edges and the middle pair stands
+# back to back, so the only rows left are the two channels.
+proc macro_of {bank side} {
+    foreach inst $::macros {
+        if {[regexp $::floorplan(macro_pattern) [$inst getName] -> found_bank found_side]
+            && $found_bank == $bank && $found_side eq $side} {
+            return $inst
+        }
+    }
+    error "no macro for bank $bank, side $side"
+}
+
+if {[llength $macros] > 0} {
+    set master       [[lindex $macros 0] getMaster]
+    set macro_width  [um [$master getWidth]]
+    set macro_height [um [$master getHeight]]
+    set channel      [expr {($core_width - 4 * $macro_width) / 2}]
+    set column_x     [list 0.0 \
+                           [expr {$macro_width + $channel}] \
+                           [expr {2 * $macro_width + $channel}] \
+                           [expr {$core_width - $macro_width}]]
+    puts [format "macro channels: %.3f um" $channel]
+
+    set placed 0
+    foreach column $floorplan(macro_columns) x $column_x {
+        lassign $column side banks orient
+        set y [expr {[llength $banks] * $macro_height}]
+        foreach bank $banks {
+            set y    [expr {$y - $macro_height}]
+            set inst [macro_of $bank $side]
+            $inst setOrient $orient
+            $inst setLocation [dbu $x] [dbu $y]
+            $inst setPlacementStatus FIRM
+            incr placed
+        }
+    }
+    if {$placed != [llength $macros]} {
+        error "placed $placed of [llength $macros] macros"
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Rows and taps
+# ----------------------------------------------------------------------------
+
+# Row pieces under 14 um beside a macro would get no tap, so none are kept.
+tapcell -distance       $floorplan(tap_distance) \
+        -tapcell_master $floorplan(tap_cell) \
+        -endcap_master  $floorplan(tap_cell) \
+        -halo_width_x   $floorplan(halo) \
+        -halo_width_y   $floorplan(halo) \
+        -row_min_width  $floorplan(row_min_width)
+
+# ----------------------------------------------------------------------------
+# Blockages
+# ----------------------------------------------------------------------------
+
+# A partial blockage along each macro's pin edge leaves room for the hold
+# buffers of its inputs. It starts behind the row's end cap, which is fixed.
+lassign $floorplan(pin_edge_strip) strip_width strip_density
+set endcap [um [[$db findMaster $floorplan(tap_cell)] getWidth]]
+foreach inst $macros {
+    set box [$inst getBBox]
+    set lx  [um [$box xMin]]
+    set ux  [um [$box xMax]]
+    set ly  [um [$box yMin]]
+    set uy  [um [$box yMax]]
+    if {[$inst getOrient] eq "R0"} {
+        set x2 [expr {floor(($lx - $floorplan(halo)) / $site_width) * $site_width - $endcap}]
+        set x1 [expr {$x2 - $strip_width}]
+    } else {
+        set x1 [expr {ceil(($ux + $floorplan(halo)) / $site_width) * $site_width + $endcap}]
+        set x2 [expr {$x1 + $strip_width}]
+    }
+    create_blockage -region [list $x1 $ly $x2 $uy] -max_density $strip_density
+}
+
+foreach region $floorplan(blockages) {
+    lassign $region x1 y1 x2 y2 density
+    create_blockage -region [list $x1 $y1 $x2 $y2] -max_density $density
+}
+
+# ----------------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------------
+
+foreach edge {north south west east} {
+    if {[info exists floorplan(pins,$edge)]} {
+        lassign $floorplan(pins,$edge) layers groups
+        place_edge $edge $layers $groups
+    }
+}
+
+set unplaced {}
+foreach bterm [$block getBTerms] {
+    if {[$bterm getFirstPinPlacementStatus] eq "NONE"} {
+        lappend unplaced [$bterm getName]
+    }
+}
+if {$unplaced ne {}} {
+    error "ports without a pin: [lrange $unplaced 0 9]"
+}
+
+run_hook floorplan
+write_stage 2_floorplan

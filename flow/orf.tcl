@@ -1,0 +1,121 @@
+# ============================================================================
+# orf.tcl  Layout settings of the top level
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Common
+# ----------------------------------------------------------------------------
+
+set common(signal_layers)           M2-M7
+set common(clock_layers)            M4-M7
+
+# Straps: width, spacing of the VSS and VDD pair, pitch, offset of VSS.
+# M7 crosses the partitions' M6 supply pins, and each rail covers a quarter
+# of M8 and of M9.
+set common(straps)                  {
+    M7 {0.544 0.544 10.8 2.7}
+    M8 {1.6   1.6   6.4  0.8}
+    M9 {1.6   1.6   6.4  0.8}
+}
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+set floorplan(site)                 asap7sc7p5t
+set floorplan(tap_cell)             TAPCELL_ASAP7_75t_R
+set floorplan(tap_distance)         25
+set floorplan(row_min_width)        14
+
+# Partitions: the slices west to east along the north edge, then the
+# scheduler, centred in the south band below them
+set floorplan(slices)               {u_slice0 u_slice1 u_slice2 u_slice3}
+set floorplan(scheduler)            u_sched
+set floorplan(orientation)          R0
+set floorplan(halo)                 1.08
+
+# Least channel between slices, most between the slices and the south band,
+# and the least margins, all in um
+set floorplan(slice_channel)        4.0
+set floorplan(band_channel)         12.0
+set floorplan(side_margin)          2.0
+set floorplan(south_margin)         4.0
+set floorplan(north_strip)          4.0
+
+# Regions of the top's own registers, by instance name. The result tag,
+# credit and pop registers stand in the north strip between the data pins
+# of slices 0 and 1, where the tag, credit and ready pins are.
+set floorplan(regions)              {
+    {strip {between u_slice0 u_slice1} {^rtag_ ^ordy_pop_q ^u_credit\.}}
+}
+
+# Pins: edge, layers with their pitch, what the group is centred on, ports.
+# "over" puts each pin straight above the partition pin that its net
+# reaches. "west_of INST" and "east_of INST" centre the group on the part
+# of INST's edge that its own pins leave free on that side, "centre X" on
+# an instance or a partition's pin bus, and "east_band INST" on the stretch
+# of the edge between INST and the east corner, where the register port
+# lies.
+set floorplan(pin_length)           0.192
+set floorplan(pin_corner_margin)    1.0
+# The rail vias under an M7 strap reach past it near the north edge: with
+# 0.06 um between pin and strap the grid dropped one stack (PDN-0195).
+set floorplan(pin_strap_clearance)  0.30
+set floorplan(pin_groups)           {
+    {north {M5 0.144}          over               {res_data opd_data}}
+    {north {M7 0.192}          {west_of u_slice0} {opd_valid opd_warp opd_id}}
+    {north {M7 0.192}          {east_of u_slice0} {opd_ready res_valid res_credit res_tag}}
+    {west  {M4 0.096 M6 0.128} {centre u_sched}   {hint_valid hint_warp hint_delay op_ready op_valid op_data clk rst_n}}
+    {south {M5 0.288}          {centre u_slice0/scan_in} {scan_in[0:7]}}
+    {south {M5 0.288}          {centre u_sched}   {scan_out[0:7] scan_en}}
+    {south {M5 0.288}          {east_band u_sched} {rp_req rp_write rp_addr rp_wdata rp_ack rp_rdata reg_clk reg_rst_n scan_in[8:8] scan_out[8:8]}}
+}
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+
+# No supply pins yet: the bumps feed M9 at sign-off
+set pdn(pin_layer)                  {}
+set pdn(rail_width)                 0.018
+set pdn(rail_pitch)                 0.54
+set pdn(macro_halo)                 {0 0 0 0}
+
+# Via cut pitch between strap layers, where the kit's default breaks the
+# spacing rules of V6 and of the thick layers
+set pdn(cut_pitch)                  {
+    M6-M7 0.078
+    M8-M9 0.114
+}
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+set scan(enable_port)               scan_en
+set scan(in_port)                   scan_in
+set scan(out_port)                  scan_out
+set scan(chains)                    9
+set scan(flop_pattern)              {^DFFHQNx(\d)_ASAP7_75t_(R|L|SL)$}
+set scan(scan_master)               SDFHx%s_ASAP7_75t_%s
+# A chain never ends on a synchronizer's first stage
+set scan(sync_pattern)              {_sync\.|_rst\.}
+set scan(out_buffer)                BUFx2_ASAP7_75t_R
+set scan(out_inverter)              INVx2_ASAP7_75t_R
+
+# Chains by clock port: the chains that its flops fill, and where each
+# chain's top segment begins. Chains 0 to 7 leave the scheduler and end on
+# the top's clk flops, chain 8 holds the register port's reg_clk flops.
+set scan(groups)                    {
+    {clk     {0 1 2 3 4 5 6 7} {u_sched scan_out}}
+    {reg_clk {8}               {port scan_in}}
+}
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+set place(density)                  0.70
+set place(port_buffers)             1
+set place(repair_timing)            1
+set place(setup_margin)             0

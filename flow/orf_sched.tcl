@@ -1,0 +1,101 @@
+# ============================================================================
+# orf_sched.tcl  Layout settings of the bank scheduler
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Common
+# ----------------------------------------------------------------------------
+
+set common(signal_layers)           M2-M6
+set common(clock_layers)            M4-M6
+
+# Straps: width, spacing of the VSS and VDD pair, pitch, offset of VSS
+set common(straps)                  {
+    M5 {0.120 0.072 5.4 0.300}
+    M6 {0.288 0.096 5.4 0.513}
+}
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+set floorplan(site)                 asap7sc7p5t
+set floorplan(utilization)          0.55
+# Empty: derived from the netlist at the utilization above
+set floorplan(core_width)           {}
+# The west edge carries the intake queue and live table ports, about 680
+set floorplan(rows)                 160
+set floorplan(tap_cell)             TAPCELL_ASAP7_75t_R
+set floorplan(tap_distance)         25
+set floorplan(halo)                 1.08
+set floorplan(row_min_width)        14
+# Width in um and density in percent beside each macro pin edge
+set floorplan(pin_edge_strip)       {2.16 50}
+set floorplan(blockages)            {}
+set floorplan(macro_pattern)        {}
+set floorplan(macro_columns)        {}
+
+# Pins: layers with their pitch, then groups west to east or south to north
+set floorplan(pin_length)           0.192
+set floorplan(pin_corner_margin)    1.0
+set floorplan(pin_strap_clearance)  0.06
+set floorplan(pins,north)           {
+    {M5 0.096}
+    {
+        {cmd_data}
+    }
+}
+set floorplan(pins,west)            {
+    {M4 0.096 M6 0.128}
+    {
+        {hint_valid hint_warp hint_delay}
+        {iq_valid iq_head iq_pop iq_data}
+        {rtag_valid rtag_warp rtag_reg rtag_lanes}
+        {live_any rel_exit_valid rel_exit_warp rel_last_valid rel_last_addr}
+        {cred_return ordy_pop}
+    }
+}
+set floorplan(pins,east)            {
+    {M4 0.096}
+    {
+        {cfg_sleep_enable cfg_idle_limit stat_awake stat_op stat_replay stat_wake}
+    }
+}
+set floorplan(pins,south)           {
+    {M5 0.288}
+    {
+        {scan_in rst_n clk scan_en scan_out}
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+
+set pdn(pin_layer)                  M6
+set pdn(rail_width)                 0.018
+set pdn(rail_pitch)                 0.54
+set pdn(macro_halo)                 {0 0 0 0}
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+set scan(enable_port)               scan_en
+set scan(in_port)                   scan_in
+set scan(out_port)                  scan_out
+set scan(chains)                    8
+set scan(flop_pattern)              {^DFFHQNx(\d)_ASAP7_75t_(R|L|SL)$}
+set scan(scan_master)               SDFHx%s_ASAP7_75t_%s
+# A chain never ends on a synchronizer's first stage
+set scan(sync_pattern)              {sync}
+set scan(out_buffer)                BUFx2_ASAP7_75t_R
+set scan(out_inverter)              INVx2_ASAP7_75t_R
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+set place(density)                  0.70
+set place(repair_timing)            0
+set place(setup_margin)             0

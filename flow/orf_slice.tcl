@@ -1,0 +1,102 @@
+# ============================================================================
+# orf_slice.tcl  Layout settings of the register slice
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Common
+# ----------------------------------------------------------------------------
+
+set common(signal_layers)           M2-M6
+set common(clock_layers)            M4-M6
+
+# Straps: width, spacing of the VSS and VDD pair, pitch, offset of VSS.
+# A VDD and VSS pair crosses every macro, whose supply stripes run on M4.
+set common(straps)                  {
+    M5 {0.120 0.072 5.4 0.300}
+    M6 {0.288 0.096 5.4 0.513}
+}
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+set floorplan(site)                 asap7sc7p5t
+set floorplan(utilization)          0.51
+# Empty: derived from the netlist at the utilization above
+set floorplan(core_width)           {}
+# Three macros of 33.6 um fill 373.3 rows of 0.27 um
+set floorplan(rows)                 374
+set floorplan(tap_cell)             TAPCELL_ASAP7_75t_R
+set floorplan(tap_distance)         25
+set floorplan(halo)                 1.08
+set floorplan(row_min_width)        14
+# Width in um and density in percent beside each macro pin edge
+set floorplan(pin_edge_strip)       {2.16 50}
+set floorplan(blockages)            {}
+
+# Macros by bank and side, as the RTL names them
+set floorplan(macro_pattern)        {bank\\?\[(\d+)\\?\]\..*\.u_(lo|hi)\.}
+
+# Columns west to east: side, banks from north to south, orientation.
+# MY turns the pin edge of the two west-facing columns to the east.
+set floorplan(macro_columns)        {
+    {lo {0 1 2} MY}
+    {hi {0 1 2} R0}
+    {lo {3 4 5} MY}
+    {hi {3 4 5} R0}
+}
+
+# Pins: layers with their pitch, then groups west to east
+set floorplan(pin_length)           0.192
+set floorplan(pin_corner_margin)    1.0
+set floorplan(pin_strap_clearance)  0.06
+set floorplan(pins,north)           {
+    {M5 0.144}
+    {
+        {interleave res_data[0:31]   opd_data[0:31]   opd_data[128:159] opd_data[256:287]}
+        {interleave res_data[32:63]  opd_data[32:63]  opd_data[160:191] opd_data[288:319]}
+        {res_valid ordy_ready opd_valid opd_warp opd_id}
+        {interleave res_data[64:95]  opd_data[64:95]  opd_data[192:223] opd_data[320:351]}
+        {interleave res_data[96:127] opd_data[96:127] opd_data[224:255] opd_data[352:383]}
+    }
+}
+set floorplan(pins,south)           {
+    {M5 0.288}
+    {
+        {scan_in cmd_data[lower]}
+        {rst_n clk scan_en}
+        {cmd_data[upper] scan_out}
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+
+set pdn(pin_layer)                  M6
+set pdn(rail_width)                 0.018
+set pdn(rail_pitch)                 0.54
+set pdn(macro_halo)                 {0 0 0 0}
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+set scan(enable_port)               scan_en
+set scan(in_port)                   scan_in
+set scan(out_port)                  scan_out
+set scan(chains)                    8
+set scan(flop_pattern)              {^DFFHQNx(\d)_ASAP7_75t_(R|L|SL)$}
+set scan(scan_master)               SDFHx%s_ASAP7_75t_%s
+# A chain never ends on a synchronizer's first stage
+set scan(sync_pattern)              {sync}
+set scan(out_buffer)                BUFx2_ASAP7_75t_R
+set scan(out_inverter)              INVx2_ASAP7_75t_R
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+set place(density)                  0.70
+set place(repair_timing)            0
+set place(setup_margin)             0

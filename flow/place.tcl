@@ -1,0 +1,294 @@
+# ============================================================================
+# place.tcl  Placement, scan stitching, repair and placed timing
+# ============================================================================
+
+source [file join [file dirname [info script]] setup.tcl]
+
+read_stage 4_scan
+run_hook place
+
+set block [ord::get_db_block]
+set db    [ord::get_db]
+set dbu   [$block getDbUnitsPerMicron]
+
+# ----------------------------------------------------------------------------
+# First placement
+# ----------------------------------------------------------------------------
+
+# Only finds where the flops lie, so that the chains follow them
+global_placement -density $place(density) -skip_routability
+
+# ----------------------------------------------------------------------------
+# Scan chains
+# ----------------------------------------------------------------------------
+
+proc centre {inst} {
+    set box [$inst getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+proc port_net {name} {
+    set bterm [$::block findBTerm $name]
+    if {$bterm eq "NULL"} {
+        error "no port $name"
+    }
+    set net [$bterm getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create $::block $name]
+        $bterm connect $net
+    }
+    return $net
+}
+
+proc output_net {inst pin} {
+    set iterm [$inst findITerm $pin]
+    set net   [$iterm getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create $::block "[$inst getName]_$pin"]
+        $iterm connect $net
+    }
+    return $net
+}
+
+# The clock port behind a flop's clock pin, through buffers and inverters
+proc clock_port {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    while {$net ne "NULL"} {
+        foreach bterm [$net getBTerms] {
+            return [$bterm getName]
+        }
+        set next "NULL"
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set next [[[$iterm getInst] findITerm A] getNet]
+            }
+        }
+        set net $next
+    }
+    return ""
+}
+
+# The net where a chain starts: a scan input port, or a partition's scan
+# output pin when the chain continues from that partition
+proc start_net {start chain} {
+    lassign $start owner pin
+    if {$owner eq "port"} {
+        return [port_net "$pin\[$chain\]"]
+    }
+    set inst [$::block findInst $owner]
+    if {$inst eq "NULL"} {
+        error "no instance $owner"
+    }
+    set net [[$inst findITerm "$pin\[$chain\]"] getNet]
+    if {$net eq "NULL"} {
+        error "$owner/$pin\[$chain\] is not connected"
+    }
+    return $net
+}
+
+# The scan output port's net, freed of the tie cell or the partition pin
+# that drives it in the netlist
+proc end_net {chain} {
+    set name "$::scan(out_port)\[$chain\]"
+    set out  [port_net $name]
+    foreach iterm [$out getITerms] {
+        set tie [$iterm getInst]
+        if {[string match TIE* [[$tie getMaster] getName]]} {
+            odb::dbInst_destroy $tie
+        }
+    }
+    if {[$out getITerms] ne {}} {
+        set bterm [$::block findBTerm $name]
+        $bterm disconnect
+        set out [odb::dbNet_create $::block "scan_end_$chain"]
+        $bterm connect $out
+    }
+    return $out
+}
+
+# Without groups, every scan flop joins the chains that start at the scan
+# input ports.
+if {[info exists scan(groups)]} {
+    set groups $scan(groups)
+} else {
+    set numbers {}
+    for {set chain 0} {$chain < $scan(chains)} {incr chain} {
+        lappend numbers $chain
+    }
+    set groups [list [list "" $numbers [list port $scan(in_port)]]]
+}
+
+set listing [open $build/5_place.scan_chains.txt w]
+set lengths {}
+foreach group $groups {
+    lassign $group clock numbers start
+
+    set flops {}
+    foreach inst [$block getInsts] {
+        if {[string match SDF* [[$inst getMaster] getName]]
+            && ($clock eq "" || [clock_port $inst] eq $clock)} {
+            lappend flops [concat [centre $inst] [list $inst]]
+        }
+    }
+    if {$flops eq {}} {
+        error "no scan flops on clock $clock"
+    }
+
+    # Strips of equal count from west to east, one chain each. A chain
+    # climbs the west half of its strip and comes back down the east half,
+    # so that both ends lie near the south edge.
+    set chains  [llength $numbers]
+    set count   [llength $flops]
+    set by_x    [lsort -integer -index 0 $flops]
+    set strip_index 0
+    foreach chain $numbers {
+        set strip  [lrange $by_x [expr {$strip_index * $count / $chains}] [expr {($strip_index + 1) * $count / $chains - 1}]]
+        incr strip_index
+        set half   [expr {[llength $strip] / 2}]
+        set up     [lsort -integer -index 1 [lrange $strip 0 [expr {$half - 1}]]]
+        set down   [lsort -integer -decreasing -index 1 [lrange $strip $half end]]
+        set order  [lmap item [concat $up $down] {lindex $item 2}]
+
+        # No chain ends on a synchronizer's first stage
+        set last [lindex $order end]
+        if {[regexp $scan(sync_pattern) [$last getName]]} {
+            for {set index [expr {[llength $order] - 2}]} {$index >= 0} {incr index -1} {
+                set moved [lindex $order $index]
+                if {![regexp $scan(sync_pattern) [$moved getName]]} {
+                    set order [lreplace $order $index $index]
+                    lappend order $moved
+                    break
+                }
+            }
+        }
+
+        set previous [start_net $start $chain]
+        foreach inst $order {
+            [$inst findITerm SI] connect $previous
+            set previous [output_net $inst QN]
+            puts $listing "$chain [$inst getName]"
+        }
+
+        # Every scan flop passes its data on inverted from QN. A chain of odd
+        # length ends on an inverter, so that each chain passes data unchanged.
+        set length     [llength $order]
+        set out        [end_net $chain]
+        set end_master [expr {$length % 2 ? $scan(out_inverter) : $scan(out_buffer)}]
+        set end_cell   [odb::dbInst_create $block [$db findMaster $end_master] scan_out_end_$chain]
+        [$end_cell findITerm A] connect $previous
+        [$end_cell findITerm Y] connect $out
+        lappend lengths $length
+    }
+}
+close $listing
+puts "scan: [llength $lengths] chains of [join $lengths { }] flops"
+
+global_connect
+
+# ----------------------------------------------------------------------------
+# Port buffers
+# ----------------------------------------------------------------------------
+
+# The top buffers its ports, so that each pin drives or loads one cell at
+# the edge. buffer_ports skips scan_en, which is under case analysis, and
+# repair_design builds its tree.
+if {[info exists place(port_buffers)] && $place(port_buffers)} {
+    buffer_ports
+}
+
+# A region keeps other cells out, so the buffers of ports whose pins lie
+# in its stretch of the edge join its group.
+foreach group [$block getGroups] {
+    set box [lindex [[$group getRegion] getBoundaries] 0]
+    set joined 0
+    foreach bterm [$block getBTerms] {
+        set pin [$bterm getBBox]
+        set x   [expr {([$pin xMin] + [$pin xMax]) / 2}]
+        if {$x < [$box xMin] || $x > [$box xMax] || [$pin yMax] < [$box yMin]
+            || [$bterm getNet] eq "NULL"} {
+            continue
+        }
+        foreach iterm [[$bterm getNet] getITerms] {
+            set inst [$iterm getInst]
+            if {![[$inst getMaster] isBlock] && [$inst getGroup] eq "NULL"} {
+                $group addInst $inst
+                incr joined
+            }
+        }
+    }
+    puts "region [$group getName]: $joined port buffers joined"
+}
+
+# ----------------------------------------------------------------------------
+# Timing-driven placement
+# ----------------------------------------------------------------------------
+
+global_placement -timing_driven -routability_driven -density $place(density)
+
+estimate_parasitics -placement
+repair_design
+
+if {$place(repair_timing)} {
+    repair_timing -setup -setup_margin $place(setup_margin)
+}
+
+detailed_placement
+improve_placement
+check_placement -verbose
+check_macros
+
+global_connect
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+
+check_constraints
+
+foreach net [supply_nets] {
+    check_power_grid -net $net -error_file $build/5_place.$net.rpt
+}
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+
+report_checks -path_delay max -group_path_count 10 -format full_clock_expanded \
+    -fields {slew cap input_pins fanout} -digits 1 > $build/5_place.setup.rpt
+report_checks -path_delay min -group_path_count 5 -format full_clock_expanded \
+    -fields {slew cap input_pins fanout} -digits 1 > $build/5_place.hold.rpt
+report_checks -path_delay max -from [all_registers -clock_pins] -to [all_registers -data_pins] \
+    -group_path_count 10 -format full -fields {slew cap fanout} -digits 1 > $build/5_place.setup_internal.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/5_place.electrical.rpt
+
+set figures [open $build/5_place.figures w]
+puts $figures "setup_wns_ps [format %.1f [sta::worst_slack -max]]"
+puts $figures "setup_tns_ps [format %.1f [sta::total_negative_slack -max]]"
+puts $figures "hold_wns_ps [format %.1f [sta::worst_slack -min]]"
+set internal [find_timing_paths -path_delay max -from [all_registers -clock_pins] -to [all_registers -data_pins]]
+puts $figures "setup_internal_wns_ps [format %.1f [get_property [lindex $internal 0] slack]]"
+set cells 0
+set area  0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock]} {
+        incr cells
+        set area [expr {$area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+    }
+}
+puts $figures "cells $cells"
+puts $figures "cell_area_um2 [format %.1f $area]"
+close $figures
+
+run_hook place_report
+
+write_stage 5_place
+write_verilog $build/5_place.v
+
+# The equivalence check compares the design with the scan outputs taken off
+foreach chain [lsearch -all -inline -glob [lmap bterm [$block getBTerms] {$bterm getName}] "$scan(out_port)*"] {
+    set bterm [$block findBTerm $chain]
+    odb::dbBTerm_destroy $bterm
+}
+write_verilog $build/5_place.func.v

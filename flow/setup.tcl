@@ -1,0 +1,119 @@
+# ============================================================================
+# setup.tcl  Kit, constraints and checks shared by the stages
+# ============================================================================
+
+set level  $::env(FLOW_LEVEL)
+set build  $::env(FLOW_BUILD)
+
+source [file join [file dirname [info script]] $level.tcl]
+
+# ----------------------------------------------------------------------------
+# Kit
+# ----------------------------------------------------------------------------
+
+# The top also reads the partitions' abstracts and slow views
+proc read_kit {} {
+    read_lef $::env(KIT_TECH_LEF)
+    foreach lef [concat $::env(KIT_CELL_LEFS) $::env(KIT_MACRO_LEFS) [env_list FLOW_BLOCK_LEFS]] {
+        read_lef $lef
+    }
+    foreach lib [concat $::env(KIT_LIBS) $::env(KIT_MACRO_LIBS) [env_list FLOW_BLOCK_LIBS]] {
+        read_liberty $lib
+    }
+}
+
+proc env_list {name} {
+    if {[info exists ::env($name)]} {
+        return $::env($name)
+    }
+    return {}
+}
+
+# ----------------------------------------------------------------------------
+# Constraints
+# ----------------------------------------------------------------------------
+
+# Every warning while the SDC is read (an object that matches nothing, an
+# exception with an empty list) stops the stage. The log goes to a global
+# variable, since tee fails on a local one.
+proc read_constraints {} {
+    tee -variable ::sdc_log -quiet [list read_sdc $::env(FLOW_SDC)]
+    puts $::sdc_log
+    if {[regexp -nocase -line {^.*(warning|error).*$} $::sdc_log line]} {
+        error "constraints: $line"
+    }
+    source $::env(KIT_SET_RC)
+    set_dont_use $::env(KIT_DONT_USE)
+}
+
+proc check_constraints {} {
+    tee -variable ::setup_log -quiet {check_setup -verbose}
+    puts $::setup_log
+    if {[string trim $::setup_log] ne ""} {
+        error "constraints leave paths open, see check_setup above"
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Stages
+# ----------------------------------------------------------------------------
+
+proc read_stage {stage} {
+    read_kit
+    read_db $::build/$stage.odb
+    read_constraints
+    set_routing_layers -signal $::common(signal_layers) -clock $::common(clock_layers)
+}
+
+proc write_stage {stage} {
+    write_db  $::build/$stage.odb
+    write_def $::build/$stage.def
+}
+
+# Commands of the layout tool's own stand in hooks beside the stage.
+proc run_hook {stage} {
+    set hook [file join $::env(FLOW_HOOKS) $stage.tcl]
+    if {[file exists $hook]} {
+        source $hook
+    }
+}
+
+# Macros lie inside the die on the manufacturing grid, and fixed
+proc check_macros {} {
+    set block [ord::get_db_block]
+    set die   [$block getDieArea]
+    set grid  [expr {[[ord::get_db_tech] getManufacturingGrid]}]
+    if {$grid <= 0} {
+        set grid 1
+    }
+    set faults {}
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} {
+            continue
+        }
+        set box [$inst getBBox]
+        if {[$box xMin] < [$die xMin] || [$box yMin] < [$die yMin]
+            || [$box xMax] > [$die xMax] || [$box yMax] > [$die yMax]} {
+            lappend faults "[$inst getName] outside the die"
+        }
+        if {[$box xMin] % $grid || [$box yMin] % $grid} {
+            lappend faults "[$inst getName] off the manufacturing grid"
+        }
+        if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+            lappend faults "[$inst getName] not fixed"
+        }
+    }
+    if {$faults ne {}} {
+        error "macros: [join $faults {, }]"
+    }
+}
+
+proc supply_nets {} {
+    set nets {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] in {POWER GROUND}} {
+            lappend nets [$net getName]
+        }
+    }
+    return $nets
+}
