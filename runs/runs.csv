@@ -1,0 +1,18 @@
+run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
+001,orf_slice,synthesis,96,0,,,,5051.2
+001,orf_sched,synthesis,9,0,,,,1698.3
+002,orf_slice,placement (stopped at check_placement),,,,,,
+003,orf_slice,placement (4 collectors),40.2,0.0,-9.9,,,5977.7
+003,orf_sched,placement (4 collectors),91.4,0.0,-12.8,,,2036.0
+003,orf_slice,placement (3 collectors),34.7,0.0,-9.2,0,,4921.3
+003,orf_sched,placement (3 collectors),96.6,0.0,-9.9,0,,1886.0
+003,orf_slice,placement (163-bit command),33.6,0.0,-10.0,,,4919.3
+003,orf_sched,placement (163-bit command),65.1,0.0,-10.8,,,1874.6
+004,orf_slice,placement (faults put in),,,,,,
+005,orf_slice,views (SS TT FF),,,,,,
+005,orf_sched,views (SS TT FF),,,,,,
+006,orf,floorplan and power grid,,,,,,
+007,orf,synthesis,3,0,,,,828.7
+007,orf,placement (groups lost in the scan swap),-62.7,-257.4,43.4,,,1649.1
+007,orf,placement (south band regions),-3.5,-3.5,20.9,,,1415.6
+007,orf,placement,60.4,0.0,21.0,,,1375.9
