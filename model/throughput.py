@@ -11,19 +11,20 @@ import time
 from collections import deque
 from pathlib import Path
 
-BANKS = 6
-REGISTERS = 768
-SOURCES = 3
-GRANT_TO_FREE = 3
+BANKS            = 6
+REGISTERS        = 768
+SOURCES          = 3
+GRANT_TO_OPERAND = 3
+GRANT_TO_FREE    = 3
 DONE_TO_TRANSFER = 2
 TRANSFER_TO_SEEN = 2
-TARGETS = {3: 0.70, 4: 0.80, 5: 0.80, 6: 0.80}
+TARGETS          = {3: 0.70, 4: 0.80, 5: 0.80, 6: 0.80}
 
-SEED = 20261
-WARMUP = 2000
-CYCLES = 600000
-SWEEP_CYCLES = 100000
-BATCHES = 20
+SEED             = 20261
+WARMUP           = 2000
+CYCLES           = 600000
+SWEEP_CYCLES     = 100000
+BATCHES          = 20
 
 
 # ----------------------------------------------------------------------------
@@ -62,8 +63,8 @@ def simulate(collectors, out_depth, cycles, seed, batches=BATCHES):
     batch_ops = [0] * batches
     lives = 0
     life_sum = 0
-    shared_two = 0
-    shared_three = 0
+    same_bank_two = 0
+    same_bank_three = 0
     allocated = 0
 
     for cycle in range(total):
@@ -91,9 +92,9 @@ def simulate(collectors, out_depth, cycles, seed, batches=BATCHES):
                         allocated += 1
                         distinct = len(set(banks))
                         if distinct == 2:
-                            shared_two += 1
+                            same_bank_two += 1
                         elif distinct == 1:
-                            shared_three += 1
+                            same_bank_three += 1
                     break
         count = count + granted_alloc - seen
 
@@ -116,7 +117,7 @@ def simulate(collectors, out_depth, cycles, seed, batches=BATCHES):
             active.remove(record)
             index, _, start, entry = record
             free_at[index] = cycle + GRANT_TO_FREE
-            entry[0] = cycle + GRANT_TO_FREE
+            entry[0] = cycle + GRANT_TO_OPERAND
             if measuring:
                 lives += 1
                 life_sum += cycle + GRANT_TO_FREE - start
@@ -139,8 +140,8 @@ def simulate(collectors, out_depth, cycles, seed, batches=BATCHES):
         "rate": mean,
         "error": (variance / batches) ** 0.5,
         "life": life_sum / lives,
-        "two": shared_two / allocated,
-        "three": shared_three / allocated,
+        "two": same_bank_two / allocated,
+        "three": same_bank_three / allocated,
     }
 
 
