@@ -1,0 +1,117 @@
+// ============================================================================
+// orf_replay_queue.sv  Operations waiting for a bank to wake
+// ============================================================================
+
+module orf_replay_queue
+  import orf_pkg::*;
+(
+  input  logic                                clk,
+  input  logic                                rst_n,
+  input  logic                                push,
+  input  iq_entry_t                           push_op,
+  input  logic                                pop,
+  output logic                                head_valid,
+  output iq_entry_t                           head_op,
+  output logic                                full,
+  output logic [REPLAY_DEPTH-1:0]             entry_valid,
+  output logic [REPLAY_DEPTH-1:0][WARP_W-1:0] entry_warp,
+  output logic [BANKS-1:0]                    bank_demand
+);
+
+  // --------------------------------------------------------------------------
+  // Storage
+  // --------------------------------------------------------------------------
+
+  // Entries shift towards slot 0 on a pop, so the head needs no pointer.
+  logic [REPLAY_DEPTH-1:0]             valid_q;
+  iq_entry_t [REPLAY_DEPTH-1:0]        op_q;
+  logic [REPLAY_DEPTH-1:0]             valid_shifted;
+  iq_entry_t [REPLAY_DEPTH-1:0]        op_shifted;
+  logic [REPLAY_DEPTH-1:0]             write_slot;
+  logic [REPLAY_DEPTH-1:0][BANKS-1:0]  banks_q;
+  logic [REPLAY_DEPTH-1:0][BANKS-1:0]  banks_shifted;
+  logic [BANKS-1:0]                    push_banks;
+
+  assign head_valid  = valid_q[0];
+  assign head_op     = op_q[0];
+  assign full        = valid_q[REPLAY_DEPTH-1];
+  assign entry_valid = valid_q;
+
+  always_comb begin
+    for (int k = 0; k < REPLAY_DEPTH; k++) begin
+      entry_warp[k] = op_q[k].warp;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Shift and write
+  // --------------------------------------------------------------------------
+
+  always_comb begin
+    if (pop) begin
+      valid_shifted = {1'b0, valid_q[REPLAY_DEPTH-1:1]};
+      op_shifted    = {op_q[REPLAY_DEPTH-1], op_q[REPLAY_DEPTH-1:1]};
+      banks_shifted = {banks_q[REPLAY_DEPTH-1], banks_q[REPLAY_DEPTH-1:1]};
+    end else begin
+      valid_shifted = valid_q;
+      op_shifted    = op_q;
+      banks_shifted = banks_q;
+    end
+    for (int k = 0; k < REPLAY_DEPTH; k++) begin
+      if (k == 0) begin
+        write_slot[k] = push && !valid_shifted[k];
+      end else begin
+        write_slot[k] = push && !valid_shifted[k] && valid_shifted[k-1];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      valid_q <= '0;
+    end else begin
+      valid_q <= valid_shifted | write_slot;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < REPLAY_DEPTH; k++) begin
+      op_q[k]    <= write_slot[k] ? push_op : op_shifted[k];
+      banks_q[k] <= write_slot[k] ? push_banks : banks_shifted[k];
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Bank demand
+  // --------------------------------------------------------------------------
+
+  // Each entry keeps the mask of its source banks, decoded at the push
+  always_comb begin
+    push_banks = '0;
+    for (int s = 0; s < SOURCES; s++) begin
+      for (int b = 0; b < BANKS; b++) begin
+        if (push_op.src_valid[s] && (push_op.src_bank[s] == BANK_W'(b))) begin
+          push_banks[b] = 1'b1;
+        end
+      end
+    end
+    bank_demand = '0;
+    for (int k = 0; k < REPLAY_DEPTH; k++) begin
+      bank_demand |= banks_q[k] & {BANKS{valid_q[k]}};
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Checks
+  // --------------------------------------------------------------------------
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(push && full && !pop))
+        else $error("replay queue overflow");
+      assert (!(pop && !head_valid))
+        else $error("replay queue popped while empty");
+    end
+  end
+
+endmodule
