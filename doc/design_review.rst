@@ -3,12 +3,13 @@ Operand Register File Design Review
 ======================================
 
 The architecture plan was reviewed against the requirements before design work
-began, and three later cases were worked through the specification. Each
-finding is listed below with its failing case, its severity, the fix or the
-reason for none, and the test or run that covers it. Severity is serious for
-wrong data, a lost or repeated transfer, a hang or a missed target, moderate
-for a broken rule or budget that a check would catch late, and minor for a
-fault that a standard check catches. Bench runs are named by their plusarg.
+began, three later cases were worked through the specification, and the
+testbench found one more on the RTL. Each finding is listed below with its
+failing case, its severity, the fix or the reason for none, and the test or run
+that covers it. Severity is serious for wrong data, a lost or repeated transfer,
+a hang or a missed target, moderate for a broken rule or budget that a check
+would catch late, and minor for a fault that a standard check catches. Bench
+runs are named by their plusarg.
 
 .. list-table::
    :header-rows: 1
@@ -40,7 +41,8 @@ fault that a standard check catches. Bench runs are named by their plusarg.
        written into it, so a collector is free three cycles after its last
        grant. NUM_COLLECTORS may only take values whose modelled rate meets
        their target.
-     - model/throughput.py, and workload on both revisions
+     - model/throughput.py, and workload on the base RTL at three
+       collectors (Operand Register File Specification, section 6)
    * - R3
      - The four slices executed a wake in the same cycle, so two wakes per
        cycle started eight physical banks (16 macros). With scan_en high every
@@ -51,8 +53,9 @@ fault that a standard check catches. Bench runs are named by their plusarg.
        before slices 2 and 3, and a new bank index starts at most every second
        cycle. hint_delay states the wait. In shift the macro enables are low
        and the bank clock gates closed.
-     - the testbench's two-bank assertion, sleep_burst, and the scan shift
-       simulation
+     - the scheduler's assertion of two physical starts per cycle,
+       sleep_burst, case wake_staging, and the scan shift simulation (not
+       yet run)
    * - R4
      - The cache directory held no lane mask. A result for warp 3 register 7
        (bank 1, row 17) with lanes 0x000F left lanes 4 to 15 stale, the next
@@ -61,8 +64,7 @@ fault that a standard check catches. Bench runs are named by their plusarg.
      - Each entry keeps a lane-valid mask, slices write by lane, the write-back
        uses the mask as the macro write mask, and a read of a partly valid
        entry takes the bank.
-     - partial, and the message model's two partial writes to one register
-       (model not yet written)
+     - partial, and cases message_lane_mask and message_writeback_mask
    * - R5
      - Warp 7 issued an operation writing r12 and then its exit. A new warp in
        slot 7 wrote r12, and the old result arrived later and overwrote the new
@@ -71,7 +73,8 @@ fault that a standard check catches. Bench runs are named by their plusarg.
      - The warp scheduler sends an exit only after every result of the warp
        has been accepted, and the block holds the exit behind that warp's
        results in its result buffer.
-     - exit, the testbench's assertion on the rule, and model/orf_pipeline.m
+     - exit, the testbench's check of the rule, and cases exit_behind_result
+       and message_exit
    * - R6
      - With synchronous resets a registered op_ready stayed high one edge into
        the core reset and an operation was lost. A register write requested
@@ -92,29 +95,32 @@ fault that a standard check catches. Bench runs are named by their plusarg.
      - Full-height macro columns, with the result buffer and cache at the
        channel ends and the collectors, crossbar and output FIFO across the
        north part.
-     - the slice's first placement density map and congestion report, not
-       yet run
+     - run 003, which placed the slice at 60.2 %. A global route outside the
+       flow left one spot beside the back-to-back macros near the command
+       pins, which routing (not yet run) must clear.
    * - R8
      - With every scheduler input registered the first grant is at I+3, and
        the pop returns two edges after the grant, so an entry still looked
        queued at G+1 and G+2 and could be dispatched twice.
      - Moderate
-     - The scheduler masks an entry from its grant until the top's pop
-       returns.
-     - full_rate, and model/orf_pipeline.m
+     - The scheduler keeps its own intake head, advanced at each pop, and
+       leaves the slots from the top's head up to it out of its view. This
+       needs at least four queue slots, and eight are built.
+     - full_rate, and cases intake_double_dispatch and intake_depth
    * - R9
      - Utilization counted the macros, so 4 % more cells gave 51.5 % and not
        the required 53 %.
      - Moderate
      - Utilization is cell area over the core less the macros.
-     - make check-floorplan, seen to fail once on a bad input
+     - make check-floorplan, seen to fail on bad inputs (runs 004 and 007)
    * - R10
      - 2,120 north pins at 0.2 um needed 424 um on a 420 um edge, and a
        slice's 512 data pins needed 102 um on a 100 um slice.
      - Moderate
      - Slice data pins on M5 at three tracks, die data pins straight above
        them, the other north pins on M7.
-     - make check-floorplan (pin sides and pitch)
+     - make check-floorplan (pin sides and pitch), and the pins as placed in
+       run 006
    * - R11
      - Strips of 6.6 um beside macro columns got no tap cells, since rows
        under 14 um beside a macro get none.
@@ -137,7 +143,7 @@ fault that a standard check catches. Bench runs are named by their plusarg.
      - Serious
      - Replay entries, outstanding collector requests and write-backs count
        as demand, and demand blocks sleep.
-     - wake_replay, and model/orf_pipeline.m
+     - wake_replay, and cases replay_bank_sleep and message_replay_sleep
    * - S2
      - A read of a partly valid dirty entry took the missing lanes from the
        bank in the cycle in which the entry's write-back wrote that row, and
@@ -146,11 +152,55 @@ fault that a standard check catches. Bench runs are named by their plusarg.
      - A hit on a partly valid dirty entry waits until the write-back is
        issued, then reads the whole word from the bank at least one cycle
        later.
-     - wb_hazard, partial, and the message model (not yet written)
+     - wb_hazard, partial, and cases partial_read_writeback and
+       message_dirty_read
    * - S3
      - The block returned its initial credits while the result sender was
        still in reset, and they were lost, so no result could ever be sent.
      - Serious
      - The first credit follows the end of the internal reset by
        CREDIT_DELAY (16) cycles, and the sender is reset with the block.
-     - credit
+     - credit, and case credit_in_reset
+   * - B1
+     - A returned credit reached res_credit two edges later than it does now,
+       so the loop from an accepted result to the reuse of its credit took
+       eight cycles. Six credits then carried at most 0.75
+       results per cycle, and the workload run gave 0.751 operations per
+       cycle at four collectors against the target of 0.80.
+     - Serious
+     - The scheduler's credit flip-flop drives the top's res_credit
+       flip-flop in orf_credit directly, so a freed entry reaches the pin
+       one edge after the scheduler frees it. The loop is six cycles, which
+       the six-entry result buffer covers. Initial credits wait in a counter
+       for cycles without a returned credit.
+     - workload, credit, and case message_credit
+
+The models' counterexamples became directed cases in tests/cases. The testbench
+does not yet replay them, so the table gives the bench run that covers the rule
+of each case.
+
+==========================  ================================================
+Case                        Covered by
+==========================  ================================================
+arrival_order               sleep_burst and wake_replay, through the order
+                            check of every run
+replay_bank_sleep           wake_replay
+partial_read_writeback      wb_hazard
+credit_in_reset             credit
+merge_during_writeback      partial
+exit_behind_result          exit
+read_behind_result          wb_hazard
+partial_lanes               partial
+intake_double_dispatch      full_rate
+wake_staging                sleep_burst
+wake_four_cycles            sleep_burst and wake_replay
+operand_landing             workload and full_rate
+intake_depth                none, because the block has eight slots
+message_replay_sleep        wake_replay
+message_writeback_mask      partial
+message_lane_mask           partial
+message_exit                exit
+message_collector_reuse     full_rate
+message_dirty_read          wb_hazard
+message_credit              workload and credit
+==========================  ================================================

@@ -10,10 +10,12 @@ macro. It contains four orf_slice partitions, one orf_sched partition and the
 top's own logic, each hardened on its own and assembled at the top, with 48
 SRAM macros inside the slices. Chip integration sees only the top. It routes
 signals on M1 to M7 and carries its power grid on M7 to M9, so the chip routes
-nothing over it.
+nothing over it. Its outline and pin positions are those of the Operand Register
+File Specification, section 9, as placed.
 
 The Makefile builds the hand-off views below from a clean checkout. None has
-been built yet.
+been built yet, because the clock trees, routing and sign-off of the block are
+not yet run.
 
 ========  =====================================================================
 View      Content

@@ -142,9 +142,10 @@ used for a transfer at edge t+1 at the earliest. The sender never holds more
 than RESULT_DEPTH credits.
 
 The block returns a credit when a result leaves its result buffer for the
-result cache. A result can wait there while every cache entry is dirty and the
-banks that their write-backs need are waking, so the sender must not assume a
-rate of return.
+result cache. While results move on without waiting, the credits come back in
+time for one result per cycle. A result can wait in the buffer while every cache
+entry is dirty and the banks that their write-backs need are waking, so the
+sender must not assume a rate of return.
 
 After rst_n the sender holds no credit. It must be reset by the same rst_n, or
 held in reset at least as long, and must be counting before the first credit
@@ -198,7 +199,7 @@ Address  Name      Access  Reset       Fields
 0x00     ID        RO      0x0F0A0100  31:0 block identifier
 0x01     CTRL      RW      0x00001001  0 sleep_enable, 15:8 idle_limit in cycles
 0x02     STATUS    RO      0x00000100  5:0 awake mask by bank index, 8 intake queue empty
-0x03     OPS       RO      0x00000000  31:0 operand sets transferred at opd\_, wrapping
+0x03     OPS       RO      0x00000000  31:0 operand sets delivered at opd\_, wrapping
 0x04     REPLAYS   RO      0x00000000  31:0 operations entered into the replay queue, wrapping
 0x05     WAKES     RO      0x00000000  31:0 bank wakes started, one per bank index, wrapping
 0x06     SCRATCH   RW      0x00000000  31:0 free for software
@@ -217,8 +218,12 @@ the clk edge at which the core performs the access.
 8.1 Reset interval
 ------------------
 
-rst_n and reg_rst_n are asserted asynchronously and each must stay low for at
-least four rising edges of reg_clk, with both clocks running. The reset
+rst_n and reg_rst_n are asserted asynchronously, with both clocks running.
+rst_n must stay low for at least four rising edges of clk, because the core
+reset passes two synchronizer stages and then one more register at each
+partition input before it clears the slices' output stage. reg_rst_n must stay
+low for at least three rising edges of reg_clk. A core reset must also span four
+rising edges of reg_clk to reach the register port (section 8.3). The reset
 interval at the pins lasts from the pin falling until the third rising edge of
 its own clock after the pin rises. During the core reset interval op_ready,
 res_credit, opd_valid and hint_valid are low from the moment rst_n falls.
@@ -254,11 +259,14 @@ The warp scheduler sees op_ready fall at once. The lanes see opd_valid fall at
 once, possibly without a transfer, and must discard any operand set not taken.
 The result sender is reset with the block and starts again at zero credits.
 
-On the register port, rp_ack falls within four reg_clk edges of rst_n falling
-and stays low until the core reset ends. If rp_req is high when it ends, the
-access is performed then, even if it had been performed before the reset, and
-is acknowledged as usual. A write that is requested across a core reset
-therefore takes effect after it, and a read returns a value from after it.
+On the register port, a core reset that spans four rising reg_clk edges makes
+rp_ack fall within those edges, and rp_ack stays low until the core reset ends.
+If rp_req is high when it ends, the access is performed then, even if it had
+been performed before the reset, and is acknowledged as usual. A write that is
+requested across a core reset therefore takes effect after it, and a read
+returns a value from after it. A shorter core reset need not reach the register
+port, and an access in progress may then be performed a second time without
+rp_ack falling.
 
 8.4 Register port reset alone
 -----------------------------

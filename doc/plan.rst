@@ -18,29 +18,30 @@ macros keep their data in a sleep mode that the kit's abstract views lack, so
 the sleep wrapper of each bank stands in for it.
 
 The block is a hierarchy of three levels. Each level name is also the module,
-design and sign-off configuration name.
+design and sign-off configuration name, and section 8 gives the cells of each.
 
-==========  ==================  ==========  ============  ===========  ======
-Level       Instances           Base cells  Final cells   Macros       Layers
-==========  ==================  ==========  ============  ===========  ======
-orf_slice   u_slice0..u_slice3  22,000      about 22,900  12 each      M1-M6
-orf_sched   u_sched             17,000      about 18,000  none         M1-M6
-orf         top                 9,000 own   about 13,600  48, in the   M1-M7
-                                            own           slices
-==========  ==================  ==========  ============  ===========  ======
+=========  ==================  ===========  ========
+Level      Instances           Macros       Layers
+=========  ==================  ===========  ========
+orf_slice  u_slice0..u_slice3  12 each      M1 to M6
+orf_sched  u_sched             none         M1 to M6
+orf        top                 48, in the   M1 to M7
+                               slices
+=========  ==================  ===========  ========
 
 Slice k holds lanes 4k to 4k+3. The four slices hold every register at the same
 bank and row and execute one command stream from the scheduler. No slice takes
-a decision of its own. Where the command copies differ in timing (wake staging,
-section 5.4), the difference is fixed by slice number.
+a decision of its own. The four command copies differ only in the wake stage,
+which is fixed by slice number (section 5.4), and in res_lanes and wb_lanes,
+which carry each slice's own four lanes of the result and write-back masks.
 
 The package orf_pkg holds every size below. NUM_COLLECTORS is set only there
 and never by an override at an instance.
 
-==============  =================  ==========================================
+==============  =================  ==================================================
 Parameter       Value              Meaning
-==============  =================  ==========================================
-NUM_COLLECTORS  4 (range 3 to 6)   operand collectors per slice
+==============  =================  ==================================================
+NUM_COLLECTORS  3 (range 3 to 6)   operand collectors per slice, chosen in section 6
 CACHE_ENTRIES   8                  result cache entries per slice
 RESULT_DEPTH    6                  result buffer entries, equal to the credits
 OUT_DEPTH       NUM_COLLECTORS+3   output FIFO entries per slice
@@ -48,7 +49,7 @@ INTAKE_DEPTH    8                  intake queue slots
 REPLAY_DEPTH    4                  replay queue entries
 WAKE_CYCLES     4                  wake command to first grant
 CREDIT_DELAY    16                 cycles from the internal reset to the credits
-==============  =================  ==========================================
+==============  =================  ==================================================
 
 2 Storage and Address Mapping
 =============================
@@ -75,7 +76,7 @@ issues them, and orf_sram asserts it.
 The kit's Liberty for the macro is a single typical view (0.7 V, 25 C). It is
 derated by 10 % for the slow corner, and every figure that rests on it is an
 estimate. These include the macro's read access (218 ps typical), its power and
-the sizes in section 9.
+the IR figures in section 11.
 
 3 Units
 =======
@@ -92,7 +93,7 @@ orf_slice  orf_result_buffer    RESULT_DEPTH x 128-bit FIFO of result data
 orf_slice  orf_xbar             six 128-bit bank read buses and the cache read bus to the slots
 orf_slice  orf_collector        NUM_COLLECTORS collectors of three 128-bit slots, the output
                                 FIFO and its output register stage
-orf_sched  orf_lookahead        source banks of the queued operations, and the dispatched mask
+orf_sched  orf_lookahead        the scheduler's own intake head and the source banks of the queue
 orf_sched  orf_allocator        collector and output FIFO allocation, replay push and hint
 orf_sched  orf_arbiter          per bank, the oldest of the 3 x NUM_COLLECTORS requests
 orf_sched  orf_cache_directory  tags, lane-valid masks, dirty bits, LRU and write-back choice
@@ -102,28 +103,33 @@ orf_sched  orf_wake_predictor   sleep and wake decision per bank index
 orf_sched  orf_wake_sequencer   staged wake starts, at most two physical banks per cycle
 orf        orf_intake           operation input register and the intake queue
 orf        orf_live_table       one live bit per register and a live flag per bank
-orf        orf_credit           initial and returned result credits
+orf        orf_credit           initial and returned result credits (section 5.5)
 orf        orf_regport          four-phase register port and the control registers
 orf        orf_reset_sync       two-stage reset synchronizer, one per clock domain
 =========  ===================  ================================================================
 
-Every partition input and output is registered at the partition boundary. The
-one exception is the unregistered opd_ready copy into the slices (ordy_ready),
-which advances the output FIFOs in the cycle in which a transfer takes place.
-The partition port groups are cmd\_ (scheduler to one slice, one registered
-copy per slice), iq\_ (intake queue to scheduler), live\_ and rel\_ (live
-table), rtag\_ (result tag to scheduler), cred\_, ordy\_, hint\_, cfg\_ and
-stat\_. They carry both revisions' signals from the start, and the base ties
+Every partition input and output is registered at the partition boundary, and
+the synchronized core reset is registered once more at each partition input. Two
+slice inputs are exceptions. The opd_ready copy (ordy_ready) is not registered,
+so that it advances the output FIFOs in the cycle in which a transfer takes
+place. scan_en is not registered either, because a flip-flop holding it would
+itself sit in a scan chain, and the first shift edge could then clock and enable
+the macros. The partition port groups are cmd\_ (scheduler to one slice, one
+registered copy per slice), iq\_ (intake queue to scheduler), live\_ and rel\_
+(live table), rtag\_ (result tag to scheduler), cred\_, ordy\_, hint\_, cfg\_
+and stat\_. They carry both revisions' signals from the start, and the base ties
 the final-only signals off inside the partitions.
 
 4 Pipeline
 ==========
 
-Operations of one warp leave in the order in which they arrived. Operations of
-different warps may pass each other only through the replay queue. Edges are
-numbered as follows. Edge I captures the operation at the west pins. Edge G
-loads the scheduler's command register with the grant, so the scheduler decides
-in the cycle that ends at G.
+Operand sets leave in allocation order. The operations of one warp are allocated
+in the order in which they arrived, and operations of different warps pass each
+other only through the replay queue. Arrival order therefore holds within a warp
+and not across warps (case arrival_order, section 15). Edges are numbered as
+follows. Edge I captures the operation at the west pins. Edge G loads the
+scheduler's command register with the grant, so the scheduler decides in the
+cycle that ends at G.
 
 ==================  ======================================================  =========
 Edge                Step                                                    Level
@@ -170,8 +176,14 @@ The scheduler relies on these consequences.
 * A bank read granted after W of a row written back in W returns the new data.
   A read and a write-back of one bank and row in one cycle never occur, and the
   scheduler asserts it.
-* The scheduler masks a queue entry from its grant until the top's pop of that
-  entry returns, so no entry is dispatched twice.
+* The top learns of a pop two edges after the grant, so a popped slot still
+  looks valid for three cycles. The scheduler keeps its own intake head,
+  advanced at each pop, and leaves the slots from the top's head up to its own
+  out of its view, so no entry is dispatched twice. This needs at least four
+  queue slots (case intake_depth), and eight are built.
+* The scheduler compares its output FIFO count less the registered pop, so an
+  allocation may use the entry whose transfer it learns of in that cycle.
+  Section 6 gives the rates without it.
 
 5 Result Cache and Hazard Rules
 ===============================
@@ -191,12 +203,13 @@ The scheduler applies these rules in every cycle, from registered state.
 1. Results. The pending result tags are a FIFO of RESULT_DEPTH that mirrors the
    slices' result buffers. The head is looked up by address. On a hit its lanes
    are merged into the entry's mask and the entry becomes dirty. On a miss the
-   victim is an invalid entry, or else the least recently used clean entry. If
-   every valid entry is dirty, the head waits. One result is moved per cycle,
-   and each move returns one credit.
-2. Write-back. At most one dirty entry per cycle is written back, and only to a
-   bank that is awake. The entry's lane mask is the macro write mask. The entry
-   then becomes clean and stays valid.
+   victim is the lowest-numbered invalid entry, or else the least recently used
+   clean entry. A result write and a cache read both count as a use. If every
+   valid entry is dirty, the head waits. One result is moved per cycle, and
+   each move returns one credit (section 5.5).
+2. Write-back. At most one dirty entry per cycle is written back, the
+   lowest-numbered one whose bank is awake. The entry's lane mask is the macro
+   write mask. The entry then becomes clean and stays valid.
 3. Reads. A source is blocked while a pending result, including the head being
    moved in this cycle, names its address. Otherwise a hit with all 16 lanes
    valid is read from the cache. A hit with some lanes invalid that is dirty is
@@ -205,6 +218,11 @@ The scheduler applies these rules in every cycle, from registered state.
 4. Arbitration. Each bank grants its oldest request in allocation order, and
    the cache read port grants its oldest request. Only awake banks grant. When a
    collector's last source is granted, its FIFO entry is completed.
+
+The fixed priority of the write-back is an open point. The models note that
+writing back the oldest dirty entry first would keep a read that waits for a
+partly valid entry from starving, which fixed priority does not ensure. With
+one cache entry the models cannot show the difference.
 
 5.2 Hazards
 -----------
@@ -278,35 +296,62 @@ flag falls.
 While scan_en is high, every bank clock gate is closed and the macro enables
 are held low, whatever the bank state.
 
+5.5 Result credits
+------------------
+
+The sender of results holds one credit for each free entry of the slices'
+result buffers. The scheduler returns a credit from its own credit flip-flop in
+the cycle in which it moves a result to the cache, and that flip-flop drives the
+top's res_credit flip-flop in orf_credit directly. A freed entry therefore
+reaches the pin one edge after the scheduler frees it. The loop from a result
+accepted at the pins to the transfer that reuses its credit is six cycles, which
+the RESULT_DEPTH entries of the result buffer cover at one result per cycle. The initial credits
+wait in a counter and go out in cycles without a returned credit.
+
+A credit returned when the result is commanded is safe, because the buffer pops
+two edges before the earliest result sent on that credit is pushed (case
+message_credit). A later pop, or an earlier push, would need the credit to be
+returned at the pop.
+
 6 Throughput
 ============
 
 The throughput model (model/throughput.py) runs the allocation, arbitration and
-delivery rules above cycle by cycle. It draws three uniform source registers
-per operation, grants the oldest request per bank, allocates one operation per
-cycle and holds allocations while the output FIFO count has reached OUT_DEPTH.
-Collectors are freed as section 4 states, and the count seen by the scheduler
-lags each delivery by two cycles. The model has no cache hits, no sleep and no
-stalls of opd_ready. Its mean collector life before conflicts is 3.5 cycles,
-because 42 % of operations have two sources in one bank and 3 % have all three.
+delivery rules above cycle by cycle. It draws three source registers per
+operation uniformly over all registers, grants the oldest request per bank,
+allocates one operation per cycle, frees a collector three cycles after its last
+grant and completes its FIFO entry at the same edge. An entry leaves two edges
+after completion at the earliest, in allocation order, and the scheduler counts
+it delivered as section 4 states. The model has no cache hits, no sleep, no
+results and no stalls of opd_ready. It reads NUM_COLLECTORS and OUT_DEPTH from
+the package and fails when the package's value misses its target.
 
-The table holds the model's figures (seed 20261, 600,000 cycles after
-2,000 cycles of warm-up, standard error 0.0002). The last column is the rate
-without the output FIFO limit.
+The table holds the model's rates with OUT_DEPTH = NUM_COLLECTORS + 3 (seed
+20261, 600,000 cycles for each value, standard error 0.0002). The mean life is a
+collector's in cycles. About 41.5 % of operations have two sources in one bank.
+The last column is the rate without the output FIFO limit.
 
-==========  =========  =========  ======  ============  =============
-Collectors  OUT_DEPTH  Ops/cycle  Target  Target met    Without limit
-==========  =========  =========  ======  ============  =============
-3           6          0.748      0.70    yes           0.788
-4           7          0.860      0.80    yes           0.953
-5           8          0.946      0.80    yes           0.995
-6           9          0.988      0.80    yes           1.000
-==========  =========  =========  ======  ============  =============
+==========  =========  =========  ======  =========  =============
+Collectors  OUT_DEPTH  Ops/cycle  Target  Mean life  Without limit
+==========  =========  =========  ======  =========  =============
+3           6          0.748      0.70    3.63       0.788
+4           7          0.860      0.80    3.71       0.953
+5           8          0.946      0.80    3.78       0.995
+6           9          0.988      0.80    3.81       1.000
+==========  =========  =========  ======  =========  =============
 
-NUM_COLLECTORS may take only a value whose modelled rate meets its target.
-Among those it is set after the first synthesis to bring the slice nearest
-22,000 cells. The start value is 4. The testbench's workload run measures the
-rate on the RTL of both revisions, and that figure is not yet run.
+A FIFO entry is counted for four cycles longer than its collector lives, so the
+output count, not the collectors, sets the rate. OUT_DEPTH = NUM_COLLECTORS + 3
+is the least depth that meets the target at three and at four collectors,
+because one entry less gives 0.642 and 0.757. One more cycle in the delivery
+path, such as a count compared without the registered pop or an output stage
+loaded a cycle later, gives 0.678 and 0.780.
+
+NUM_COLLECTORS may take only a value whose modelled rate meets its target, and
+among those it takes the one that brings the slice nearest 22,000 cells at the
+first synthesis. The slice synthesized to 33,758 cells at four collectors (run
+001) and to 26,469 at three (run 003), so NUM_COLLECTORS is 3. The testbench's
+workload run measures 0.750 operations per cycle at three collectors.
 
 7 Partition Port Budgets
 ========================
@@ -330,27 +375,32 @@ partition and a top unit. The flat timing of the whole block, with the built
 clock trees, checks these crossings together with the skew between partitions.
 
 The pin budgets of the top leave the times below inside the block. The die's
-north pins lie 75 ps of top wire from the slices' own north pins.
+north pins lie 75 ps of top wire from the slices' own north pins. The single
+res_valid pin feeds the four slices through a buffer tree of 150 ps, so the
+slices constrain res_valid with an input delay of 775 ps.
 
-==========  ===================================  ========
-Path        Split                                Inside
-==========  ===================================  ========
-op\_ in     pin to the top's input register      710 ps
-op_ready    top register to pin                  710 ps
-res\_ in    top 75 ps, slice 510 ps              585 ps
-res_credit  top register to pin                  585 ps
-opd\_ out   slice 585 ps, top 75 ps              660 ps
-hint\_ out  top register to pin                  610 ps
-rp\_        register port flip-flops on reg_clk  5,960 ps
-==========  ===================================  ========
+===========  ===================================  ========
+Path         Split                                Inside
+===========  ===================================  ========
+op\_ in      pin to the top's input register      710 ps
+op_ready     top register to pin                  710 ps
+res_data in  top 75 ps, slice 510 ps              585 ps
+res_valid    top 150 ps, slice 435 ps             585 ps
+res_credit   top register to pin                  585 ps
+opd\_ out    slice 585 ps, top 75 ps              660 ps
+hint\_ out   top register to pin                  610 ps
+rp\_         register port flip-flops on reg_clk  5,960 ps
+===========  ===================================  ========
 
-opd_ready is the timing exception. It arrives 550 ps after the clock edge,
-which leaves 1,250 - 550 - 40 = 660 ps from the pin. The top's buffer tree to
-the four slices takes 150 ps, so ordy_ready arrives at each slice pin at about
-700 ps and is constrained there with that input delay. The slice then has
-510 ps to steer the load enable of its output register stage. ordy_ready drives
-only that enable and the top's pop register, and no output depends on it
-combinationally.
+opd_ready is the timing exception. It arrives 550 ps after the clock edge, which
+leaves 660 ps behind the pin once the uncertainty is taken off. The slices
+constrain ordy_ready with an input delay of 700 ps, which allowed 150 ps for the
+top's buffer tree and leaves 510 ps to steer the load enable of the output
+register stage. With the opd_ready pin above the east end of slice 0, the built
+tree takes about 250 ps to slice 3 (run 007). The crossing still meets with
+60.4 ps to spare, because the slice's own path from ordy_ready takes 352 ps at
+SS (run 005). ordy_ready drives only that enable and the top's pop register,
+and no output depends on it combinationally.
 
 The other timing exceptions are these, each with its reason.
 
@@ -359,25 +409,56 @@ The other timing exceptions are these, each with its reason.
   buses are held stable while the synchronized control is sampled. Those paths
   carry a datapath-only maximum delay of one clk period instead of a false path,
   so the data settles before the control that samples it.
-* The raw rst_n and reg_rst_n pins gate the port outputs combinationally (section
-  12), and those paths carry a maximum delay of one clk period.
-* scan_en is held low in the functional mode and high in shift.
+* The raw rst_n pin gates op_ready, res_credit, opd_valid and hint_valid
+  combinationally (section 12), and those paths carry a maximum delay of one clk
+  period. The raw reg_rst_n pin gates rp_ack and is timed against reg_clk like
+  the rest of the register port, because one clk period cannot hold the port's
+  output budget. Into their synchronizers both pins carry one clk period.
+* scan_en is held low in the functional mode and high in shift, and it enters
+  the slices unregistered (section 3).
 
-8 Utilization
-=============
+8 Cells and Utilization
+=======================
+
+The table gives the standard cells of each level, without the macros, against
+the figures that the plan started from. The placed counts include the tap and
+end cap cells. The top's figures are its own logic, without the partitions.
+
+=========  ======  =========  ==========  ======  ===========  =======
+Level      Plan    Synthesis  Flip-flops  Placed  Utilization  Runs
+                                                  as placed
+=========  ======  =========  ==========  ======  ===========  =======
+orf_slice  22,000  26,469     6,396       31,620  60.2 %       003
+orf_sched  17,000  11,087     2,845       12,144  61.8 %       003
+orf        9,000   5,556      1,710       12,383               007
+=========  ======  =========  ==========  ======  ===========  =======
+
+With four slices the block holds 122,519 cells at synthesis and 151,007 as
+placed. The slice is larger than planned because of its storage. The plan
+estimated about 5,200 flip-flops, and the output FIFO with its output stage
+(seven words of 406 bits), the nine collector slots, the result buffer and the
+cache alone take about 5,800 of them. Every flip-flop is a DFFHQN, whose inverted
+output costs about one inverter. The scheduler and the top's own logic came out
+smaller than planned.
 
 Utilization is standard-cell area over the core area less the macros' area.
 Only that basis turns the final revision's 4 % more slice cells and 6 % more
-scheduler cells into its stated starting figures.
+scheduler cells into its starting figures. The final figures are estimates.
 
-=========  ====  =====  ====================================================
-Level      Base  Final  Derivation of the base figure (section 9.1)
-=========  ====  =====  ====================================================
-orf_slice  51 %  53 %   3,200 um² of cells over 9,700 - 3,370 um² of core
-orf_sched  55 %  58 %   2,090 um² of cells over 3,800 um² of core
-=========  ====  =====  ====================================================
+=========  ======  ===========  ==================================================
+Level      Base    Final        Derivation of the base figure (section 9.1)
+=========  ======  ===========  ==================================================
+orf_slice  51.0 %  about 53 %   4,116 um² of cells over 11,446 um² of core less
+                                3,370 um² of macros
+orf_sched  53.5 %  about 57 %   1,610 um² of cells over 3,011 um² of core
+=========  ======  ===========  ==================================================
 
-SLVT cells are at most 35 % of each level's cells.
+The slice's core is sized from its cell area at the base figure. The
+scheduler's core would be 67.7 um wide at the planned 55 %, but its north pins
+need a wider edge (section 9.1), so it starts lower.
+
+SLVT cells are at most 35 % of each level's cells. As placed they are 2.1 % of
+the slice's, 4.4 % of the scheduler's and 0.7 % of the top's own cells.
 
 9 Floorplan
 ===========
@@ -387,35 +468,46 @@ SLVT cells are at most 35 % of each level's cells.
 
 The die is a rectangle. The four slices stand in a row along the north edge,
 slice 0 at the west, each under its own operand and result pins. A south band
-holds the scheduler in the middle, so that its paths to slice 0 and slice 3 are
-equal. The top's intake queue and live table lie west of it near the operation
-pins, and the register port east of it near the south pins. A strip along the
-north edge holds the top's north port buffers, the opd_ready buffer tree, the
-result tag register, the credit register and the pop register.
+holds the scheduler in the middle, so that its distances to slice 0 and slice 3
+differ by one grid step. Every partition stands
+in orientation R0 with its north pins facing the die's north edge, on a
+placement grid that keeps its pins on the top's tracks.
 
-The sizes below are estimates to be replaced with the figures of the first
-synthesis.
+The top's own logic fills the channels and the south band. The placer puts the
+intake queue and live table against the scheduler's west pins, and the register
+port between the scheduler's east pins and the south pins. Regions for these
+units were tried and cost slack, because a region keeps out every other cell
+(run 007). Only a north strip region, 31.4 x 3.0 um between the data pins of
+slices 0 and 1, holds the 37 result tag, credit and pop registers together with
+the buffers of the tag, credit and ready pins.
 
-=============================  ======================  ===================================================
-Item                           Estimate                Derivation
-=============================  ======================  ===================================================
+The sizes below are those of the partitions' first placement (run 003) and the
+top's floorplan (run 006).
+
+=============================  ======================  ==================================================
+Item                           Size                    Derivation
+=============================  ======================  ==================================================
 Macro                          8.36 x 33.6 um          kit LEF, 281 um², pins on M4 along one long edge
-Slice macro area               3,370 um²               12 macros
-Slice cell area                3,200 um²               about 5,200 flip-flops and the crossbar
-Slice core                     96 x 101 um             width 4 x 8.36 + 2 x 31.3, height 3 x 33.6
-                                                       (374 rows of 0.27 um)
-Scheduler cell area            2,090 um²               about 0.12 um² per cell
-Scheduler core                 88 x 43.2 um            3,800 um², 160 rows set by its west pins
-Top's own area                 4,000 um²               sized for the final revision, 1,600 um² of it
-                                                       in a 4 um north strip
-Channel, slices to south band  12 um                   the limit, for the cmd\_ wires of two slices
-Channel, slice to slice        4 um
-Die                            about 400 x 160 um      width 4 x 96 + 3 x 4 + 4, height 4 + 101 + 12 + 43
-=============================  ======================  ===================================================
+Slice core                     113.35 x 100.98 um      four macro columns and two channels of 39.9 um,
+                                                       374 rows of 0.27 um for three macros
+Scheduler core                 69.71 x 43.20 um        width of its 652 north pins kept clear of the M5
+                                                       straps, 160 rows
+Slice placement grid           0.432 x 0.270 um        site, M5 pitch and row
+Scheduler placement grid       0.432 x 8.640 um        site, the M5, M4 and M6 pitches and row
+Side margin                    2.160 um                west of slice 0 and east of slice 3
+Channel, slice to slice        4.158 um                at least 4 um, on the grid
+Channel, slices to south band  11.880 um               at most 12 um, on the grid
+North strip                    4.050 um                4 um, rounded to the row
+Scheduler's south margin       8.640 um                at least 4 um, on the grid
+Die                            470.178 x 168.750 um    79,343 um², the side margins, four slices and
+                                                       three channels across, and the south margin,
+                                                       scheduler, channel, slice and north strip from
+                                                       south to north
+=============================  ======================  ==================================================
 
 The channel between the slices and the south band carries the cmd\_ copies of
-two slices on each side of the scheduler. It holds about 770 horizontal tracks
-on M2, M4 and M6, against 324 wires.
+two slices on each side of the scheduler, 326 wires. The layer pitches give it
+about 760 horizontal tracks on M2, M4 and M6.
 
 9.2 Slice
 ---------
@@ -430,6 +522,12 @@ channel. The result buffer and the cache sit at the north end of the channels
 next to the write pins, and the collectors, crossbar and output FIFO across the
 north part. Read data flows north and write data south.
 
+A global route of a placed slice, run outside the flow, had no overflow and
+used 33 % of the M2 to M6 resources. The router's own estimate still put 12.3 %
+of the area above what detailed routing can fill, worst beside the back-to-back
+macro pair near the command pins (run 003). Detailed routing will show whether
+that spot needs room.
+
 9.3 Pins
 --------
 
@@ -440,24 +538,38 @@ Level      Side   Pins                                                 Layer and
 =========  =====  ===================================================  ================
 orf_slice  north  opd_data, res_data, opd_valid, opd_warp, opd_id,     M5, 0.144 um
                   res_valid, ordy_ready (536)
-orf_slice  south  cmd_data (162), clk, rst_n, scan ports               M5, 0.288 um
-orf_sched  north  cmd_data (648)                                       M5, 0.096 um
+orf_slice  south  cmd_data (163), clk, rst_n, scan ports               M5, 0.288 um
+orf_sched  north  cmd_data (652)                                       M5, 0.096 um
 orf_sched  west   hint\_, iq\_, rtag\_, live_any, rel\_, cred_return,  M4, 0.096 um and
                   ordy_pop (681)                                       M6, 0.128 um
 orf_sched  east   cfg\_, stat\_                                        M4, 0.096 um
 orf_sched  south  clk, rst_n, scan ports                               M5, 0.288 um
-orf        north  opd\_, res\_ (2,113)                                 M5 and M7
-orf        west   clk, rst_n, op\_, hint\_ (79)                        M4 and M6
-orf        south  reg_clk, reg_rst_n, rp\_, scan\_ (96)                M5
+orf        north  opd_data, res_data (2,048)                           M5, 0.144 um
+orf        north  opd_valid, opd_warp, opd_id, opd_ready, res_valid,   M7, 0.192 um
+                  res_tag, res_credit (65)
+orf        west   clk, rst_n, op\_, hint\_ (79)                        M4, 0.096 um and
+                                                                       M6, 0.128 um
+orf        south  reg_clk, reg_rst_n, rp\_, scan\_ (96)                M5, 0.288 um
 =========  =====  ===================================================  ================
 
-A slice's north pins take 77 um of its edge. Its operand and result bits of one
-lane pair are interleaved, so the result and operand wires of a lane stay
-together. The scheduler's west pins give 18 pins per um, so its 681 west pins
-need 37 um of edge, and 160 rows leave margin for the corners. At the die's
-north edge the 512 data pins of slice k lie on M5 straight above the slice's
-own pins. The other 65 north pins lie on M7 at 0.192 um above the 22 um that
-slice 0's data pins leave free.
+A slice's north pins take 77 um of its edge. The result bits and the three
+operand sources of one lane are interleaved, so the result and operand wires of
+a lane stay together, and the control and id pins sit between lanes 1 and 2.
+The scheduler's west pins give 18 pins per um, so its 681 west pins need 37 um
+of edge, and 160 rows leave margin for the corners.
+
+At the die's north edge the 512 data pins of slice k lie on M5 straight above
+the slice's own pins. The 65 other north pins lie on M7 beside slice 0's data
+pins, split over the two stretches that those leave free. The 22 opd_valid,
+opd_warp and opd_id pins lie west of them, and the 43 opd_ready, res_valid,
+res_credit and res_tag pins east, nearer the die's middle, where the ready tree
+starts. The M7 pins keep 0.30 um from the M7 straps, so the grid keeps every
+rail via under the strap next to them (run 006).
+
+The west pins are centred on the scheduler. At the south edge scan_in[7:0] lie
+under slice 0's scan inputs, scan_out[7:0] and scan_en under the scheduler, and
+the register port with reg_clk, reg_rst_n and the pins of chain 8 east of the
+scheduler.
 
 10 Clocking
 ===========
@@ -499,45 +611,54 @@ The top is fed from a bump array whose pitch is derived here.
 * The top's share is 2.2 % of 0.63 V, or 13.9 mV. Half of it, 6.9 mV, is left
   for the lateral spread in M8 and M9, and the rest for M7, the via stacks and
   the top's own cells.
-* The densest load is a slice, 75 mW over 9,700 um², which is 12.3 uA per um²
-  at 0.63 V.
+* The densest load is a slice, 75 mW over its core (section 9.1), which is
+  10.4 uA per um² at 0.63 V.
 * The platform's RC table gives M7 12.5 ohm per um at 0.032 um width, or
   0.40 ohm per square, and M8 and M9 are taken as no better. Each rail's straps
   cover a quarter of each of M8 and M9, so the mesh is 1.6 ohm per square.
 * For a sheet fed at a square array of landings of pitch p, each a quarter of p
   wide, a finite-difference solution of one cell gives a largest drop of
   0.16 J R p².
-* So p² = 6.9 mV / (0.16 x 12.3 uA/um² x 1.6 ohm) = 2,200 um², and each rail's
-  bumps may be at most 47 um apart.
+* So p² = 6.9 mV / (0.16 x 10.4 uA/um² x 1.6 ohm) = 2,590 um², and each rail's
+  bumps may be at most 51 um apart.
 
-With VDD and VSS bumps in a checkerboard, the bump pitch is p / 1.41, or 33 um.
-The array is set at a 30 um pitch, which brings the lateral drop to 0.9 %. The
-IR figures of the first full runs replace this estimate, and the split is
-revisited only if one level fails while the other has room.
+With VDD and VSS bumps in a checkerboard, the bump pitch is p / 1.41, or 36 um.
+The array is set at a 30 um pitch, which brings the lateral drop to 0.8 %. The
+top's grid is built (run 006), but it has no supply pins of its own until the
+bumps are placed at sign-off, and no IR drop has been computed. The IR figures
+of the first full runs replace this estimate, and the split is revisited only if
+one level fails while the other has room.
 
 12 Resets and Scan
 ==================
 
 Each clock domain has its own active-low reset, asserted asynchronously at the
-pin and released through orf_reset_sync, two plain flip-flops. Every other
-flip-flop uses the synchronized reset synchronously, because no ASAP7 scan
+pin and released through orf_reset_sync, two plain flip-flops. The core reset
+is registered once more at each partition input, like every other partition
+signal, so the partitions leave reset one edge after the top's own units. Every
+other flip-flop uses the synchronized reset synchronously, because no ASAP7 scan
 flip-flop has an asynchronous reset, and only control flip-flops are reset. The
 top ANDs its registered op_ready, res_credit, opd_valid and hint_valid with the
 raw rst_n pin, and rp_ack with the raw reg_rst_n pin, so no port accepts a
 transfer from the moment its reset pin falls. These are the only combinational
-uses of the raw resets. The behaviour at the pins is specified in the Operand
-Register File Interface, section 8.
+uses of the raw resets. The gate holds a port closed only while the pin is low,
+so a reset pulse must last until the registered outputs behind it are cleared,
+which the partition register makes one edge longer for opd_valid. The minimum
+pulse and the behaviour at the pins are specified in the Operand Register File
+Interface, section 8.
 
 Scan uses the ASAP7 scan flip-flops (SDFH), swapped in after the floorplan and
 stitched by location after a first global placement. The RTL carries the scan
-ports and ties their outputs low. Each partition has eight chains on clk. At
-the top, chain i (0 to 7) runs from scan_in[i] through slices 0 to 3, the
-scheduler and the top's own clk flip-flops to scan_out[i], and chain 8 holds
-the reg_clk flip-flops. A clk chain holds about 3,000 flip-flops, an estimate.
-Shift runs at 100 MHz with a 2.5 ns port budget, and scan_en gets a buffer tree
-at every level. While scan_en is high the macro enables are low and the bank
-clock gates closed, so shifting neither writes the arrays nor turns all 24
-banks on at once.
+ports and ties their outputs low. Each partition has eight chains on clk, of 799
+or 800 flip-flops in a slice and 355 or 356 in the scheduler (run 003). At the
+top, chain i (0 to 7) runs from scan_in[i] through slices 0 to 3, the scheduler
+and 203 or 204 of the top's own clk flip-flops to scan_out[i], so a clk chain
+holds about 3,760 flip-flops. Chain 8 holds the 79 reg_clk flip-flops, and no
+chain ends on a synchronizer (run 007). Shift runs at 100 MHz with a 2.5 ns port
+budget. scan_en gets a buffer tree at every level, and it is not registered at
+the slice inputs (section 3). While scan_en is high the macro enables are low
+and the bank clock gates closed, so shifting neither writes the arrays nor turns
+all 24 banks on at once.
 
 13 Register Map
 ===============
@@ -546,8 +667,10 @@ The register port is a four-phase request and acknowledge handshake on reg_clk
 with 8-bit word addresses and 32-bit data. Seven registers are mapped. ID reads
 a fixed value, CTRL holds sleep_enable and idle_limit, STATUS shows the awake
 banks and an empty intake queue, OPS, REPLAYS and WAKES count events since the
-core reset, and SCRATCH is a free register. The full map, the handshake and the
-reset behaviour are in the Operand Register File Interface, sections 6 to 8.
+core reset, and SCRATCH is a free register. OPS counts operand sets delivered at
+opd\_, from the top's pop register, and not allocations. The full map, the
+handshake and the reset behaviour are in the Operand Register File Interface,
+sections 6 to 8.
 
 14 Revisions
 ============
@@ -572,41 +695,134 @@ freeze of the last-use encoding and is not yet written.
 15 Protocol Models
 ==================
 
-The bank, cache and result rules of section 5 are model-checked in Murphi at
-the smallest size at which requests collide. make model runs the models outside
-CI, and each counterexample becomes a test in tests/cases.
+15.1 Models
+-----------
 
-The pipeline model (model/orf_pipeline.m) steps the scheduler and the slices
-cycle by cycle with all their tables, the command delays of section 4 and only
-the stalls and bypasses stated here. It holds two collectors, three banks, two
-lanes, four register addresses in two warps, two cache entries, two result
-buffer entries, an output FIFO of two, an intake queue of four and a replay
-queue of two, with two operations and two results in flight. The sender of
-results has its own reset and credit count. The model checks the following.
+Three models check the scheduler's rules. The throughput model of section 6
+gives the rate of the collectors and the output FIFO. Two Murphi models cover
+the bank and cache messages (model/orf_messages.m) and the scheduler pipeline
+cycle by cycle (model/orf_pipeline.m), with the rules of sections 4 and 5. make
+model runs all of them outside CI, on four threads, in about five minutes, and
+they pass. The Operand Register File Models describe them in full.
 
-* Ownership. Each register has at most one cache entry, and no operation,
-  operand set or queue entry is dispatched or delivered twice.
-* Data. Every operand is the result that section 5.2 makes visible, or zero for
-  an invalid source. The cache holds every valid lane and the bank every clean
-  lane.
-* Order. Operand sets leave in allocation order and in each warp's order, and
-  an exit never passes a result of its warp.
-* Hazards. No bank is read or written asleep or granted before its wake
-  completes, no bank read meets a write of its row, at most two physical banks
-  start per cycle, and no credit is returned while the sender is in reset.
-* Deadlock. Once input stops, every operation and result completes.
+The table gives the size of each Murphi run and its cost.
 
-Each rule of section 5 can be switched off in the model to show that the checks
-find its failing case. The message model of the bank and cache messages, in
-which a message that a state does not expect is an error, is not yet written.
-Neither model has been run, and what each leaves out is not yet stated.
+============================  ========================================  =========  ========
+Model                         Size                                      States     Run time
+============================  ========================================  =========  ========
+orf_messages.m                2 registers, 2 banks, 2 lanes, 1 cache    4,684,473  68 s
+                              entry, 1 collector
+orf_pipeline.m, collide       3 banks, 4 registers, 2 lanes,            5,154,804  170 s
+                              2 collectors, 2 operations
+orf_pipeline.m, resource      as above with 1 collector, 3 operations   575,468    24 s
+                              and 1 result
+============================  ========================================  =========  ========
+
+The message model holds the scheduler's directory, result queue, replay queue,
+bank states and collector view, and the slice's banks, cache, result buffer,
+collectors and output FIFO. Commands reach the slice as one ordered stream and
+take effect at any later step, and a message that its receiver does not expect
+is an error. Arbitration and sleep are left free. It checks data, ownership,
+order and progress. It leaves out timing, order across warps, hints and wake
+staging, returns a credit at the buffer's pop and the output count at delivery.
+
+The pipeline model runs one clock edge per rule and holds the top's registers,
+the scheduler's tables with the intake head, countdowns, wake sequencer and
+output count, and the slice's command registers, banks, cache, buffers, slots
+and output FIFO. Lane 0 stands for slices 0 and 1, lane 1 for slices 2 and 3.
+The collide configuration makes requests meet, and the resource configuration
+makes allocation wait for a collector and for the output count. The sender
+leaves reset two cycles after the block, and CREDIT_DELAY is 2. Besides the
+message model's checks it checks the following.
+
+* No operation is dispatched twice, and every one is delivered exactly once, in
+  allocation order and in each warp's arrival order.
+* Operands land three edges after their grant in the collector that asked for
+  them, and the FIFO entry is written with every operand present.
+* A woken bank is granted four cycles after its wake command, every macro access
+  finds its awake flags set, and at most two physical banks start in a cycle.
+* No bank read meets a write-back of its row, and no exit passes a result of its
+  warp.
+* Every replay hint is exact, and no credit reaches the sender in reset.
+* Once inputs stop, every operation and result completes within 64 cycles.
+
+The pipeline model leaves out the register port, scan and every reset but the
+credit start-up, the final revision's release, stalls at a full operation port,
+hint saturation, LRU order among several entries and the write-back choice among
+several dirty entries. It runs sleep with an idle limit of one cycle and gives
+the live table one register stage less than the block. Progress is not checked
+while inputs keep arriving.
+
+15.2 Variants and cases
+-----------------------
+
+Each rule can be replaced by a faulty variant, or a check made stricter, by a
+constant that is false in the models. make model-faults runs all 20 variants,
+requires each to fail, and writes each counterexample as a directed case in
+tests/cases. The cases and their failures are listed below.
+
+==========================  ============  ========================  ===============================================
+Case                        Model         Variant                   Failure
+==========================  ============  ========================  ===============================================
+arrival_order               pipeline      CHECK_ARRIVAL_ORDER       delivery out of arrival order
+replay_bank_sleep           pipeline      FAULT_REPLAY_DEMAND       replay hint does not match the bank wake
+partial_read_writeback      pipeline      FAULT_SAME_CYCLE_WB       bank read and write-back of one row in a cycle
+credit_in_reset             pipeline      FAULT_CREDIT_EARLY        credit returned while the sender is in reset
+merge_during_writeback      pipeline      FAULT_MERGE_CLEAN         bank does not hold every clean lane
+exit_behind_result          pipeline      FAULT_EXIT_EARLY          exit passes a result of its warp
+read_behind_result          pipeline      FAULT_PENDING_READ        operand is not the visible result
+partial_lanes               pipeline      FAULT_PARTIAL_HIT         operand is not the visible result
+intake_double_dispatch      pipeline      FAULT_TOP_HEAD            operation dispatched twice
+wake_staging                pipeline      FAULT_WAKE_SPACING        more than two physical banks start in a cycle
+wake_four_cycles            pipeline      FAULT_WAKE_EARLY          grant before the wake completes
+operand_landing             pipeline      FAULT_DONE_EARLY          collector done before allocation
+intake_depth                pipeline      INTAKE_DEPTH = 3          operation dispatched twice
+message_replay_sleep        message       FAULT_REPLAY_DEMAND       bank woken twice for one replayed operation
+message_writeback_mask      message       FAULT_WB_ALL_LANES        bank does not hold every clean lane
+message_lane_mask           message       FAULT_NO_LANE_MASK        operand is not the visible result
+message_exit                message       FAULT_EXIT_EARLY          exit passes a result of its warp
+message_collector_reuse     message       FAULT_FREE_EARLY          allocation of an active collector
+message_dirty_read          message       FAULT_WB_WHILE_READ       operand is not the visible result
+message_credit              message       FAULT_CREDIT_EARLY        result buffer overflow
+==========================  ============  ========================  ===============================================
+
+intake_depth runs in the resource configuration and every other pipeline case in
+the collide configuration. The pipeline model's drain check also fails when the
+replay hint check is taken out of FAULT_REPLAY_DEMAND, and the message model's
+progress check fails when write-backs are disabled and a bank may always idle.
+
+15.3 Points settled
+-------------------
+
+The rules of sections 4 and 5 pass both models, which settle these points.
+
+1. Delivery follows allocation order, and arrival order holds only within a
+   warp (section 4).
+2. The scheduler's own intake head needs at least four queue slots
+   (section 4).
+3. The output count must be compared less the registered pop, and at
+   OUT_DEPTH = NUM_COLLECTORS + 3 the count, not the collectors, limits the
+   rate (section 6).
+4. A credit may be returned when its result is commanded (section 5.5).
+5. A collector freed one cycle after its last grant also passes, because its
+   slots are read at the FIFO write before the next operand lands. It gives no
+   higher rate while the output count limits, so the collector stays busy three
+   cycles.
+6. The sleep condition of no grant or write-back in the same cycle follows from
+   demand, since every grant and write-back serves demand in that cycle. The
+   pipeline model passes without it, and it stays only as a guard.
+7. The models take the idle count as cycles without a grant or write-back, and
+   update the LRU order on result writes only. The RTL also counts a cache read
+   as a use, which changes only which clean entry is evicted. The write-back
+   order remains open (section 5.1).
 
 16 Verification and Status
 ==========================
 
 The top-level testbench is written from this specification and the Operand
 Register File Interface, apart from the RTL. Each run below is selected by the
-plusarg ``+test=NAME``.
+plusarg ``+test=NAME``. Every run checks each operand set against a reference
+model, and delivery exactly once in allocation order and in each warp's order.
 
 ===========  =====================================================================
 Run          Content
@@ -627,12 +843,32 @@ credit       initial credits after reset, with the sender counting from zero
 wb_hazard    reads of partial dirty entries meeting their write-back
 ===========  =====================================================================
 
+All twelve runs pass on the base RTL with three collectors. The testbench does
+not yet replay the directed cases of tests/cases, and the Operand Register File
+Design Review names the run that covers the rule of each case.
+
 Sign-off uses the installed command with one configuration per level and
 revision. The project's own scripts cover flat timing across the hierarchy,
 insertion delay and skew, utilization and channels, the SLVT share, scan shift
 through every chain, the four-state reset simulation and the final revision's
 frozen macro placement.
 
-The RTL is not frozen. No synthesis, placement or sign-off run has been made,
-so the cell counts, sizes and IR figures above are estimates, and every
-measured figure is not yet run.
+The runs made so far are recorded in runs/, one record per run, as follows.
+
+=====  ====================================================================
+Run    Content
+=====  ====================================================================
+001    first synthesis of both partitions, at four collectors
+002    slice placement stopped by end caps under the pin edge blockages
+003    both partitions placed with scan and the project's constraints
+004    the CI path stopped by each of four faults put in
+005    abstracts and timing views of the placed partitions
+006    the top's outline, pins and power grid
+007    the top synthesized and placed against the partitions' views
+=====  ====================================================================
+
+The RTL freeze is not declared. The clock trees, routing, the partitions'
+views from routed blocks, flat timing, hold at the FF corner, DRC, IR drop,
+power, the equivalence of the top's netlist and sign-off are not yet run. The
+timing, IR and power figures above therefore rest on ideal clocks or on
+estimates. The final revision's RTL is not yet written.
