@@ -1,0 +1,340 @@
+// ============================================================================
+// orf_stim_pkg.sv  Warp scheduler and result sender of the testbench
+// ============================================================================
+
+package orf_stim_pkg;
+
+  import orf_pkg::*;
+  import orf_ref_pkg::*;
+
+  // --------------------------------------------------------------------------
+  // One result on its way to res_
+  // --------------------------------------------------------------------------
+
+  class orf_result;
+    int                     warp;
+    int                     number;
+    lanes_t                 lanes;
+    logic [RESULT_BITS-1:0] data;
+    logic [13:0]            reserved;
+    longint                 due;
+
+    function logic [39:0] tag();
+      logic [39:0] word;
+      word = '0;
+      word[TAG_WARP_LSB +: WARP_W] = warp[WARP_W-1:0];
+      word[TAG_REG_LSB +: REG_W] = number[REG_W-1:0];
+      word[TAG_LANES_LSB +: LANES] = lanes;
+      word[39:26] = reserved;
+      return word;
+    endfunction
+  endclass
+
+  // --------------------------------------------------------------------------
+  // Result sender
+  // --------------------------------------------------------------------------
+
+  class orf_result_sender;
+    int        credits;
+    orf_result scheduled [$];
+    orf_result directed [$];
+    int        send_percent;
+
+    function new();
+      send_percent = 100;
+      clear();
+    endfunction
+
+    function void clear();
+      credits = 0;
+      scheduled.delete();
+      directed.delete();
+    endfunction
+
+    function int queued();
+      return scheduled.size() + directed.size();
+    endfunction
+
+    // results ready to leave but held back for want of credits
+    function int waiting_results(input longint cycle);
+      int count;
+      count = 0;
+      foreach (scheduled[i])
+        if (scheduled[i].due <= cycle)
+          count++;
+      return count;
+    endfunction
+
+    // Directed results go first and in order, then returned results by due cycle.
+    function orf_result pick(input longint cycle, input orf_random random);
+      int        best;
+      orf_result chosen;
+      if (credits == 0)
+        return null;
+      if (send_percent < 100 && !random.chance(send_percent))
+        return null;
+      if (directed.size() > 0 && directed[0].due <= cycle) begin
+        chosen = directed.pop_front();
+        credits--;
+        return chosen;
+      end
+      best = -1;
+      foreach (scheduled[i])
+        if (scheduled[i].due <= cycle && (best < 0 || scheduled[i].due < scheduled[best].due))
+          best = i;
+      if (best < 0)
+        return null;
+      chosen = scheduled[best];
+      scheduled.delete(best);
+      credits--;
+      return chosen;
+    endfunction
+  endclass
+
+  // --------------------------------------------------------------------------
+  // Warp scheduler
+  // --------------------------------------------------------------------------
+
+  // Never issues a read of a register whose result has not been offered at
+  // res_ (a result offered in the same cycle is accepted at the same edge,
+  // which the block must honour), and issues a warp's exit only after all of
+  // that warp's results have been accepted. Issue stops while held, which
+  // the bench sets when too many results wait for credits.
+  class orf_warp_scheduler;
+    orf_random      random;
+    int             unsent [ADDRESSES];
+    int             owed [WARPS];
+    int             open_ops [WARPS];
+    bit             retiring [WARPS];
+    bit             exiting [WARPS];
+    int             exits_issued;
+    int             next_id;
+    orf_operation   directed [$];
+
+    // traffic knobs
+    bit             enabled;
+    int             offer_percent;
+    logic [WARPS-1:0] warp_mask;
+    int             valid_percent;
+    int             register_span;
+    bit             results_on;
+    int             partial_percent;
+    int             delay_low;
+    int             delay_high;
+    int             budget;
+    bit             held;
+
+    function new(input orf_random source);
+      random = source;
+      next_id = 0;
+      exits_issued = 0;
+      enabled = 0;
+      offer_percent = 100;
+      warp_mask = '1;
+      valid_percent = 100;
+      register_span = REGS;
+      results_on = 1;
+      partial_percent = 0;
+      delay_low = 8;
+      delay_high = 24;
+      budget = -1;
+      held = 0;
+      clear();
+    endfunction
+
+    function void clear();
+      for (int a = 0; a < ADDRESSES; a++)
+        unsent[a] = 0;
+      for (int w = 0; w < WARPS; w++) begin
+        owed[w] = 0;
+        open_ops[w] = 0;
+        retiring[w] = 0;
+        exiting[w] = 0;
+      end
+      directed.delete();
+    endfunction
+
+    function bit readable(input int warp, input int number);
+      return unsent[address(warp, number)] == 0;
+    endfunction
+
+    function bit idle();
+      for (int w = 0; w < WARPS; w++)
+        if (owed[w] != 0 || open_ops[w] != 0)
+          return 0;
+      return directed.size() == 0;
+    endfunction
+
+    // uniform draw among the registers with no result outstanding
+    function int draw_readable(input int warp);
+      int number;
+      repeat (16) begin
+        number = random.below(register_span);
+        if (readable(warp, number))
+          return number;
+      end
+      return -1;
+    endfunction
+
+    function orf_operation build(input int warp, input bit exit_op);
+      orf_operation op;
+      int           number;
+      op = new();
+      op.warp = warp;
+      op.exit_op = exit_op;
+      op.reserved = random.word();
+      for (int s = 0; s < SOURCES; s++) begin
+        op.source[s] = random.below(REGS);
+        op.source_valid[s] = 0;
+        if (random.chance(valid_percent)) begin
+          number = draw_readable(warp);
+          if (number >= 0) begin
+            op.source[s] = number;
+            op.source_valid[s] = 1;
+          end
+        end
+      end
+      op.destination = -1;
+      if (results_on && !exit_op)
+        op.destination = draw_readable(warp);
+      return op;
+    endfunction
+
+    // bookkeeping of an operation put on op_, generated or directed
+    function void issue(input orf_operation op);
+      op.id = next_id;
+      next_id = (next_id + 1) % (1 << ID_W);
+      open_ops[op.warp]++;
+      if (op.destination >= 0) begin
+        unsent[address(op.warp, op.destination)]++;
+        owed[op.warp]++;
+      end
+      if (op.exit_op) begin
+        exiting[op.warp] = 1;
+        exits_issued++;
+      end
+    endfunction
+
+    function orf_operation next();
+      orf_operation op;
+      int           choices [$];
+      int           warp;
+      if (directed.size() > 0) begin
+        op = directed[0];
+        for (int s = 0; s < SOURCES; s++)
+          if (op.source_valid[s] && !readable(op.warp, op.source[s]))
+            return null;
+        if (op.exit_op && owed[op.warp] != 0)
+          return null;
+        void'(directed.pop_front());
+        issue(op);
+        return op;
+      end
+      for (int w = 0; w < WARPS; w++) begin
+        if (retiring[w] && !exiting[w] && owed[w] == 0) begin
+          op = build(w, 1);
+          issue(op);
+          return op;
+        end
+      end
+      if (!enabled || held)
+        return null;
+      if (budget == 0)
+        return null;
+      if (offer_percent < 100 && !random.chance(offer_percent))
+        return null;
+      for (int w = 0; w < WARPS; w++)
+        if (warp_mask[w] && !retiring[w] && !exiting[w])
+          choices.push_back(w);
+      if (choices.size() == 0)
+        return null;
+      warp = choices[random.below(choices.size())];
+      op = build(warp, 0);
+      issue(op);
+      if (budget > 0)
+        budget--;
+      return op;
+    endfunction
+
+    function void result_offered(input orf_result result);
+      unsent[address(result.warp, result.number)]--;
+    endfunction
+
+    function void result_accepted(input orf_result result);
+      owed[result.warp]--;
+    endfunction
+
+    // A warp slot takes a new occupant once its exit has left.
+    function void delivered(input orf_operation op);
+      open_ops[op.warp]--;
+      if (op.exit_op) begin
+        exiting[op.warp] = 0;
+        retiring[op.warp] = 0;
+      end
+    endfunction
+
+    function orf_result make_result(input int warp, input int number, input lanes_t lanes,
+                                    input longint due);
+      orf_result result;
+      result = new();
+      result.warp = warp;
+      result.number = number;
+      result.lanes = lanes;
+      result.data = random.lanes_data();
+      result.reserved = random.word();
+      result.due = due;
+      return result;
+    endfunction
+
+    function lanes_t draw_lanes();
+      lanes_t lanes;
+      if (!random.chance(partial_percent))
+        return '1;
+      case (random.below(4))
+        0: lanes = lanes_t'(1) << random.below(LANES);
+        1: lanes = lanes_t'(4'hF) << (4 * random.below(SLICES));
+        default: lanes = lanes_t'(random.word());
+      endcase
+      if (lanes == '0)
+        lanes = lanes_t'(1) << random.below(LANES);
+      return lanes;
+    endfunction
+
+    // result of a delivered operation, 8 to 24 cycles after its operands
+    function orf_result returned_result(input orf_operation op, input longint cycle);
+      if (op.destination < 0)
+        return null;
+      return make_result(op.warp, op.destination, draw_lanes(),
+                         cycle + random.between(delay_low, delay_high));
+    endfunction
+
+    // result with no operation of its own, counted as owed until accepted
+    function orf_result direct_result(input int warp, input int number, input lanes_t lanes);
+      orf_result result;
+      result = make_result(warp, number, lanes, 0);
+      unsent[address(warp, number)]++;
+      owed[warp]++;
+      return result;
+    endfunction
+
+    function orf_operation direct_op(input int warp, input int source0, input int source1,
+                                     input int source2, input bit exit_op);
+      orf_operation op;
+      int           picked [SOURCES];
+      picked[0] = source0;
+      picked[1] = source1;
+      picked[2] = source2;
+      op = new();
+      op.warp = warp;
+      op.exit_op = exit_op;
+      op.reserved = random.word();
+      for (int s = 0; s < SOURCES; s++) begin
+        op.source_valid[s] = picked[s] >= 0;
+        op.source[s] = picked[s] >= 0 ? picked[s] : random.below(REGS);
+      end
+      op.destination = -1;
+      return op;
+    endfunction
+  endclass
+
+endpackage

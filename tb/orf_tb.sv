@@ -1,0 +1,2010 @@
+// ============================================================================
+// orf_tb.sv  Self-checking top-level testbench of the register file
+// ============================================================================
+
+module orf_tb;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import orf_pkg::*;
+  import orf_ref_pkg::*;
+  import orf_stim_pkg::*;
+
+  // --------------------------------------------------------------------------
+  // Pins
+  // --------------------------------------------------------------------------
+
+  logic           clk            = 1'b0;
+  logic           rst_n          = 1'b0;
+  logic           reg_clk        = 1'b0;
+  logic           reg_rst_n      = 1'b0;
+  logic           op_valid_q     = 1'b0;
+  logic [63:0]    op_data        = '0;
+  logic           opd_ready      = 1'b0;
+  logic           res_valid_q    = 1'b0;
+  logic [39:0]    res_tag        = '0;
+  logic [511:0]   res_data       = '0;
+  logic           rp_req         = 1'b0;
+  logic           rp_write       = 1'b0;
+  logic [7:0]     rp_addr        = '0;
+  logic [31:0]    rp_wdata       = '0;
+  logic           scan_en        = 1'b0;
+  logic [8:0]     scan_in        = '0;
+  logic           sender_release = 1'b1;
+
+  wire            op_valid;
+  wire            op_ready;
+  wire            hint_valid;
+  wire [4:0]      hint_warp;
+  wire [4:0]      hint_delay;
+  wire            opd_valid;
+  wire [4:0]      opd_warp;
+  wire [15:0]     opd_id;
+  wire [1535:0]   opd_data;
+  wire            res_valid;
+  wire            res_credit;
+  wire            rp_ack;
+  wire [31:0]     rp_rdata;
+  wire [8:0]      scan_out;
+  wire            sender_rst_n;
+
+  // The operation source and the result sender are reset with the block, so
+  // their valid drops as soon as rst_n falls.
+  assign sender_rst_n = rst_n & sender_release;
+  assign op_valid     = op_valid_q & rst_n;
+  assign res_valid    = res_valid_q & sender_rst_n;
+
+  orf dut (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .reg_clk    (reg_clk),
+    .reg_rst_n  (reg_rst_n),
+    .op_valid   (op_valid),
+    .op_data    (op_data),
+    .op_ready   (op_ready),
+    .hint_valid (hint_valid),
+    .hint_warp  (hint_warp),
+    .hint_delay (hint_delay),
+    .opd_valid  (opd_valid),
+    .opd_warp   (opd_warp),
+    .opd_id     (opd_id),
+    .opd_data   (opd_data),
+    .opd_ready  (opd_ready),
+    .res_valid  (res_valid),
+    .res_tag    (res_tag),
+    .res_data   (res_data),
+    .res_credit (res_credit),
+    .rp_req     (rp_req),
+    .rp_write   (rp_write),
+    .rp_addr    (rp_addr),
+    .rp_wdata   (rp_wdata),
+    .rp_ack     (rp_ack),
+    .rp_rdata   (rp_rdata),
+    .scan_en    (scan_en),
+    .scan_in    (scan_in),
+    .scan_out   (scan_out)
+  );
+
+  // --------------------------------------------------------------------------
+  // Run settings and clocks
+  // --------------------------------------------------------------------------
+
+  localparam int  ERROR_LIMIT    = 10;
+  localparam int  STUCK_LIMIT    = 2000;
+  localparam int  RP_TIMEOUT     = 40;
+  localparam real REG_PERIOD_NS  = 10.0;
+
+  // reg_clk edges lie 0.175 ns after a clk edge at 1.25 ns, never on one
+  localparam real REG_PHASE_NS   = 3.3;
+
+  real    period_ns = 1.25;
+  int     seed      = 1;
+  string  test_name = "workload";
+  int     run_limit = 40000;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  initial begin
+    #(REG_PHASE_NS);
+    forever #(REG_PERIOD_NS / 2.0) reg_clk = ~reg_clk;
+  end
+
+  // --------------------------------------------------------------------------
+  // Bench state
+  // --------------------------------------------------------------------------
+
+  orf_random         random;
+  orf_register_file  registers;
+  orf_scoreboard     board;
+  orf_regport_model  regmodel;
+  orf_warp_scheduler scheduler;
+  orf_result_sender  sender;
+  orf_operation      op_current;
+  orf_result         res_current;
+
+  initial begin
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("test=%s", test_name));
+    random    = new(64'(seed));
+    registers = new();
+    board     = new();
+    regmodel  = new();
+    scheduler = new(random);
+    sender    = new();
+    op_current  = null;
+    res_current = null;
+  end
+
+  longint      cycle               = 0;
+  int          core_since          = 0;
+  bit          core_closed         = 1'b1;
+  int          reg_since           = 0;
+  int          reg_low_edges       = 0;
+  bit          reg_closed          = 1'b1;
+  int          errors              = 0;
+
+  // credits
+  int          credit_balance      = 0;
+  int          credits_lost        = 0;
+  int          first_credit_since  = 0;
+  int          credits_since_reset = 0;
+  int          last_credit_since   = 0;
+  bit          credits_in_a_row    = 1'b1;
+  longint      results_accepted    = 0;
+  longint      result_lateness_max = 0;
+  longint      window_results      = 0;
+  longint      credit_loop_sum     = 0;
+  longint      credit_loop_count   = 0;
+  longint      credit_loop_max     = 0;
+  longint      result_cycles [$];
+
+  // operations
+  longint      ops_since_reset     = 0;
+  longint      hints_since_reset   = 0;
+  int          first_accept_since  = 0;
+  longint      op_refused          = 0;
+  longint      same_edge_reads     = 0;
+  int          exits_right_after   = 0;
+  int          exits_accepted      = 0;
+  longint      last_result_cycle [WARPS];
+  longint      latency_max         = 0;
+  int          latency_limit       = 0;
+  int          result_queue        = 32;
+  int          stuck               = 0;
+
+  // held operand set
+  bit          held_valid          = 1'b0;
+  logic [4:0]  held_warp           = '0;
+  logic [15:0] held_id             = '0;
+  logic [1535:0] held_data       = '0;
+
+  // opd_ready pattern
+  int          stall_percent       = 0;
+  int          stall_min           = 1;
+  int          stall_max           = 4;
+  int          stall_left          = 0;
+  bit          ready_forced_low    = 1'b0;
+
+  // throughput window
+  bit          window_open         = 1'b0;
+  longint      window_ops          = 0;
+  longint      window_cycles       = 0;
+
+  // register port
+  bit          ack_seen            = 1'b0;
+  logic [31:0] ack_rdata           = '0;
+  bit          ack_forbidden       = 1'b0;
+  longint      access_start        = 0;
+  longint      access_end          = 0;
+
+  // hints and deliveries seen by directed steps
+  int          hint_warps [$];
+  int          hint_delays [$];
+  longint      hint_cycles [$];
+  longint      last_delivery       = 0;
+
+  initial begin
+    for (int w = 0; w < WARPS; w++)
+      last_result_cycle[w] = -100;
+  end
+
+  // --------------------------------------------------------------------------
+  // Reporting
+  // --------------------------------------------------------------------------
+
+  function automatic void error(input string text);
+    errors++;
+    $display("ERROR cycle %0d: %s", cycle, text);
+    if (errors >= ERROR_LIMIT) begin
+      $display("BENCH FAIL: %0d errors in run %s", errors, test_name);
+      $finish;
+    end
+  endfunction
+
+  function automatic void note(input string text);
+    $display("cycle %0d: %s", cycle, text);
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Clock cycle: transfers, checks and the next inputs
+  // --------------------------------------------------------------------------
+
+  function automatic void lose_core_state();
+    board.clear();
+    scheduler.clear();
+    sender.clear();
+    registers.forget_all();
+    regmodel.core_reset();
+    op_current          = null;
+    res_current         = null;
+    credit_balance      = 0;
+    held_valid          = 1'b0;
+    stuck               = 0;
+    ops_since_reset     = 0;
+    hints_since_reset   = 0;
+    first_credit_since  = 0;
+    first_accept_since  = 0;
+    credits_since_reset = 0;
+    last_credit_since   = 0;
+    credits_in_a_row    = 1'b1;
+    result_cycles.delete();
+  endfunction
+
+  function automatic bit next_ready();
+    if (ready_forced_low)
+      return 1'b0;
+    if (stall_left > 0) begin
+      stall_left--;
+      return 1'b0;
+    end
+    if (stall_percent > 0 && random.chance(stall_percent)) begin
+      stall_left = random.between(stall_min, stall_max) - 1;
+      return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  always @(posedge clk) begin : cycle_step
+    orf_operation op;
+    orf_result    result;
+    bit           delivered_now;
+    int           accepted_address;
+    longint       latency;
+
+    cycle++;
+    if (!rst_n)
+      core_since = 0;
+    else if (core_since < 1_000_000)
+      core_since++;
+    core_closed = !rst_n || core_since <= 3;
+
+    // ports closed from rst_n falling to the third edge after it rises
+    if (core_closed && (op_ready !== 1'b0 || res_credit !== 1'b0 || opd_valid !== 1'b0 || hint_valid !== 1'b0))
+      error($sformatf("port open in core reset: op_ready %b res_credit %b opd_valid %b hint_valid %b (%0d edges after release)",
+                      op_ready, res_credit, opd_valid, hint_valid, core_since));
+
+    if (!rst_n) begin
+      lose_core_state();
+      op_valid_q  <= 1'b0;
+      res_valid_q <= 1'b0;
+    end
+    else begin
+
+      // result accepted
+      accepted_address = -1;
+      if (res_valid) begin
+        credit_balance--;
+        if (credit_balance < 0)
+          error("res_valid without a credit");
+        if (res_current == null) begin
+          error("res_valid with no result behind it");
+        end
+        else begin
+          accepted_address = address(res_current.warp, res_current.number);
+          registers.apply(res_current.warp, res_current.number, res_current.lanes, res_current.data);
+          board.result_arrived(res_current.warp, res_current.number, res_current.lanes, res_current.data);
+          scheduler.result_accepted(res_current);
+          last_result_cycle[res_current.warp] = cycle;
+          results_accepted++;
+          if (window_open)
+            window_results++;
+          result_cycles.push_back(cycle);
+        end
+      end
+
+      // credit returned
+      if (res_credit) begin
+        credits_since_reset++;
+        if (first_credit_since == 0)
+          first_credit_since = core_since;
+        else if (credits_since_reset <= RESULT_DEPTH && core_since != last_credit_since + 1)
+          credits_in_a_row = 1'b0;
+        last_credit_since = core_since;
+        if (credits_since_reset > RESULT_DEPTH && result_cycles.size() > 0) begin
+          latency = cycle - result_cycles.pop_front();
+          credit_loop_sum += latency;
+          credit_loop_count++;
+          if (latency > credit_loop_max)
+            credit_loop_max = latency;
+        end
+        if (sender_rst_n) begin
+          credit_balance++;
+          sender.credits++;
+          if (credit_balance > RESULT_DEPTH)
+            error($sformatf("sender holds %0d credits, more than the %0d result entries", credit_balance, RESULT_DEPTH));
+        end
+        else begin
+          credits_lost++;
+        end
+      end
+
+      // operation accepted
+      if (op_valid && op_ready) begin
+        op = op_current;
+        if (op == null) begin
+          error("op_valid with no operation behind it");
+        end
+        else begin
+          if (op.exit_op && scheduler.owed[op.warp] != 0)
+            error($sformatf("interface rule broken by the bench: exit of warp %0d accepted with %0d results outstanding",
+                            op.warp, scheduler.owed[op.warp]));
+          if (accepted_address >= 0 && op.reads(accepted_address))
+            same_edge_reads++;
+          board.accept(op, registers, cycle);
+          if (op.exit_op) begin
+            registers.release_warp(op.warp);
+            exits_accepted++;
+            if (cycle - last_result_cycle[op.warp] == 1)
+              exits_right_after++;
+          end
+          if (first_accept_since == 0)
+            first_accept_since = core_since;
+          op_current = null;
+        end
+      end
+      if (op_valid && !op_ready)
+        op_refused++;
+
+      // operand set delivered
+      delivered_now = 1'b0;
+      if (opd_valid && opd_ready && !core_closed) begin
+        delivered_now = 1'b1;
+        op = board.deliver(int'(opd_warp), int'(opd_id), opd_data, cycle);
+        if (board.message != "")
+          error(board.message);
+        if (op != null) begin
+          scheduler.delivered(op);
+          result = scheduler.returned_result(op, cycle);
+          if (result != null)
+            sender.scheduled.push_back(result);
+          latency = cycle - op.accept_cycle;
+          if (latency > latency_max)
+            latency_max = latency;
+          if (latency_limit > 0 && latency > latency_limit)
+            error($sformatf("operand set %s took %0d cycles, limit %0d", op.describe(), latency, latency_limit));
+          ops_since_reset++;
+          last_delivery = cycle;
+          if (window_open)
+            window_ops++;
+        end
+      end
+
+      // an offered operand set stays until taken
+      if (held_valid && !core_closed) begin
+        if (opd_valid !== 1'b1 || opd_warp !== held_warp || opd_id !== held_id || opd_data !== held_data)
+          error($sformatf("operand set id %0d changed or withdrawn while opd_ready was low", held_id));
+      end
+      held_valid = opd_valid && !opd_ready && !core_closed;
+      held_warp  = opd_warp;
+      held_id    = opd_id;
+      held_data  = opd_data;
+
+      // replay hint
+      if (hint_valid && !core_closed) begin
+        hints_since_reset++;
+        hint_warps.push_back(int'(hint_warp));
+        hint_delays.push_back(int'(hint_delay));
+        hint_cycles.push_back(cycle);
+        if (!board.hint(int'(hint_warp), int'(hint_delay), cycle))
+          error(board.message);
+      end
+
+      // progress
+      if (delivered_now || board.waiting.size() == 0 || !opd_ready)
+        stuck = 0;
+      else
+        stuck++;
+      if (stuck == STUCK_LIMIT)
+        error($sformatf("no operand set for %0d cycles with opd_ready high and %0d operations waiting",
+                        STUCK_LIMIT, board.waiting.size()));
+      if (window_open)
+        window_cycles++;
+
+      // next result
+      result = null;
+      if (sender_rst_n)
+        result = sender.pick(cycle, random);
+      res_current = result;
+      if (result != null) begin
+        if (result.due > 0 && cycle - result.due > result_lateness_max)
+          result_lateness_max = cycle - result.due;
+        scheduler.result_offered(result);
+        res_valid_q <= 1'b1;
+        res_tag     <= result.tag();
+        res_data    <= result.data;
+      end
+      else begin
+        res_valid_q <= 1'b0;
+      end
+
+      // Finished results wait in the execution units for credits. Once
+      // result_queue of them wait, issue of new operations stops.
+      scheduler.held = result_queue > 0 && sender.waiting_results(cycle) >= result_queue;
+
+      // next operation, from the first cycle after the reset interval
+      if (op_current == null && core_since >= 3) begin
+        op = scheduler.next();
+        op_current = op;
+        if (op != null) begin
+          op_valid_q <= 1'b1;
+          op_data    <= op.encode();
+        end
+        else begin
+          op_valid_q <= 1'b0;
+        end
+      end
+    end
+
+    opd_ready <= next_ready();
+  end
+
+  // --------------------------------------------------------------------------
+  // Ports close at once when a reset pin falls
+  // --------------------------------------------------------------------------
+
+  always @(negedge rst_n) begin
+    #0.05;
+    if (op_ready !== 1'b0 || res_credit !== 1'b0 || opd_valid !== 1'b0 || hint_valid !== 1'b0)
+      error("port still open 50 ps after rst_n fell");
+  end
+
+  always @(negedge reg_rst_n) begin
+    #0.05;
+    if (rp_ack !== 1'b0)
+      error("rp_ack still high 50 ps after reg_rst_n fell");
+  end
+
+  // --------------------------------------------------------------------------
+  // Register port monitor
+  // --------------------------------------------------------------------------
+
+  always @(posedge reg_clk) begin : regport_monitor
+    if (!reg_rst_n) begin
+      reg_since = 0;
+      if (reg_low_edges < 1000)
+        reg_low_edges++;
+    end
+    else if (reg_since < 1000) begin
+      reg_since++;
+    end
+    reg_closed = !reg_rst_n || reg_since <= 3;
+    if (!reg_closed)
+      reg_low_edges = 0;
+
+    if (reg_closed && rp_ack !== 1'b0)
+      error($sformatf("rp_ack high in register port reset (%0d edges after release)", reg_since));
+    if (reg_closed && reg_low_edges >= 4 && rp_rdata !== '0)
+      error($sformatf("rp_rdata %08h during register port reset", rp_rdata));
+    if (ack_forbidden && rp_ack)
+      error("rp_ack high during core reset");
+
+    if (!reg_closed) begin
+      if (rp_ack && !ack_seen && !rp_req)
+        error("rp_ack rose with no request");
+      if (rp_ack && ack_seen && rp_rdata !== ack_rdata)
+        error($sformatf("rp_rdata changed from %08h to %08h while rp_ack was high", ack_rdata, rp_rdata));
+    end
+    ack_seen  = rp_ack === 1'b1;
+    ack_rdata = rp_rdata;
+  end
+
+  // --------------------------------------------------------------------------
+  // Register port requester
+  // --------------------------------------------------------------------------
+
+  // A register port reset abandons the access and drops rp_req. With
+  // immediate set, the request rises at once rather than at the next falling
+  // reg_clk edge.
+  task automatic rp_access(input bit write, input logic [7:0] word_address, input logic [31:0] wdata,
+                           input bit immediate, output logic [31:0] rdata, output bit done);
+    int waited;
+    done  = 1'b0;
+    rdata = '0;
+    if (!immediate)
+      @(negedge reg_clk);
+    if (!reg_rst_n)
+      return;
+    rp_write = write;
+    rp_addr  = word_address;
+    rp_wdata = wdata;
+    rp_req   = 1'b1;
+    access_start = cycle;
+
+    waited = 0;
+    forever begin
+      @(posedge reg_clk or negedge reg_rst_n);
+      if (!reg_rst_n) begin
+        rp_req = 1'b0;
+        return;
+      end
+      if (rp_ack === 1'b1)
+        break;
+      waited++;
+      if (waited > RP_TIMEOUT) begin
+        error($sformatf("no rp_ack for %0d reg_clk cycles, address %02h", RP_TIMEOUT, word_address));
+        rp_req = 1'b0;
+        return;
+      end
+    end
+    rdata = rp_rdata;
+    done  = 1'b1;
+    access_end = cycle;
+
+    @(negedge reg_clk);
+    rp_req = 1'b0;
+    waited = 0;
+    forever begin
+      @(posedge reg_clk or negedge reg_rst_n);
+      if (!reg_rst_n || rp_ack === 1'b0)
+        break;
+      waited++;
+      if (waited > RP_TIMEOUT) begin
+        error($sformatf("rp_ack still high %0d reg_clk cycles after rp_req fell", RP_TIMEOUT));
+        break;
+      end
+    end
+  endtask
+
+  task automatic read_register(input logic [7:0] word_address, output logic [31:0] data);
+    bit done;
+    rp_access(1'b0, word_address, '0, 1'b0, data, done);
+    if (!done)
+      error($sformatf("register port read of %02h did not complete", word_address));
+  endtask
+
+  task automatic write_register(input logic [7:0] word_address, input logic [31:0] data);
+    bit          done;
+    logic [31:0] unused;
+    rp_access(1'b1, word_address, data, 1'b0, unused, done);
+    if (!done)
+      error($sformatf("register port write of %02h did not complete", word_address));
+    regmodel.write(word_address, data);
+  endtask
+
+  task automatic check_register(input logic [7:0] word_address);
+    logic [31:0] data;
+    read_register(word_address, data);
+    if (!regmodel.check_read(word_address, data))
+      error(regmodel.message);
+  endtask
+
+  task automatic read_status(output logic [5:0] awake, output bit intake_empty);
+    logic [31:0] data;
+    read_register(RP_STATUS, data);
+    if (!regmodel.check_read(RP_STATUS, data))
+      error(regmodel.message);
+    awake        = data[5:0];
+    intake_empty = data[8];
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Common sequences
+  // --------------------------------------------------------------------------
+
+  task automatic cycles(input int count);
+    repeat (count) @(negedge clk);
+  endtask
+
+  task automatic wait_credits(input int limit);
+    int waited;
+    waited = 0;
+    while (sender.credits < RESULT_DEPTH) begin
+      @(negedge clk);
+      waited++;
+      if (waited > limit) begin
+        error($sformatf("only %0d of %0d credits within %0d cycles", sender.credits, RESULT_DEPTH, limit));
+        return;
+      end
+    end
+  endtask
+
+  task automatic start_up();
+    rst_n     = 1'b0;
+    reg_rst_n = 1'b0;
+    cycles(40);
+    #0.2;
+    reg_rst_n = 1'b1;
+    cycles(3);
+    #0.3;
+    rst_n = 1'b1;
+    while (core_since < 4 || reg_since < 4)
+      @(negedge clk);
+    wait_credits(60);
+  endtask
+
+  // core reset alone, pin low for hold cycles, at a point inside the cycle
+  task automatic core_reset(input int hold);
+    #(period_ns * (0.1 + 0.08 * random.below(10)));
+    rst_n = 1'b0;
+    cycles(hold);
+    #(period_ns * (0.1 + 0.08 * random.below(10)));
+    rst_n = 1'b1;
+  endtask
+
+  task automatic wait_core_open();
+    while (core_since < 3)
+      @(negedge clk);
+  endtask
+
+  task automatic warm_up(input int first_warp, input int count);
+    int waited;
+    for (int w = first_warp; w < first_warp + count; w++)
+      for (int number = 0; number < REGS; number++)
+        sender.directed.push_back(scheduler.direct_result(w, number, '1));
+    waited = 0;
+    while (sender.directed.size() != 0 || res_current != null) begin
+      @(negedge clk);
+      waited++;
+      if (waited > 8 * REGS * count + 200) begin
+        error($sformatf("warm-up results not taken after %0d cycles", waited));
+        return;
+      end
+    end
+  endtask
+
+  task automatic send_result(input int warp, input int number, input lanes_t lanes);
+    sender.directed.push_back(scheduler.direct_result(warp, number, lanes));
+  endtask
+
+  task automatic send_op(input int warp, input int source0, input int source1, input int source2);
+    scheduler.directed.push_back(scheduler.direct_op(warp, source0, source1, source2, 1'b0));
+  endtask
+
+  function automatic bit quiet();
+    return scheduler.idle() && board.waiting.size() == 0 && sender.queued() == 0 && res_current == null && op_current == null;
+  endfunction
+
+  task automatic drain(input int limit);
+    int waited;
+    scheduler.enabled = 1'b0;
+    stall_percent     = 0;
+    ready_forced_low  = 1'b0;
+    waited = 0;
+    while (!quiet()) begin
+      @(negedge clk);
+      waited++;
+      if (waited > limit) begin
+        error($sformatf("traffic not drained after %0d cycles: %0d operations waiting, %0d results queued",
+                        limit, board.waiting.size(), sender.queued()));
+        return;
+      end
+    end
+  endtask
+
+  // wait for the block to finish a burst, no stalls
+  task automatic wait_delivered(input int limit);
+    int waited;
+    waited = 0;
+    while (!quiet()) begin
+      @(negedge clk);
+      waited++;
+      if (waited > limit) begin
+        error($sformatf("burst not completed within %0d cycles: %0d operations waiting", limit, board.waiting.size()));
+        return;
+      end
+    end
+  endtask
+
+  // a burst of generated operations, then wait for it to complete
+  task automatic run_burst(input int count, input int limit);
+    int waited;
+    scheduler.budget  = count;
+    scheduler.enabled = 1'b1;
+    waited = 0;
+    while (scheduler.budget != 0 && waited < limit) begin
+      @(negedge clk);
+      waited++;
+    end
+    scheduler.enabled = 1'b0;
+    scheduler.budget  = -1;
+    wait_delivered(limit);
+  endtask
+
+  task automatic wait_initial_credits(input int limit);
+    int waited;
+    waited = 0;
+    while (credits_since_reset < RESULT_DEPTH) begin
+      @(negedge clk);
+      waited++;
+      if (waited > limit) begin
+        error($sformatf("only %0d of %0d initial credits within %0d cycles", credits_since_reset, RESULT_DEPTH, limit));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_asleep(input int limit);
+    logic [5:0] awake;
+    bit         intake_empty;
+    longint     start;
+    start = cycle;
+    forever begin
+      read_status(awake, intake_empty);
+      if (awake == '0)
+        return;
+      if (cycle - start > limit) begin
+        error($sformatf("banks %06b still awake %0d cycles after the block went idle", awake, cycle - start));
+        return;
+      end
+    end
+  endtask
+
+  task automatic check_counters();
+    logic [31:0] ops;
+    cycles(8);
+    read_register(RP_OPS, ops);
+    if (ops != 32'(ops_since_reset))
+      error($sformatf("OPS reads %0d, %0d operand sets delivered since core reset", ops, ops_since_reset));
+  endtask
+
+  task automatic finish_run();
+    drain(4000);
+    cycles(40);
+    if (sender.credits != RESULT_DEPTH)
+      error($sformatf("sender holds %0d credits with the block idle, expected %0d", sender.credits, RESULT_DEPTH));
+    if (board.waiting.size() != 0)
+      error($sformatf("%0d operations never delivered", board.waiting.size()));
+    note($sformatf("accepted %0d, delivered %0d, results %0d, hints %0d (largest delay %0d, slack %0d), passes %0d, late-result lanes %0d, same-edge reads %0d, longest latency %0d",
+                   board.accepted, board.delivered, results_accepted, board.hints, board.hint_delay_max, board.wake_slack_max,
+                   board.passes, board.later_matches, same_edge_reads, latency_max));
+    $display("FIGURE cycles %0d", cycle);
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL: %0d errors in run %s", errors, test_name);
+    $finish;
+  endtask
+
+  // ==========================================================================
+  // Runs
+  // ==========================================================================
+
+  function automatic lanes_t partial_lanes();
+    lanes_t lanes;
+    lanes = lanes_t'(random.word());
+    if (lanes == '0 || lanes == '1)
+      lanes = lanes_t'(1) << random.below(LANES);
+    return lanes;
+  endfunction
+
+  task automatic expect_read(input logic [7:0] word_address, input logic [31:0] expected, input string what);
+    logic [31:0] data;
+    read_register(word_address, data);
+    if (data !== expected)
+      error($sformatf("%s: address %02h reads %08h, expected %08h", what, word_address, data, expected));
+  endtask
+
+  task automatic wait_rp_req();
+    while (rp_req !== 1'b1)
+      @(negedge clk);
+  endtask
+
+  task automatic wait_reg_open();
+    while (reg_since < 3)
+      @(negedge reg_clk);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Sustained workload
+  // --------------------------------------------------------------------------
+
+  task automatic test_workload();
+    real rate;
+    real floor;
+    start_up();
+    warm_up(0, WARPS);
+    scheduler.enabled = 1'b1;
+    cycles(150);
+
+    note("opd_ready stall of 3 cycles");
+    ready_forced_low = 1'b1;
+    cycles(3);
+    ready_forced_low = 1'b0;
+    cycles(150);
+
+    op_refused = 0;
+    window_open = 1'b1;
+    cycles(2000);
+    window_open = 1'b0;
+    rate = real'(window_ops) / real'(window_cycles);
+    note($sformatf("window of %0d cycles: %0d operand sets, %0d results, opd_ready high throughout, op_ready low on %0d cycles, results at most %0d cycles late",
+                   window_cycles, window_ops, window_results, op_refused, result_lateness_max));
+    note($sformatf("result to credit: mean %0.2f, longest %0d cycles", real'(credit_loop_sum) / real'(credit_loop_count), credit_loop_max));
+
+    // operand path alone, results allowed to fall behind
+    result_queue  = 0;
+    window_ops    = 0;
+    window_cycles = 0;
+    window_open   = 1'b1;
+    cycles(600);
+    window_open   = 1'b0;
+    note($sformatf("operand path alone, results allowed to fall behind: %0.3f operand sets per cycle", real'(window_ops) / real'(window_cycles)));
+    result_queue  = 32;
+
+    // some warps leave and new occupants take their slots
+    for (int w = 2; w < WARPS; w += 5)
+      scheduler.retiring[w] = 1'b1;
+    cycles(400);
+    drain(3000);
+    if (exits_accepted < 4)
+      error($sformatf("only %0d of the 5 warp exits were issued", exits_accepted));
+
+    floor = NUM_COLLECTORS == 3 ? 0.7 : 0.8;
+    $display("FIGURE ops_per_cycle %0.3f", rate);
+    $display("FIGURE collectors %0d", NUM_COLLECTORS);
+    if (rate < floor)
+      error($sformatf("ops_per_cycle %0.3f below %0.1f at %0d collectors", rate, floor, NUM_COLLECTORS));
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Random opd_ready stalls
+  // --------------------------------------------------------------------------
+
+  task automatic test_stalls();
+    start_up();
+    warm_up(0, 12);
+    scheduler.warp_mask       = 24'h000FFF;
+    scheduler.valid_percent   = 90;
+    scheduler.partial_percent = 10;
+    scheduler.enabled         = 1'b1;
+
+    stall_percent = 15;
+    stall_min     = 1;
+    stall_max     = 8;
+    cycles(1500);
+
+    stall_percent = 3;
+    stall_min     = 20;
+    stall_max     = 60;
+    cycles(1200);
+
+    stall_percent = 30;
+    stall_min     = 1;
+    stall_max     = 2;
+    cycles(500);
+
+    if (op_refused == 0)
+      error("op_ready never fell although opd_ready was held low for up to 60 cycles");
+    note($sformatf("op_ready low on %0d offered cycles", op_refused));
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Live registers and the idle limit
+  // --------------------------------------------------------------------------
+
+  function automatic int number_in_bank(input int warp, input int bank);
+    for (int number = 0; number < REGS; number++)
+      if (address(warp, number) % BANKS == bank)
+        return number;
+    return 0;
+  endfunction
+
+  task automatic clear_hints();
+    hint_warps.delete();
+    hint_delays.delete();
+    hint_cycles.delete();
+  endtask
+
+  task automatic send_exit(input int warp);
+    scheduler.directed.push_back(scheduler.direct_op(warp, -1, -1, -1, 1'b1));
+  endtask
+
+  task automatic expect_awake(input logic [5:0] expected, input string what);
+    logic [5:0] awake;
+    bit         intake_empty;
+    read_status(awake, intake_empty);
+    if (awake !== expected)
+      error($sformatf("%s: STATUS awake %06b, expected %06b", what, awake, expected));
+  endtask
+
+  // Each warp in turn holds the only live register of one bank. A bank with
+  // no live register sleeps once its write-back is done, and one with a live
+  // register stays awake for the idle limit.
+  task automatic check_live_banks();
+    int warp;
+    for (int group = 0; group < WARPS / BANKS; group++) begin
+      for (int bank = 0; bank < BANKS; bank++) begin
+        warp = BANKS * group + (bank + group) % BANKS;
+        send_result(warp, number_in_bank(warp, bank), '1);
+      end
+      wait_delivered(300);
+      cycles(30);
+      expect_awake(6'h3F, $sformatf("warps %0d to %0d each hold the only live register of one bank",
+                                    BANKS * group, BANKS * group + BANKS - 1));
+      for (int k = 0; k < BANKS; k++)
+        send_exit(BANKS * group + k);
+      wait_delivered(300);
+      cycles(20);
+      expect_awake('0, $sformatf("warps %0d to %0d exited", BANKS * group, BANKS * group + BANKS - 1));
+    end
+  endtask
+
+  // Warp 0 holds the only live registers, one in every bank, evicted from
+  // the cache. Eight operations read them from the banks through every
+  // intake slot, then STATUS is polled from the given cycle after the reads.
+  // A bank must stay awake for the idle limit after its last read and sleep
+  // soon after it.
+  task automatic check_idle_limit(input int limit, input int first_read);
+    orf_operation first;
+    logic [5:0]   awake;
+    bit           intake_empty;
+    longint       earliest;
+    longint       latest;
+    int           reads;
+
+    write_register(RP_CTRL, 32'(limit) << 8 | 32'h1);
+    for (int number = 0; number < BANKS; number++)
+      send_result(0, number, '1);
+    for (int number = 0; number < CACHE_ENTRIES + 2; number++)
+      send_result(1, number, '1);
+    wait_delivered(300);
+    send_exit(1);
+    wait_delivered(100);
+    cycles(30);
+
+    first = scheduler.direct_op(0, 0, 1, 2, 1'b0);
+    scheduler.directed.push_back(first);
+    for (int k = 1; k < INTAKE_DEPTH; k++)
+      send_op(0, k % 2 == 0 ? 0 : 3, k % 2 == 0 ? 1 : 4, k % 2 == 0 ? 2 : 5);
+    wait_delivered(200);
+    earliest = first.accept_cycle + 3;
+    latest   = last_delivery - 4;
+    while (cycle < latest + first_read)
+      @(negedge clk);
+
+    reads = 0;
+    forever begin
+      read_status(awake, intake_empty);
+      reads++;
+      if (access_end + 2 < earliest + limit && awake !== 6'h3F)
+        error($sformatf("STATUS awake %06b %0d cycles after the last bank reads, idle limit %0d",
+                        awake, access_end - latest, limit));
+      if (access_start > latest + limit + 12) begin
+        if (awake !== '0)
+          error($sformatf("STATUS awake %06b %0d cycles after the last bank reads, idle limit %0d",
+                          awake, access_start - latest, limit));
+        break;
+      end
+    end
+    note($sformatf("idle limit %0d: %0d STATUS reads over %0d cycles", limit, reads, access_end - latest));
+
+    send_exit(0);
+    wait_delivered(100);
+    wait_asleep(100);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Burst on sleeping banks
+  // --------------------------------------------------------------------------
+
+  task automatic test_sleep_burst();
+    logic [31:0] replays_before;
+    logic [31:0] wakes_before;
+    logic [31:0] replays_after;
+    logic [31:0] wakes_after;
+    longint      hints_before;
+
+    start_up();
+    write_register(RP_CTRL, 32'h0000_FF01);
+    check_live_banks();
+    check_idle_limit(255, 0);
+    check_idle_limit(96, 50);
+
+    // live registers, banks asleep after an idle limit of 8
+    write_register(RP_CTRL, 32'h0000_0801);
+    warm_up(0, 4);
+    wait_asleep(800);
+    note("all banks asleep, live registers in every bank");
+    read_register(RP_REPLAYS, replays_before);
+    read_register(RP_WAKES, wakes_before);
+    hints_before = board.hints;
+
+    latency_limit       = 200;
+    scheduler.warp_mask = 24'h00000F;
+    run_burst(48, 1500);
+    if (board.hints == hints_before)
+      error("burst on sleeping banks gave no replay hint");
+    cycles(8);
+    read_register(RP_REPLAYS, replays_after);
+    read_register(RP_WAKES, wakes_after);
+    if (longint'(replays_after - replays_before) < board.hints - hints_before)
+      error($sformatf("REPLAYS rose by %0d, fewer than the %0d hints", replays_after - replays_before, board.hints - hints_before));
+    if (wakes_after == wakes_before)
+      error("WAKES did not count the wakes of the burst");
+
+    // Every warp with live registers exits. With an idle limit of 255, only
+    // the released registers let the banks sleep this soon.
+    write_register(RP_CTRL, 32'h0000_FF01);
+    for (int w = 0; w < 4; w++)
+      scheduler.retiring[w] = 1'b1;
+    wait_delivered(800);
+    wait_asleep(200);
+    note("all banks asleep, no live register");
+    hints_before = board.hints;
+
+    scheduler.warp_mask  = '1;
+    scheduler.results_on = 1'b0;
+    run_burst(48, 1500);
+    if (board.hints == hints_before)
+      error("second burst on sleeping banks gave no replay hint");
+    latency_limit = 0;
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Partial lane masks
+  // --------------------------------------------------------------------------
+
+  task automatic test_partial();
+    int     warp;
+    int     number;
+    int     index;
+    lanes_t first;
+    lanes_t second;
+    lanes_t missing;
+
+    start_up();
+    warm_up(0, 8);
+    scheduler.warp_mask       = 24'h0000FF;
+    scheduler.register_span   = 8;
+    scheduler.partial_percent = 70;
+    scheduler.valid_percent   = 90;
+    scheduler.enabled         = 1'b1;
+    cycles(800);
+
+    // two partial writes to one register, read at once and after eviction
+    for (int k = 0; k < 12; k++) begin
+      warp   = random.below(8);
+      number = random.below(REGS);
+      first  = partial_lanes();
+      second = k % 3 == 0 ? ~first : partial_lanes();
+      send_result(warp, number, first);
+      send_result(warp, number, second);
+      send_op(warp, number, number, random.below(8));
+      cycles(random.between(20, 60));
+      send_op(warp, number, -1, number);
+      cycles(10);
+    end
+    cycles(500);
+
+    // All lanes but one written into a new cache entry, in two results or
+    // in one, then read at the edge of the last result. The missing lane
+    // must come from the bank. Each case completes before the next, so nine
+    // fills take a lane through every cache entry. With sleep disabled the
+    // banks stay awake, and each read is allocated before its result fills
+    // the cache.
+    drain(3000);
+    write_register(RP_CTRL, 32'h0000_1000);
+    index = 0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      missing = lanes_t'(1) << lane;
+      for (int k = 0; k < 2 * (CACHE_ENTRIES + 1); k++) begin
+        warp   = index % 8;
+        number = 8 + index / 8;
+        index  = (index + 1) % (8 * (REGS - 8));
+        if (k <= CACHE_ENTRIES) begin
+          first = partial_lanes() & ~missing;
+          if (first == '0 || (first | missing) == '1)
+            first = lanes_t'(1) << ((lane + 1) % LANES);
+          send_result(warp, number, first);
+          send_result(warp, number, ~first & ~missing);
+        end
+        else begin
+          send_result(warp, number, ~missing);
+        end
+        send_op(warp, number, -1, -1);
+        wait_delivered(200);
+      end
+    end
+    cycles(200);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Warp exit and a new occupant
+  // --------------------------------------------------------------------------
+
+  task automatic test_exit();
+    int warp;
+    int waited;
+
+    start_up();
+    write_register(RP_CTRL, 32'h0000_FF01);
+    warm_up(0, 6);
+    scheduler.warp_mask = 24'h00003F;
+    scheduler.enabled   = 1'b1;
+    cycles(300);
+
+    for (int round = 0; round < 8; round++) begin
+      warp = round % 6;
+
+      // results of the warp queue up just before it leaves
+      for (int k = 0; k < RESULT_DEPTH; k++)
+        send_result(warp, random.below(REGS), random.chance(50) ? '1 : partial_lanes());
+      scheduler.retiring[warp] = 1'b1;
+      waited = 0;
+      while (scheduler.retiring[warp] && waited < 3000) begin
+        @(negedge clk);
+        waited++;
+      end
+      if (scheduler.retiring[warp])
+        error($sformatf("exit of warp %0d not delivered", warp));
+
+      // the new occupant writes and reads its registers
+      for (int number = 0; number < 8; number++)
+        send_result(warp, number, '1);
+      for (int k = 0; k < 8; k++)
+        send_op(warp, k, (k + 3) % 8, 8 + k);
+      cycles(100);
+    end
+    if (exits_right_after == 0)
+      error("no exit was accepted right after its warp's last result");
+    note($sformatf("%0d exits, %0d of them at the edge after the warp's last result", exits_accepted, exits_right_after));
+
+    // all warps leave
+    scheduler.enabled = 1'b0;
+    for (int w = 0; w < 6; w++)
+      scheduler.retiring[w] = 1'b1;
+    wait_delivered(2000);
+    wait_asleep(200);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Core reset alone in mid-traffic
+  // --------------------------------------------------------------------------
+
+  task automatic test_core_reset();
+    logic [31:0] value;
+    logic [31:0] data;
+    logic [31:0] unused;
+    bit          done;
+    bit          finished;
+
+    start_up();
+    warm_up(0, 8);
+    write_register(RP_CTRL, 32'h0000_2000);
+    write_register(RP_SCRATCH, 32'h1234_5678);
+    scheduler.warp_mask       = 24'h0000FF;
+    scheduler.partial_percent = 20;
+    scheduler.enabled         = 1'b1;
+    stall_percent = 5;
+    stall_min     = 1;
+    stall_max     = 4;
+    cycles(400);
+
+    // a register port write held across the reset is performed after it
+    value    = random.word();
+    finished = 1'b0;
+    fork
+      begin
+        rp_access(1'b1, RP_SCRATCH, value, 1'b0, unused, done);
+        finished = 1'b1;
+      end
+    join_none
+    wait_rp_req();
+    cycles(2);
+    ack_forbidden = 1'b1;
+    core_reset(24);
+    wait_core_open();
+    ack_forbidden = 1'b0;
+    cycles(8);
+    if (first_accept_since == 0 || first_accept_since > 7)
+      error($sformatf("first operation after core reset not accepted in time (edge %0d after release)", first_accept_since));
+    while (!finished)
+      @(negedge clk);
+    if (!done)
+      error("register port write across the core reset did not complete");
+    regmodel.write(RP_SCRATCH, value);
+    wait_initial_credits(40);
+    check_register(RP_SCRATCH);
+    check_register(RP_CTRL);
+    note($sformatf("first credit %0d edges after release", first_credit_since));
+
+    scheduler.warp_mask = 24'h00000F;
+    warm_up(0, 4);
+    cycles(500);
+
+    // reset with the operand FIFO full, then an access in the first cycle
+    ready_forced_low = 1'b1;
+    cycles(30);
+    core_reset(10);
+    ready_forced_low = 1'b0;
+    wait_core_open();
+    rp_access(1'b0, RP_SCRATCH, '0, 1'b1, data, done);
+    if (!done)
+      error("register port read after core reset did not complete");
+    else if (data !== '0)
+      error($sformatf("SCRATCH reads %08h after core reset, expected 0", data));
+    if (first_accept_since == 0 || first_accept_since > 7)
+      error($sformatf("first operation after core reset not accepted in time (edge %0d after release)", first_accept_since));
+    wait_initial_credits(40);
+    warm_up(0, 4);
+    cycles(500);
+    drain(3000);
+    check_counters();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Register port reset alone, core traffic running
+  // --------------------------------------------------------------------------
+
+  task automatic test_reg_reset();
+    logic [31:0] old_value;
+    logic [31:0] new_value;
+    logic [31:0] data;
+    logic [31:0] unused;
+    bit          done;
+    bit          finished;
+
+    start_up();
+    warm_up(0, 6);
+    scheduler.warp_mask       = 24'h00003F;
+    scheduler.partial_percent = 20;
+    scheduler.enabled         = 1'b1;
+    old_value = random.word();
+    write_register(RP_SCRATCH, old_value);
+    check_register(RP_SCRATCH);
+
+    // reset during a write whose request has crossed
+    new_value = random.word();
+    finished  = 1'b0;
+    fork
+      begin
+        rp_access(1'b1, RP_SCRATCH, new_value, 1'b0, unused, done);
+        finished = 1'b1;
+      end
+    join_none
+    wait_rp_req();
+    repeat (2) @(posedge reg_clk);
+    #1.7;
+    reg_rst_n = 1'b0;
+    while (!finished)
+      @(negedge clk);
+    repeat (5) @(posedge reg_clk);
+    #2.9;
+    reg_rst_n = 1'b1;
+    wait_reg_open();
+    rp_access(1'b0, RP_SCRATCH, '0, 1'b1, data, done);
+    if (!done)
+      error("read in the first reg_clk cycle after reset did not complete");
+    else if (data !== old_value && data !== new_value)
+      error($sformatf("SCRATCH reads %08h after the interrupted write, expected %08h or %08h", data, old_value, new_value));
+    regmodel.scratch = data;
+    write_register(RP_SCRATCH, random.word());
+    check_register(RP_SCRATCH);
+
+    // reset during a read
+    finished = 1'b0;
+    fork
+      begin
+        rp_access(1'b0, RP_SCRATCH, '0, 1'b0, unused, done);
+        finished = 1'b1;
+      end
+    join_none
+    wait_rp_req();
+    @(posedge reg_clk);
+    #3.1;
+    reg_rst_n = 1'b0;
+    while (!finished)
+      @(negedge clk);
+    repeat (4) @(posedge reg_clk);
+    #6.3;
+    reg_rst_n = 1'b1;
+    wait_reg_open();
+    rp_access(1'b0, RP_ID, '0, 1'b1, data, done);
+    if (!done || data !== ORF_ID)
+      error($sformatf("ID read in the first reg_clk cycle after reset gave %08h", data));
+
+    // reset while idle, then a write in the first cycle
+    cycles(20);
+    #0.4;
+    reg_rst_n = 1'b0;
+    repeat (6) @(posedge reg_clk);
+    #4.4;
+    reg_rst_n = 1'b1;
+    wait_reg_open();
+    new_value = random.word();
+    rp_access(1'b1, RP_SCRATCH, new_value, 1'b1, unused, done);
+    if (!done)
+      error("write in the first reg_clk cycle after reset did not complete");
+    regmodel.write(RP_SCRATCH, new_value);
+    check_register(RP_SCRATCH);
+    check_register(RP_CTRL);
+
+    cycles(200);
+    drain(3000);
+    check_counters();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // One operation offered every cycle
+  // --------------------------------------------------------------------------
+
+  task automatic test_full_rate();
+    start_up();
+    warm_up(0, 4);
+    scheduler.valid_percent = 70;
+    scheduler.enabled       = 1'b1;
+    cycles(1200);
+
+    scheduler.warp_mask = 24'h000004;
+    cycles(300);
+
+    scheduler.warp_mask     = '1;
+    scheduler.valid_percent = 0;
+    cycles(200);
+
+    scheduler.valid_percent = 100;
+    cycles(300);
+    note($sformatf("op_ready low on %0d of the offered cycles", op_refused));
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Register port map
+  // --------------------------------------------------------------------------
+
+  task automatic test_regport();
+    logic [7:0]  unlisted [11];
+    logic [31:0] patterns [8];
+    logic [31:0] controls [5];
+    logic [31:0] data;
+    logic [31:0] awake_first;
+    logic [5:0]  awake;
+    bit          intake_empty;
+
+    unlisted = '{8'h07, 8'h08, 8'h0E, 8'h16, 8'h26, 8'h46, 8'h7F, 8'h80, 8'h86, 8'hC6, 8'hFF};
+    patterns = '{32'hFFFF_FFFF, 32'h0000_0000, 32'hA5A5_A5A5, 32'h5A5A_5A5A,
+                 32'h0000_8001, 32'h0080_0000, 32'h8000_0000, 32'h0F0F_F0F0};
+    controls = '{32'h0000_0000, 32'h0000_FF01, 32'h0000_AA00, 32'h0000_5501, 32'hFFFF_FFFF};
+
+    start_up();
+
+    // reset values
+    check_register(RP_ID);
+    check_register(RP_CTRL);
+    check_register(RP_SCRATCH);
+    expect_read(RP_STATUS, 32'h0000_0100, "STATUS after reset");
+    expect_read(RP_OPS, '0, "OPS after reset");
+    expect_read(RP_REPLAYS, '0, "REPLAYS after reset");
+    expect_read(RP_WAKES, '0, "WAKES after reset");
+    foreach (unlisted[i])
+      check_register(unlisted[i]);
+
+    // read-only and unlisted addresses ignore writes
+    write_register(RP_ID, 32'hFFFF_FFFF);
+    check_register(RP_ID);
+    write_register(RP_STATUS, 32'hFFFF_FFFF);
+    write_register(RP_OPS, random.word());
+    write_register(RP_REPLAYS, random.word());
+    write_register(RP_WAKES, random.word());
+    expect_read(RP_STATUS, 32'h0000_0100, "STATUS after a write");
+    expect_read(RP_OPS, '0, "OPS after a write");
+    expect_read(RP_REPLAYS, '0, "REPLAYS after a write");
+    expect_read(RP_WAKES, '0, "WAKES after a write");
+    write_register(RP_SCRATCH, 32'h3C3C_C3C3);
+    foreach (unlisted[i])
+      write_register(unlisted[i], random.word());
+    foreach (unlisted[i])
+      check_register(unlisted[i]);
+    check_register(RP_SCRATCH);
+    check_register(RP_CTRL);
+
+    // read and write registers
+    foreach (patterns[i]) begin
+      write_register(RP_SCRATCH, patterns[i]);
+      check_register(RP_SCRATCH);
+    end
+    write_register(RP_SCRATCH, random.word());
+    check_register(RP_SCRATCH);
+    foreach (controls[i]) begin
+      write_register(RP_CTRL, controls[i]);
+      check_register(RP_CTRL);
+    end
+    write_register(RP_CTRL, CTRL_RESET);
+    check_register(RP_CTRL);
+    check_register(RP_ID);
+
+    // counters against the bench's own counts
+    scheduler.warp_mask  = 24'h000003;
+    scheduler.results_on = 1'b0;
+    run_burst(40, 1000);
+    check_counters();
+    read_register(RP_REPLAYS, data);
+    if (longint'(data) < hints_since_reset)
+      error($sformatf("REPLAYS reads %0d, fewer than the %0d hints seen", data, hints_since_reset));
+    read_register(RP_WAKES, data);
+    if (data == '0)
+      error("WAKES reads 0 after operations on banks asleep since reset");
+
+    // intake queue seen not empty while the operand port is stalled
+    ready_forced_low  = 1'b1;
+    scheduler.enabled = 1'b1;
+    cycles(60);
+    read_status(awake, intake_empty);
+    if (intake_empty)
+      error("STATUS shows the intake queue empty while operations wait in it");
+    scheduler.enabled = 1'b0;
+    ready_forced_low  = 1'b0;
+    wait_delivered(500);
+
+    // sleep disabled: banks woken for the writes stay awake
+    write_register(RP_CTRL, 32'h0000_1000);
+    for (int number = 0; number < 12; number++)
+      send_result(1, number, '1);
+    wait_delivered(300);
+    cycles(40);
+    read_status(awake, intake_empty);
+    awake_first = 32'(awake);
+    if (awake != 6'h3F || !intake_empty)
+      error($sformatf("STATUS awake %06b intake empty %b with sleep disabled, expected 111111 and 1", awake, intake_empty));
+    cycles(300);
+    read_status(awake, intake_empty);
+    if (32'(awake) != awake_first)
+      error($sformatf("awake banks changed from %06b to %06b with sleep disabled", awake_first[5:0], awake));
+
+    // idle limit 255 keeps live banks awake, 4 lets them sleep
+    write_register(RP_CTRL, 32'h0000_FF01);
+    send_op(1, 0, 1, 2);
+    send_op(1, 3, 4, 5);
+    send_op(1, 6, 7, 8);
+    send_op(1, 9, 10, 11);
+    wait_delivered(300);
+    read_status(awake, intake_empty);
+    if (awake != 6'h3F)
+      error($sformatf("STATUS awake %06b soon after reads with an idle limit of 255", awake));
+    write_register(RP_CTRL, 32'h0000_0401);
+    wait_asleep(200);
+    check_counters();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Wake and replay from all banks asleep
+  // --------------------------------------------------------------------------
+
+  function automatic int wake_delay(input int warp, input int source0, input int source1, input int source2);
+    logic [BANKS-1:0] banks;
+    int               picked [SOURCES];
+    picked = '{source0, source1, source2};
+    banks  = '0;
+    foreach (picked[s])
+      if (picked[s] >= 0)
+        banks[address(warp, picked[s]) % BANKS] = 1'b1;
+    if (banks == '0)
+      return -1;
+    return WAKE_CYCLES + 2 * ($countones(banks) - 1);
+  endfunction
+
+  // With no live register, every bank sleeps once its reads are granted, and
+  // the sequencer is free again long before the next operation arrives. The
+  // first operation offered after a quiet spell therefore wakes each of its
+  // banks from sleep, one bank index every two cycles, and its hint is exact.
+  task automatic cold_ops(input int warp, input int source0, input int source1, input int source2,
+                          input int extra_warp, input int extra0, input int extra1, input int extra2);
+    int expected;
+    clear_hints();
+    send_op(warp, source0, source1, source2);
+    if (extra_warp >= 0)
+      send_op(extra_warp, extra0, extra1, extra2);
+    wait_delivered(300);
+    expected = wake_delay(warp, source0, source1, source2);
+    if (expected < 0) begin
+      if (extra_warp < 0 && hint_delays.size() != 0)
+        error($sformatf("operation of warp %0d with no valid source gave %0d replay hints", warp, hint_delays.size()));
+    end
+    else if (hint_delays.size() == 0) begin
+      error($sformatf("operation of warp %0d on sleeping banks (r%0d r%0d r%0d) gave no replay hint",
+                      warp, source0, source1, source2));
+    end
+    else if (hint_warps[0] != warp || hint_delays[0] != expected) begin
+      error($sformatf("operation of warp %0d on sleeping banks (r%0d r%0d r%0d): hint for warp %0d with delay %0d, expected delay %0d",
+                      warp, source0, source1, source2, hint_warps[0], hint_delays[0], expected));
+    end
+    else if (extra_warp < 0 && hint_delays.size() != 1) begin
+      error($sformatf("operation of warp %0d gave %0d replay hints", warp, hint_delays.size()));
+    end
+  endtask
+
+  task automatic cold_op(input int warp, input int source0, input int source1, input int source2);
+    cold_ops(warp, source0, source1, source2, -1, -1, -1, -1);
+  endtask
+
+  // Operations of their own warps offered back to back to a quiet block,
+  // each reading one register in every bank of its mask. Each bank is
+  // asleep when first named, so every operation is replayed. The first
+  // naming of a bank starts it two cycles after the previous start, and the
+  // hint of an operation naming only waking banks is the count left on the
+  // latest of them.
+  task automatic wake_chain(input logic [BANKS-1:0] masks [], input int first_warp);
+    int               picked [SOURCES];
+    int               warp;
+    int               found;
+    int               expected;
+    int               last_delay;
+    longint           last_cycle;
+    logic [BANKS-1:0] named;
+    logic [BANKS-1:0] fresh;
+    logic [BANKS-1:0] latest;
+    string            chain_text;
+
+    clear_hints();
+    chain_text = "";
+    foreach (masks[k]) begin
+      warp = (first_warp + k) % WARPS;
+      foreach (picked[t])
+        picked[t] = -1;
+      found = 0;
+      for (int bank = 0; bank < BANKS; bank++)
+        if (masks[k][bank])
+          picked[found++] = number_in_bank(warp, bank);
+      send_op(warp, picked[0], picked[1], picked[2]);
+      chain_text = $sformatf("%s %06b", chain_text, masks[k]);
+    end
+    wait_delivered(300);
+
+    named      = '0;
+    latest     = '0;
+    last_delay = 0;
+    last_cycle = 0;
+    foreach (masks[k]) begin
+      warp  = (first_warp + k) % WARPS;
+      found = -1;
+      foreach (hint_warps[i])
+        if (hint_warps[i] == warp && found < 0)
+          found = i;
+      if (found < 0) begin
+        error($sformatf("wake chain%s: operation %0d (warp %0d) gave no replay hint", chain_text, k, warp));
+        return;
+      end
+      fresh = masks[k] & ~named;
+      if (fresh != '0) begin
+        expected = WAKE_CYCLES;
+        if (named != '0 && last_delay + 2 - int'(hint_cycles[found] - last_cycle) > expected)
+          expected = last_delay + 2 - int'(hint_cycles[found] - last_cycle);
+        expected += 2 * ($countones(fresh) - 1);
+        named |= fresh;
+        latest = fresh;
+      end
+      else begin
+        expected = last_delay - int'(hint_cycles[found] - last_cycle);
+      end
+      if ((latest & ~masks[k]) == '0 && hint_delays[found] != expected)
+        error($sformatf("wake chain%s: operation %0d (warp %0d) hint delay %0d, expected %0d",
+                        chain_text, k, warp, hint_delays[found], expected));
+      else if (hint_delays[found] < 1 || hint_delays[found] > expected)
+        error($sformatf("wake chain%s: operation %0d (warp %0d) hint delay %0d, expected 1 to %0d",
+                        chain_text, k, warp, hint_delays[found], expected));
+      if (fresh != '0) begin
+        last_delay = hint_delays[found];
+        last_cycle = hint_cycles[found];
+      end
+    end
+  endtask
+
+  task automatic test_wake_replay();
+    logic [BANKS-1:0] chain [];
+    int          gaps [12];
+    int          warp;
+    int          number;
+    int          picked [SOURCES];
+    logic [31:0] data;
+
+    gaps = '{0, 1, 2, 3, 4, 5, 6, 8, 10, 13, 20, 40};
+    start_up();
+    latency_limit          = 100;
+    board.wake_slack_limit = 12;
+
+    // banks asleep, no live register, r0 to r2 never written
+    cold_op(0, 0, 1, 2);
+    foreach (gaps[i]) begin
+      cycles(gaps[i]);
+      cold_op(0, 0, 1, 2);
+    end
+
+    cycles(30);
+    cold_op(0, 0, 6, 12);
+
+    // one source at a time in each bank
+    for (int s = 0; s < SOURCES; s++) begin
+      for (int bank = 0; bank < BANKS; bank++) begin
+        warp   = random.below(WARPS);
+        number = number_in_bank(warp, bank);
+        number += BANKS * random.below((REGS - 1 - number) / BANKS + 1);
+        foreach (picked[t])
+          picked[t] = t == s ? number : -1;
+        cycles(random.between(0, 6));
+        cold_op(warp, picked[0], picked[1], picked[2]);
+      end
+    end
+
+    cycles(30);
+    cold_ops(5, 3, 4, 5, 5, 3, 4, 5);
+    cold_ops(9, 0, 1, 2, 9, 7, 8, -1);
+    cold_ops(11, 6, 7, 8, 12, 0, 1, 2);
+
+    // a bank named again while waking, for every ordered pair of banks
+    for (int first = 0; first < BANKS; first++) begin
+      for (int second = 0; second < BANKS; second++) begin
+        if (first != second) begin
+          chain = '{6'(1) << first, (6'(1) << first) | (6'(1) << second), 6'(1) << second,
+                    (6'(1) << first) | (6'(1) << second)};
+          wake_chain(chain, random.below(WARPS));
+          cycles(random.between(0, 4));
+        end
+      end
+    end
+    chain = '{6'b000111, 6'b011000, 6'b100000, 6'b010001};
+    wake_chain(chain, 0);
+    chain = '{6'b111000, 6'b000111, 6'b101000, 6'b000101};
+    wake_chain(chain, 4);
+    chain = '{6'b001010, 6'b101010, 6'b010101, 6'b001000};
+    wake_chain(chain, 8);
+
+    for (int k = 0; k < 12; k++) begin
+      cycles(random.between(0, 12));
+      warp = random.below(WARPS);
+      if (random.chance(50))
+        cold_ops(warp, random.below(REGS), random.below(REGS), random.below(REGS),
+                 random.below(WARPS), random.below(REGS), -1, random.below(REGS));
+      else
+        cold_op(warp, random.below(REGS), random.below(REGS), random.below(REGS));
+    end
+
+    // A result's bank and three banks of an operation named in or near one
+    // cycle, then an operation on a fifth bank. With an idle limit of 0 the
+    // written bank sleeps as soon as it is written back.
+    write_register(RP_CTRL, 32'h0000_0001);
+    for (int offset = -2; offset < 2; offset++) begin
+      cycles(20);
+      clear_hints();
+      if (offset >= 0) begin
+        send_result(16, number_in_bank(16, 0), '1);
+        while (res_current == null)
+          @(negedge clk);
+        cycles(offset);
+      end
+      send_op(17, number_in_bank(17, 1), number_in_bank(17, 2), number_in_bank(17, 3));
+      send_op(18, number_in_bank(18, 4), -1, -1);
+      if (offset < 0) begin
+        cycles(-offset - 1);
+        send_result(16, number_in_bank(16, 0), '1);
+      end
+      wait_delivered(300);
+      if (hint_warps.size() != 2 || hint_warps[0] != 17 || hint_warps[1] != 18) begin
+        error($sformatf("result and operations on sleeping banks, offset %0d: %0d replay hints", offset, hint_warps.size()));
+      end
+      else begin
+        if (hint_delays[0] < WAKE_CYCLES + 4 || hint_delays[0] > WAKE_CYCLES + 6)
+          error($sformatf("operation on three sleeping banks beside a result, offset %0d: hint delay %0d, expected %0d to %0d",
+                          offset, hint_delays[0], WAKE_CYCLES + 4, WAKE_CYCLES + 6));
+        if (hint_delays[1] < hint_delays[0] + 2 - int'(hint_cycles[1] - hint_cycles[0]))
+          error($sformatf("operation on a fifth sleeping bank, offset %0d: hint delay %0d, at least %0d expected",
+                          offset, hint_delays[1], hint_delays[0] + 2 - int'(hint_cycles[1] - hint_cycles[0])));
+      end
+    end
+
+    cycles(8);
+    read_register(RP_REPLAYS, data);
+    if (longint'(data) < board.hints)
+      error($sformatf("REPLAYS reads %0d, fewer than the %0d hints seen", data, board.hints));
+    read_register(RP_WAKES, data);
+    if (data == '0)
+      error("WAKES reads 0 after wakes from sleep");
+    check_counters();
+    latency_limit = 0;
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Initial credits with a late result sender
+  // --------------------------------------------------------------------------
+
+  task automatic check_initial_credits(input string what);
+    cycles(CREDIT_DELAY + RESULT_DEPTH + 20);
+    if (credits_lost != 0)
+      error($sformatf("%s: %0d credits came while the sender was still in reset", what, credits_lost));
+    if (credits_since_reset != RESULT_DEPTH || sender.credits != RESULT_DEPTH)
+      error($sformatf("%s: %0d credits after reset, sender holds %0d, expected %0d",
+                      what, credits_since_reset, sender.credits, RESULT_DEPTH));
+    if (first_credit_since < CREDIT_DELAY || first_credit_since > CREDIT_DELAY + 5)
+      error($sformatf("%s: first credit %0d edges after release, expected about %0d", what, first_credit_since, CREDIT_DELAY));
+    if (!credits_in_a_row)
+      error($sformatf("%s: initial credits not on consecutive cycles", what));
+    note($sformatf("%s: first credit %0d edges after release", what, first_credit_since));
+  endtask
+
+  task automatic results_and_reads(input int count);
+    int warp;
+    int number;
+    for (int k = 0; k < count; k++) begin
+      warp   = random.below(2);
+      number = random.below(REGS);
+      send_result(warp, number, random.chance(25) ? partial_lanes() : '1);
+      if (k % 3 == 2)
+        send_op(warp, number, random.below(REGS), -1);
+    end
+    wait_delivered(2000);
+    cycles(20);
+    if (sender.credits != RESULT_DEPTH)
+      error($sformatf("sender holds %0d credits after its results were taken, expected %0d", sender.credits, RESULT_DEPTH));
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Least recently used clean entry as the victim
+  // --------------------------------------------------------------------------
+
+  // A core reset empties the cache, so the order of use is known. Eight
+  // registers fill it, the ones filled at positions earlier and later are
+  // written again in that order, and six new registers evict the rest. One
+  // more miss must evict earlier and keep later, so the read of later that
+  // follows is a cache hit. Later is the only register of bank 5, so no
+  // bank 5 read or write-back comes after its write-back, and STATUS must
+  // show bank 5 asleep one idle limit after it. Warp 9 holds every register
+  // of a case, register r in bank r mod 6.
+  localparam int LRU_WARP  = 9;
+  localparam int LRU_LIMIT = 160;
+
+  task automatic lru_case(input int earlier, input int later);
+    int          numbers [CACHE_ENTRIES];
+    int          spare;
+    longint      written;
+    logic [5:0]  awake;
+    bit          intake_empty;
+
+    core_reset(40);
+    wait_core_open();
+    wait_initial_credits(60);
+    write_register(RP_CTRL, 32'(LRU_LIMIT) << 8 | 32'h1);
+
+    spare = 0;
+    foreach (numbers[e]) begin
+      if (e == later) begin
+        numbers[e] = BANKS - 1;
+      end
+      else begin
+        if (spare % BANKS == BANKS - 1)
+          spare++;
+        numbers[e] = spare++;
+      end
+    end
+    foreach (numbers[e])
+      send_result(LRU_WARP, numbers[e], '1);
+    wait_delivered(100);
+    cycles(12);
+    send_result(LRU_WARP, numbers[earlier], '1);
+    wait_delivered(100);
+    cycles(12);
+    send_result(LRU_WARP, numbers[later], '1);
+    wait_delivered(100);
+    written = cycle;
+    cycles(12);
+    for (int k = 0; k < CACHE_ENTRIES - 1; k++) begin
+      if (spare % BANKS == BANKS - 1)
+        spare++;
+      send_result(LRU_WARP, spare++, '1);
+    end
+    wait_delivered(100);
+
+    while (cycle < written + 90)
+      @(negedge clk);
+    send_op(LRU_WARP, numbers[later], -1, -1);
+    wait_delivered(100);
+    while (cycle < written + LRU_LIMIT + 32)
+      @(negedge clk);
+    read_status(awake, intake_empty);
+    if (awake[BANKS-1] !== 1'b0)
+      error($sformatf("cache order, fill %0d written again before fill %0d: bank 5 awake %0d cycles after its last write-back, idle limit %0d",
+                      earlier, later, access_start - written, LRU_LIMIT));
+  endtask
+
+  task automatic test_credit();
+    int delay;
+
+    start_up();
+    check_initial_credits("start");
+    warm_up(0, 2);
+    results_and_reads(24);
+
+    for (int round = 0; round < 4; round++) begin
+      case (round)
+        0:       delay = 10;
+        1:       delay = 0;
+        2:       delay = 5;
+        default: delay = random.between(1, 9);
+      endcase
+      credits_lost   = 0;
+      sender_release = 1'b0;
+      core_reset(8);
+      repeat (delay) @(posedge clk);
+      #0.2;
+      sender_release = 1'b1;
+      check_initial_credits($sformatf("sender %0d cycles late", delay));
+      warm_up(0, 2);
+      results_and_reads(30);
+    end
+
+    // reset again in the middle of the initial credits
+    core_reset(6);
+    while (credits_since_reset < 3)
+      @(negedge clk);
+    core_reset(6);
+    check_initial_credits("reset during the initial credits");
+    warm_up(0, 2);
+    results_and_reads(24);
+
+    for (int earlier = 0; earlier < CACHE_ENTRIES; earlier++)
+      for (int later = 0; later < CACHE_ENTRIES; later++)
+        if (later != earlier)
+          lru_case(earlier, later);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Partial result read back at once while evictions go on
+  // --------------------------------------------------------------------------
+
+  task automatic test_wb_hazard();
+    int warp;
+    int number;
+    int lane;
+    int other;
+
+    start_up();
+    warm_up(0, 4);
+    for (int round = 0; round < 16; round++) begin
+      warp   = round < 8 ? 0 : random.below(4);
+      number = round < 8 ? 0 : random.below(REGS);
+      lane   = round < 8 ? 0 : random.below(LANES);
+
+      // read at the same edge as the result, the next edge, or two later
+      send_result(warp, number, lanes_t'(1) << lane);
+      if (round % 3 != 0) begin
+        while (sender.directed.size() != 0)
+          @(negedge clk);
+        cycles(round % 3 - 1);
+      end
+      send_op(warp, number, -1, number);
+
+      for (int k = 0; k < 12; k++) begin
+        other = random.below(4 * REGS);
+        if (other != address(warp, number))
+          send_result(other / REGS, other % REGS, random.chance(30) ? partial_lanes() : '1);
+        if (k % 2 == 0)
+          send_op(warp, number, -1, random.below(REGS));
+      end
+      wait_delivered(1000);
+      cycles(20);
+      send_op(warp, number, number, number);
+      wait_delivered(300);
+    end
+    if (same_edge_reads == 0)
+      error("no read was accepted at the same edge as its register's result");
+    note($sformatf("%0d reads accepted at the edge of their register's result", same_edge_reads));
+
+    results_backlog();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Results queued behind a cache of dirty entries
+  // --------------------------------------------------------------------------
+
+  // Bank 5 is named after the other five banks, so its wake starts last and
+  // the cache fills with its dirty entries and one of bank 4, a different
+  // entry each round. The later results wait in the result buffer, among
+  // them three that operations read, in every source, from awake bank 0.
+  // The first of them takes the bank 4 entry once it is written back, and
+  // one operation per collector reads it. Thirteen results per round move
+  // the queue by one slot each round. Every register written is read back
+  // from its bank at the end.
+  function automatic int backlog_address(input int round, input int k);
+    // even and odd rows of bank 5 in turn, 64 of each
+    return (k % 2 == 0 ? 5 : 11) + 12 * ((5 * round + k / 2) % 64);
+  endfunction
+
+  task automatic results_backlog();
+    int anchor;
+    int reader;
+    int written [$];
+    int a;
+    int k;
+
+    write_register(RP_CTRL, 32'h0000_1801);
+    anchor = number_in_bank(23, 0);
+    send_result(23, anchor, '1);
+    wait_delivered(200);
+    cycles(60);
+
+    for (int round = 0; round < 2 * CACHE_ENTRIES; round++) begin
+      send_op(20, number_in_bank(20, 0), number_in_bank(20, 1), number_in_bank(20, 2));
+      send_op(21, number_in_bank(21, 3), number_in_bank(21, 4), -1);
+      cycles(1);
+      k = 0;
+      for (int position = 0; position < 13; position++) begin
+        if (position >= 8 && position < 11) begin
+          reader = anchor + BANKS * (position - 7);
+          send_result(23, reader, '1);
+          repeat (position == 8 ? NUM_COLLECTORS : 1)
+            send_op(23, reader, reader, reader);
+        end
+        else if (position == round % CACHE_ENTRIES) begin
+          a = REGS * 18 + number_in_bank(18, 4) + BANKS * (round % 5);
+          written.push_back(a);
+          send_result(a / REGS, a % REGS, '1);
+        end
+        else begin
+          a = backlog_address(round, k++);
+          written.push_back(a);
+          send_result(a / REGS, a % REGS, '1);
+        end
+      end
+      wait_delivered(500);
+      cycles(50);
+    end
+
+    // evict, then read every register written from its bank
+    for (int number = 0; number < CACHE_ENTRIES + 2; number++)
+      send_result(19, number, '1);
+    wait_delivered(300);
+    foreach (written[i])
+      send_op(written[i] / REGS, written[i] % REGS, -1, -1);
+    send_op(23, anchor, anchor + BANKS, anchor + 2 * BANKS);
+    send_op(23, anchor + 3 * BANKS, -1, -1);
+    wait_delivered(1000);
+  endtask
+
+
+  // --------------------------------------------------------------------------
+  // Run selection and watchdog
+  // --------------------------------------------------------------------------
+
+  initial begin : watchdog
+    #1;
+    repeat (run_limit) @(posedge clk);
+    $display("BENCH FAIL: watchdog, run %s still going after %0d cycles", test_name, run_limit);
+    $finish;
+  end
+
+  initial begin : run
+    #0.1;
+    note($sformatf("run %s, seed %0d, clk %0.3f ns, %0d collectors", test_name, seed, period_ns, NUM_COLLECTORS));
+    case (test_name)
+      "workload":    test_workload();
+      "stalls":      test_stalls();
+      "sleep_burst": test_sleep_burst();
+      "partial":     test_partial();
+      "exit":        test_exit();
+      "core_reset":  test_core_reset();
+      "reg_reset":   test_reg_reset();
+      "full_rate":   test_full_rate();
+      "regport":     test_regport();
+      "wake_replay": test_wake_replay();
+      "credit":      test_credit();
+      "wb_hazard":   test_wb_hazard();
+      default: begin
+        $display("BENCH FAIL: unknown run %s", test_name);
+        $finish;
+      end
+    endcase
+    finish_run();
+  end
+
+endmodule
