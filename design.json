@@ -1,0 +1,103 @@
+{
+  "top": "orf",
+  "files": [
+    "rtl/orf_pkg.sv",
+    "rtl/orf_sync.sv",
+    "rtl/orf_reset_sync.sv",
+    "rtl/orf_clock_gate.sv",
+    "rtl/orf_sram.sv",
+    "rtl/orf_bank.sv",
+    "rtl/orf_rcache.sv",
+    "rtl/orf_result_buffer.sv",
+    "rtl/orf_xbar.sv",
+    "rtl/orf_collector.sv",
+    "rtl/orf_slice.sv",
+    "rtl/orf_lookahead.sv",
+    "rtl/orf_cache_directory.sv",
+    "rtl/orf_result_tags.sv",
+    "rtl/orf_arbiter.sv",
+    "rtl/orf_allocator.sv",
+    "rtl/orf_replay_queue.sv",
+    "rtl/orf_wake_predictor.sv",
+    "rtl/orf_wake_sequencer.sv",
+    "rtl/orf_sched.sv",
+    "rtl/orf_intake.sv",
+    "rtl/orf_live_table.sv",
+    "rtl/orf_regport.sv",
+    "rtl/orf_credit.sv",
+    "rtl/orf.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.25,
+      "target_ns": 1.25
+    },
+    {
+      "port": "reg_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "bench": {
+    "top": "orf_tb",
+    "files": [
+      "tb/orf_ref_pkg.sv",
+      "tb/orf_stim_pkg.sv",
+      "tb/orf_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 10,
+    "plusargs": [
+      "+test=workload",
+      "+test=stalls +seed=2",
+      "+test=sleep_burst +seed=3",
+      "+test=partial +seed=4",
+      "+test=exit +seed=5",
+      "+test=core_reset +seed=6",
+      "+test=reg_reset +seed=7",
+      "+test=full_rate +seed=8",
+      "+test=regport +seed=9",
+      "+test=wake_replay +seed=10",
+      "+test=credit +seed=11",
+      "+test=wb_hazard +seed=12"
+    ],
+    "timescale": "1ns/1ps"
+  },
+  "spec": "doc/plan.rst",
+  "model": "tb/orf_ref_pkg.sv",
+  "macros": [
+    "fakeregfile_128x64",
+    "orf_slice",
+    "orf_sched"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/orf.tcl",
+    "sdc": [
+      "constraints/orf.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "throughput_margin",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  },
+  "more_resets": [
+    {
+      "port": "reg_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ]
+}
