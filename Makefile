@@ -1,0 +1,86 @@
+# ============================================================================
+# Makefile  Operand register file build, checks and sign-off
+# ============================================================================
+
+SHELL        := /bin/bash
+.SHELLFLAGS  := -eo pipefail -c
+BUILD        := build
+LEVELS       := orf_slice orf_sched orf
+PARTITIONS   := orf_slice orf_sched
+THREADS      ?= 8
+
+RTL_PKG      := rtl/orf_pkg.sv
+RTL_FILES    := $(RTL_PKG) $(filter-out $(RTL_PKG),$(sort $(wildcard rtl/*.sv)))
+MACRO_MODELS := macros/fakeregfile_128x64.sv
+TB_FILES     := tb/orf_ref_pkg.sv tb/orf_tb.sv
+ASAP7_CELL_MODELS := tb/cells/ICGx1_ASAP7_75t_R.sv
+
+.PHONY: all lint ci ci-function ci-early clean
+
+all: ci
+
+# ----------------------------------------------------------------------------
+# Tools, flow and models
+# ----------------------------------------------------------------------------
+
+include tools/tools.mk
+include flow/flow.mk
+include tools/sim.mk
+include scripts/checks.mk
+-include model/model.mk
+
+# ----------------------------------------------------------------------------
+# Lint
+# ----------------------------------------------------------------------------
+
+lint:
+	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDPARAM -Wno-PINCONNECTEMPTY \
+	  --top-module orf $(RTL_FILES) $(MACRO_MODELS) $(ASAP7_CELL_MODELS)
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+
+# Each level's function checks run side by side, five cores each.
+FUNCTION_CHECKS := lock,design,bench,mutants
+FUNCTION_CORES  := 5
+
+ci-function: $(addprefix ci-function-,$(LEVELS))
+
+ci-function-%:
+	signoff run signoff/$*.toml --only $(FUNCTION_CHECKS) -j $(FUNCTION_CORES) \
+	  --out $(BUILD)/signoff/$*.function > $(BUILD)/signoff-$*.function.log 2>&1 \
+	  || { tail -40 $(BUILD)/signoff-$*.function.log; exit 1; }
+	tail -8 $(BUILD)/signoff-$*.function.log
+
+# Constraints and taps of every level, on the placed partition and on the
+# synthesized scheduler and top.
+ci-early: place-orf_slice synth-orf_sched synth-orf
+	signoff run signoff/orf_slice.toml --early $(BUILD)/orf_slice/5_place.def \
+	  --out $(BUILD)/signoff/orf_slice.early
+	signoff run signoff/orf_sched.toml --early $(BUILD)/orf_sched/1_synth.v \
+	  --out $(BUILD)/signoff/orf_sched.early
+	signoff run signoff/orf.toml --early $(BUILD)/orf/1_synth.v \
+	  --out $(BUILD)/signoff/orf.early
+
+ci:
+	mkdir -p $(BUILD)
+	$(MAKE) -j 3 ci-function
+	$(MAKE) ci-flow ci-equivalence check-floorplan
+	$(MAKE) ci-early
+
+clean:
+	rm -rf $(BUILD)/*
+
+# ----------------------------------------------------------------------------
+# Layout pictures
+# ----------------------------------------------------------------------------
+
+PICTURE_STAGE ?= 5_place
+
+picture-%: $(BUILD)/%/$(PICTURE_STAGE).def
+	mkdir -p doc/pictures
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_OUT=doc/pictures/$*_$(PICTURE_STAGE).png \
+	  PICTURE_RESOLUTION=$(if $(filter orf,$*),0.35,0.2) \
+	  PICTURE_LEFS="$(if $(filter orf,$*),$(BUILD)/orf_slice/orf_slice.lef $(BUILD)/orf_sched/orf_sched.lef)" \
+	  openroad -exit -no_init -no_splash scripts/layout_picture.tcl > $(BUILD)/$*/picture.log 2>&1
