@@ -53,9 +53,10 @@ ci-function-%:
 	  || { tail -40 $(BUILD)/signoff-$*.function.log; exit 1; }
 	tail -8 $(BUILD)/signoff-$*.function.log
 
-# Constraints and taps of every level, on the placed partition and on the
-# synthesized scheduler and top.
-ci-early: place-orf_slice synth-orf_sched synth-orf
+# Constraints and taps of every level, on the placed slice and on the
+# synthesized scheduler and top. The top's early run reads the partitions'
+# views at every corner.
+ci-early: place-orf_slice views-orf_slice views-orf_sched synth-orf
 	signoff run signoff/orf_slice.toml --early $(BUILD)/orf_slice/5_place.def \
 	  --out $(BUILD)/signoff/orf_slice.early
 	signoff run signoff/orf_sched.toml --early $(BUILD)/orf_sched/1_synth.v \
