@@ -132,8 +132,12 @@ set slice_y     [snap_down [expr {$band_top + [dbu $floorplan(band_channel)]}] $
 set slice_top   [expr {$slice_y + $slice_height}]
 set die_height  [snap_up [expr {$slice_top + [dbu $floorplan(north_strip)]}] $row_height]
 
+# The core stops short of the north and south edges, because the rails'
+# vias up to the M7 straps would otherwise stand within the M5 spacing of
+# the edge pins' inner ends.
+set core_inset  [expr {$floorplan(core_inset_rows) * $row_height}]
 initialize_floorplan -die_area  [list 0 0 [um $die_width] [um $die_height]] \
-                     -core_area [list 0 0 [um $die_width] [um $die_height]] \
+                     -core_area [list 0 [um $core_inset] [um $die_width] [um [expr {$die_height - $core_inset}]]] \
                      -site $floorplan(site)
 source $::env(KIT_TRACKS)
 

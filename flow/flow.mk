@@ -76,7 +76,7 @@ sdc_of          = $(or $(SDC_$(1)),constraints/$(1).func.sdc)
 define content_stamp
 	@mkdir -p $(@D)
 	@{ sha256sum $(1); \
-	   grep -E '^ *set +(common|$(3))\(' $(2) 2>/dev/null || true; \
+	   $(if $(2),awk -v stage=$(3) -f flow/settings.awk $(2) || exit 1;) \
 	   echo '$(4)'; } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
@@ -175,16 +175,85 @@ endef
 $(foreach level,$(FLOW_LEVELS),$(eval $(call level_rules,$(level))))
 
 # ----------------------------------------------------------------------------
-# Views of a placed partition
+# Clock tree, routing and final layout
+# ----------------------------------------------------------------------------
+
+# SS and FF cells from the clock tree on
+KIT_FAST_LIBS  := $(call kit_libs,FF)
+block_fast_libs = $(foreach block,$(BLOCKS_$(1)),$(BUILD)/$(block)/$(block)_FF.lib)
+
+KIT_RCX_RULES  := $(KIT)/rcx_patterns.rules
+
+late_env        = KIT_FAST_LIBS="$(KIT_FAST_LIBS)" KIT_RCX_RULES=$(KIT_RCX_RULES) \
+                  FLOW_BLOCK_FAST_LIBS="$(call block_fast_libs,$(1))"
+late_inputs     = $(call sdc_of,$(1)) flow/setup.tcl flow/corners.tcl $(KIT_FAST_LIBS) \
+                  $(call block_lefs,$(1)) $(call block_libs,$(1)) $(call block_fast_libs,$(1))
+
+# The cell GDS of every threshold flavour; the macro has none
+KIT_CELL_GDS   := $(foreach tag,$(KIT_VT_TAGS),$(KIT)/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
+KIT_LAYER_MAP  := $(KIT)/KLayout/asap7.lyt
+GDS_EMPTY      := fakeregfile_.*
+
+define late_rules
+
+$(BUILD)/$(1)/6_cts.sum: $(BUILD)/$(1)/5_place.odb FORCE
+	$$(call content_stamp,$$< flow/cts.tcl $(call late_inputs,$(1)) $(wildcard $(PNR_HOOKS)/cts.tcl),flow/$(1).tcl,cts,$(PNR))
+
+$(BUILD)/$(1)/7_route.sum: $(BUILD)/$(1)/6_cts.odb FORCE
+	$$(call content_stamp,$$< flow/route.tcl $(call late_inputs,$(1)) $(wildcard $(PNR_HOOKS)/route.tcl),flow/$(1).tcl,route,$(PNR))
+
+$(BUILD)/$(1)/8_final.sum: $(BUILD)/$(1)/7_route.odb FORCE
+	$$(call content_stamp,$$< flow/final.tcl $(call late_inputs,$(1)) $(wildcard $(PNR_HOOKS)/final.tcl),flow/$(1).tcl,final,$(PNR))
+
+$(BUILD)/$(1)/6_cts.odb: $(BUILD)/$(1)/6_cts.sum
+	$(if $(BLOCKS_$(1)),@test "$(VIEW_STAGE)" = 8_final || { echo "the tree of $(1) needs the routed partitions' views: VIEW_STAGE=8_final"; exit 1; })
+	$$(call run_stage,$(1),6_cts,cts,$(call late_env,$(1)))
+
+$(BUILD)/$(1)/7_route.odb: $(BUILD)/$(1)/7_route.sum
+	$$(call run_stage,$(1),7_route,route,$(call late_env,$(1)))
+
+$(BUILD)/$(1)/8_final.odb: $(BUILD)/$(1)/8_final.sum
+	$$(call run_stage,$(1),8_final,final,$(call late_env,$(1)))
+
+# Cells streamed from the kit's GDS into the routed DEF
+$(BUILD)/$(1)/8_final.gds: $(BUILD)/$(1)/8_final.odb scripts/merge_gds.py
+	@echo "gds of $(1)"
+	@rm -f $$@
+	@/usr/bin/time -f '%e s %M kB' -o $(BUILD)/$(1)/8_final.gds.time \
+	 klayout -zz -r scripts/merge_gds.py \
+	   -rd def=$(BUILD)/$(1)/8_final.def -rd out=$$@ -rd layer_map=$(KIT_LAYER_MAP) \
+	   -rd lefs="$(KIT_TECH_LEF) $(KIT_CELL_LEFS) $(KIT_MACRO_LEFS) $(call block_lefs,$(1))" \
+	   -rd gds="$(KIT_CELL_GDS) $(foreach block,$(BLOCKS_$(1)),$(BUILD)/$(block)/8_final.gds)" \
+	   -rd empty="$(GDS_EMPTY)" > $(BUILD)/$(1)/8_final.gds.log 2>&1 \
+	 || { tail -20 $(BUILD)/$(1)/8_final.gds.log; rm -f $$@; exit 1; }
+	@test -s $$@
+	@echo "  $$$$(cat $(BUILD)/$(1)/8_final.gds.time)"
+
+.PHONY: cts-$(1) route-$(1) final-$(1)
+cts-$(1): $(BUILD)/$(1)/6_cts.odb
+route-$(1): $(BUILD)/$(1)/7_route.odb
+final-$(1): $(BUILD)/$(1)/8_final.gds
+
+endef
+
+$(foreach level,$(FLOW_LEVELS),$(eval $(call late_rules,$(level))))
+
+# ----------------------------------------------------------------------------
+# Views of a placed or routed partition
 # ----------------------------------------------------------------------------
 
 VIEW_CORNERS   := SS TT FF
+
+# The top's placement may start from the placed partitions. Its clock tree
+# and routing take the routed ones (VIEW_STAGE=8_final), which final-LEVEL
+# of a partition writes.
+VIEW_STAGE     ?= 5_place
 
 # One session a corner, each with only that corner's cells loaded. The slow
 # session also writes the abstract.
 define view_rules
 
-$(BUILD)/$(1)/$(1)_$(2).sum: $(BUILD)/$(1)/5_place.odb FORCE
+$(BUILD)/$(1)/$(1)_$(2).sum: $(BUILD)/$(1)/$(VIEW_STAGE).odb FORCE
 	$$(call content_stamp,$$< $(call sdc_of,$(1)) flow/views.tcl flow/setup.tcl $(call kit_libs,$(2)),flow/$(1).tcl,views,$(PNR))
 
 $(BUILD)/$(1)/$(1)_$(2).lib: $(BUILD)/$(1)/$(1)_$(2).sum
@@ -192,6 +261,7 @@ $(BUILD)/$(1)/$(1)_$(2).lib: $(BUILD)/$(1)/$(1)_$(2).sum
 	@rm -f $$@
 	@FLOW_LEVEL=$(1) FLOW_BUILD=$(BUILD)/$(1) FLOW_SDC=$(call sdc_of,$(1)) \
 	 FLOW_HOOKS=$(PNR_HOOKS) FLOW_CORNER=$(2) KIT_LIBS="$(call kit_libs,$(2))" \
+	 FLOW_VIEW_STAGE=$(VIEW_STAGE) \
 	 /usr/bin/time -f '%e s %M kB' -o $(BUILD)/$(1)/6_views_$(2).time \
 	 $(PNR) flow/views.tcl > $(BUILD)/$(1)/6_views_$(2).log 2>&1 \
 	 || { tail -30 $(BUILD)/$(1)/6_views_$(2).log; rm -f $$@; exit 1; }
@@ -213,6 +283,9 @@ views-$(1): $(BUILD)/$(1)/$(1).lef $(foreach corner,$(VIEW_CORNERS),$(BUILD)/$(1
 endef
 
 $(foreach level,$(BLOCKS_orf),$(eval $(call abstract_rules,$(level))))
+
+$(addprefix final-,$(BLOCKS_orf)): final-%:
+	@$(MAKE) --no-print-directory VIEW_STAGE=8_final views-$*
 
 # ----------------------------------------------------------------------------
 # CI

@@ -41,6 +41,7 @@ set floorplan(band_channel)         12.0
 set floorplan(side_margin)          2.0
 set floorplan(south_margin)         4.0
 set floorplan(north_strip)          4.0
+set floorplan(core_inset_rows)      2
 
 # Regions of the top's own registers, by instance name. The result tag,
 # credit and pop registers stand in the north strip between the data pins
@@ -119,3 +120,44 @@ set place(density)                  0.70
 set place(port_buffers)             1
 set place(repair_timing)            1
 set place(setup_margin)             0
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# The placement buffered the ports already. The tree counts the partitions'
+# own insertion delay from their views, so their pins are clocked ahead of
+# the top's registers by that much.
+set cts(port_buffers)               0
+set cts(wire_layer)                 M5
+set cts(buffers)                    {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set cts(root_buffer)                BUFx16f_ASAP7_75t_L
+set cts(max_skew)                   30
+set cts(cluster_size)               24
+set cts(cluster_diameter)           20
+set cts(setup_margin)               20
+set cts(hold_margin)                10
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+# No macro of the top's own needs the pin keepout
+set route(pin_keepout)              {}
+set route(layer_adjustment)         {M2-M5 0.20 M6-M7 0}
+set route(congestion_iterations)    50
+set route(repair_timing)            1
+set route(setup_margin)             10
+set route(hold_margin)              10
+set route(end_iteration)            64
+
+# ----------------------------------------------------------------------------
+# Final
+# ----------------------------------------------------------------------------
+
+# Each threshold flavour fills its own gaps
+set final(fillers)                  {
+    FILLER_ASAP7_75t_R  FILLERxp5_ASAP7_75t_R
+    FILLER_ASAP7_75t_L  FILLERxp5_ASAP7_75t_L
+    FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
+}

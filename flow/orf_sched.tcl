@@ -99,3 +99,40 @@ set scan(out_inverter)              INVx2_ASAP7_75t_R
 set place(density)                  0.70
 set place(repair_timing)            0
 set place(setup_margin)             0
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+set cts(port_buffers)               1
+set cts(wire_layer)                 M5
+set cts(buffers)                    {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set cts(root_buffer)                BUFx16f_ASAP7_75t_L
+set cts(max_skew)                   30
+set cts(cluster_size)               24
+set cts(cluster_diameter)           20
+set cts(setup_margin)               20
+set cts(hold_margin)                10
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+set route(pin_keepout)              {M5 0.100 0.5}
+set route(layer_adjustment)         {M2-M5 0.20 M6 0}
+set route(congestion_iterations)    50
+set route(repair_timing)            1
+set route(setup_margin)             10
+set route(hold_margin)              10
+set route(end_iteration)            64
+
+# ----------------------------------------------------------------------------
+# Final
+# ----------------------------------------------------------------------------
+
+# Each threshold flavour fills its own gaps
+set final(fillers)                  {
+    FILLER_ASAP7_75t_R  FILLERxp5_ASAP7_75t_R
+    FILLER_ASAP7_75t_L  FILLERxp5_ASAP7_75t_L
+    FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
+}

@@ -1,17 +1,27 @@
 # ============================================================================
-# views.tcl  Abstract and timing view of a placed partition
+# views.tcl  Abstract and timing view of a placed or routed partition
 # ============================================================================
 
 source [file join [file dirname [info script]] setup.tcl]
 
 set corner $::env(FLOW_CORNER)
+set stage  [expr {[info exists ::env(FLOW_VIEW_STAGE)] ? $::env(FLOW_VIEW_STAGE) : "5_place"}]
 
 # With writing_views set the SDC leaves the clock port without a driver,
 # which the timing model would otherwise count into every arc. The session
 # stops if the constraints it writes back still drive the clock port.
 set ::writing_views 1
 
-read_stage 5_place
+# Behind the tree the port delays follow it and the clock is propagated, so
+# the view carries the partition's own insertion delay.
+set tree_built [expr {$stage ne "5_place"}]
+if {$tree_built} {
+    set ::clock_tree_built 1
+}
+read_stage $stage
+if {$tree_built} {
+    set_propagated_clock [all_clocks]
+}
 
 write_sdc $build/${level}_$corner.views.sdc
 set record [open $build/${level}_$corner.views.sdc]
@@ -27,13 +37,111 @@ if {[regexp -line {^set_driving_cell .*\[get_ports \{?clk\}?\]} $written line]} 
 
 # One corner a session, because with several loaded every view takes the
 # slow corner's clock-to-output, which hides hold misses at the top.
-estimate_parasitics -placement
+if {[file exists $build/$stage.spef]} {
+    read_spef $build/$stage.spef
+} else {
+    estimate_parasitics -placement
+}
 write_timing_model -library_name ${level}_$corner -cell_name $level $build/${level}_$corner.lib
 
 # ----------------------------------------------------------------------------
 # Abstract
 # ----------------------------------------------------------------------------
 
+# The writer covers each layer whole, 23 nm past the block's north and south
+# edges and over the pins, so the top's wires could only reach a pin through
+# an obstruction. Each layer is cut back to the outline, and a pin layer is
+# opened around every signal pin by the layer's spacing. Its obstruction is
+# given the layer's least width as its design rule width, because the table
+# for wide metal would close the openings between pins at 0.096 um.
+proc open_pins {path} {
+    set file [open $path]
+    set text [read $file]
+    close $file
+
+    regexp {SIZE ([0-9.]+) BY ([0-9.]+) ;} $text -> width height
+    set outline [list 0 0 [nm $width] [nm $height]]
+
+    set openings {}
+    foreach {- body} [regexp -all -inline {\n  PIN \S+\n(.*?)\n  END } $text] {
+        if {![regexp {USE SIGNAL} $body]} {
+            continue
+        }
+        foreach {- layer rects} [regexp -all -inline {LAYER (\S+) ;\n((?:\s+RECT[^;]*;\n?)+)} $body] {
+            set spacing [[[ord::get_db_tech] findLayer $layer] getSpacing]
+            set spacing [expr {round($spacing * 1000.0 / [[ord::get_db_tech] getDbUnitsPerMicron])}]
+            foreach {- x1 y1 x2 y2} [regexp -all -inline {RECT\s+(\S+) (\S+) (\S+) (\S+) ;} $rects] {
+                dict lappend openings $layer [list [expr {[nm $x1] - $spacing}] [expr {[nm $y1] - $spacing}] \
+                                                  [expr {[nm $x2] + $spacing}] [expr {[nm $y2] + $spacing}]]
+            }
+        }
+    }
+
+    regexp -indices {\n  OBS\n.*?\n  END\n} $text span
+    set obstructions "\n  OBS\n"
+    foreach {- layer} [regexp -all -inline {LAYER (\S+) ;} [string range $text {*}$span]] {
+        if {[dict exists $openings $layer]} {
+            set rule [[[ord::get_db_tech] findLayer $layer] getWidth]
+            set rule [format %.3f [expr {$rule / double([[ord::get_db_tech] getDbUnitsPerMicron])}]]
+            append obstructions "    LAYER $layer DESIGNRULEWIDTH $rule ;\n"
+            set rects [subtract $outline [dict get $openings $layer]]
+        } else {
+            append obstructions "    LAYER $layer ;\n"
+            set rects [list $outline]
+        }
+        foreach rect $rects {
+            append obstructions "     RECT [join [lmap value $rect {format %.3f [expr {$value / 1000.0}]}]] ;\n"
+        }
+    }
+    append obstructions "  END\n"
+
+    set file [open $path w]
+    puts -nonewline $file [string replace $text {*}$span $obstructions]
+    close $file
+}
+
+proc nm {value} {
+    expr {round($value * 1000)}
+}
+
+# The rectangle less the openings, as rectangles in bands of y
+proc subtract {rect openings} {
+    lassign $rect x1 y1 x2 y2
+    set edges  [list $y1 $y2]
+    set inside {}
+    foreach opening $openings {
+        lassign $opening ox1 oy1 ox2 oy2
+        if {$ox2 > $x1 && $ox1 < $x2 && $oy2 > $y1 && $oy1 < $y2} {
+            lappend edges [expr {max($oy1, $y1)}] [expr {min($oy2, $y2)}]
+            lappend inside $opening
+        }
+    }
+    set edges [lsort -integer -unique $edges]
+    set rects {}
+    foreach low [lrange $edges 0 end-1] high [lrange $edges 1 end] {
+        set cuts {}
+        foreach opening $inside {
+            lassign $opening ox1 oy1 ox2 oy2
+            if {$oy1 <= $low && $oy2 >= $high} {
+                lappend cuts [list [expr {max($ox1, $x1)}] [expr {min($ox2, $x2)}]]
+            }
+        }
+        set x $x1
+        foreach cut [lsort -integer -index 0 $cuts] {
+            lassign $cut left right
+            if {$left > $x} {
+                lappend rects [list $x $low $left $high]
+            }
+            set x [expr {max($x, $right)}]
+        }
+        if {$x < $x2} {
+            lappend rects [list $x $low $x2 $high]
+        }
+    }
+    return $rects
+}
+
 if {$corner eq "SS"} {
     write_abstract_lef -bloat_occupied_layers $build/$level.lef
+    open_pins $build/$level.lef
 }

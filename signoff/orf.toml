@@ -7,8 +7,8 @@ design  = "design.json"
 
 [files]
 synth = "build/orf/1_synth.v"
-def   = "build/orf/6_final.def"
-gds   = "build/orf/6_final.gds"
+def   = "build/orf/8_final.def"
+gds   = "build/orf/8_final.gds"
 
 # ----------------------------------------------------------------------------
 # Macros and hardened partitions

@@ -86,3 +86,12 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flip-flops are swapped in after the floorplan and stitched after placement"
+
+# ----------------------------------------------------------------------------
+# Ports of the final revision
+# ----------------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["cmd_data[122]", "cmd_data[123]", "cmd_data[124]"]
+reason = "done bits of collectors 3 to 5, which only the final revision drives; partition ports carry both revisions (Operand Register File Specification, section 3)"
