@@ -27,6 +27,7 @@ include tools/tools.mk
 include flow/flow.mk
 include tools/sim.mk
 include scripts/checks.mk
+include scripts/flat_timing.mk
 -include model/model.mk
 
 # ----------------------------------------------------------------------------

@@ -16,3 +16,8 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 007,orf,placement (groups lost in the scan swap),-62.7,-257.4,43.4,,,1649.1
 007,orf,placement (south band regions),-3.5,-3.5,20.9,,,1415.6
 007,orf,placement,60.4,0.0,21.0,,,1375.9
+009,orf,route (abstract over the pins),,,,2,7628,
+009,orf,route (pins opened; rail vias at the edge pins),102.0,0.0,10.1,0,95,1594.0
+009,orf_slice,final,29.1,0.0,11.7,0,0,5121.2
+009,orf_sched,final,45.5,0.0,6.5,0,0,2097.8
+009,orf,final,102.0,0.0,10.1,0,0,1594.0
