@@ -8,23 +8,32 @@ CHECK_LEVELS     := orf_slice orf_sched orf
 CHECK_TIME        = /usr/bin/time -f '%e s %M kB'
 
 .PHONY: own-checks
-own-checks: $(addprefix check-scan-,$(CHECK_LEVELS)) check-reset-x check-reset-x-placed \
+own-checks: $(addprefix check-scan-,$(CHECK_LEVELS)) check-reset-x check-reset-x-final \
             $(addprefix check-slvt-,$(CHECK_LEVELS))
 
+# An input that is missing or empty stops the check
+check_inputs      = for file in $(1); do test -s "$$file" || { echo "missing or empty input: $$file"; exit 1; }; done
+
 # ----------------------------------------------------------------------------
-# Placed netlists
+# Routed netlists
 # ----------------------------------------------------------------------------
 
 # Each may be pointed at a copy, such as one with a fault put in
-PLACED_NETLIST_orf_slice ?= $(BUILD)/orf_slice/5_place.v
-PLACED_NETLIST_orf_sched ?= $(BUILD)/orf_sched/5_place.v
-PLACED_NETLIST_orf       ?= $(BUILD)/orf/5_place.v
+FINAL_NETLIST_orf_slice ?= $(BUILD)/orf_slice/8_final.v
+FINAL_NETLIST_orf_sched ?= $(BUILD)/orf_sched/8_final.v
+FINAL_NETLIST_orf       ?= $(BUILD)/orf/8_final.v
 
-# The top runs with the partitions' placed netlists linked under it
-CHECK_PARTS_orf          := orf_slice orf_sched
-placed_levels             = $(CHECK_PARTS_$(1)) $(1)
-placed_netlists           = $(foreach level,$(call placed_levels,$(1)),$(PLACED_NETLIST_$(level)))
-placed_stages             = $(foreach level,$(call placed_levels,$(1)),$(BUILD)/$(level)/5_place.odb)
+# Chain order as placement stitched it. Later stages may only add buffers
+# and inverters between the flops.
+SCAN_CHAINS_orf_slice   ?= $(BUILD)/orf_slice/5_place.scan_chains.txt
+SCAN_CHAINS_orf_sched   ?= $(BUILD)/orf_sched/5_place.scan_chains.txt
+SCAN_CHAINS_orf         ?= $(BUILD)/orf/5_place.scan_chains.txt
+
+# The top runs with the partitions' routed netlists linked under it
+CHECK_PARTS_orf         := orf_slice orf_sched
+final_levels             = $(CHECK_PARTS_$(1)) $(1)
+final_netlists           = $(foreach level,$(call final_levels,$(1)),$(FINAL_NETLIST_$(level)))
+chain_lists              = $(foreach level,$(call final_levels,$(1)),$(SCAN_CHAINS_$(level)))
 
 # ----------------------------------------------------------------------------
 # Cell models
@@ -47,26 +56,50 @@ $(CHECKS)/cells/asap7_%.v: $(CELL_MODEL_FILES)
 
 SCAN_TB_FILES    := tb/scan_shift_pkg.sv tb/scan_macro_probe.sv
 scan_defines      = $(if $(CHECK_PARTS_$(1)),SCAN_TOP,SCAN_LEVEL=$(1))
-chain_lists       = $(foreach part,$(CHECK_PARTS_$(1)),--partition $(part)=$(PLACED_NETLIST_$(part)),$(BUILD)/$(part)/5_place.scan_chains.txt)
+scan_partitions   = $(foreach part,$(CHECK_PARTS_$(1)),--partition $(part)=$(FINAL_NETLIST_$(part)),$(SCAN_CHAINS_$(part)))
+
+# The summary must hold one passing line for each traced chain, with the
+# traced length, and nothing else that starts like one.
+define scan_summary
+	@awk -v plusargs=$(CHECKS)/$(1)/scan_chains.f ' \
+	  BEGIN { while ((getline line < plusargs) > 0) { \
+	            if (line ~ /^\+scan_chains=[0-9]+$$/) { sub(/.*=/, "", line); chains = line } \
+	            else if (line ~ /^\+scan_length[0-9]+=[0-9]+$$/) { split(substr(line, 13), pair, "="); expected[pair[1]] = pair[2] } \
+	            else if (line ~ /^\+scan_macros=[0-9]+$$/) { sub(/.*=/, "", line); macros = line } \
+	            else { print plusargs ": cannot read " line; bad = 1 } } } \
+	  /^chain / { \
+	    if ($$0 !~ /^chain [0-9]+ clock [a-z_]+ length [0-9]+ compared [0-9]+ wrong [0-9]+ (passed|FAILED)$$/) { print "cannot read: " $$0; bad = 1; next } \
+	    seen[$$2]++; \
+	    if (!($$2 in expected) || $$6 != expected[$$2] || $$11 != "passed") { print "chain " $$2 " is not as traced: " $$0; bad = 1 } } \
+	  /^macros watched [0-9]+ of [0-9]+, / { watched = $$3; faults = $$NF } \
+	  /^scan shift passed$$/ { passed = 1 } \
+	  END { if (chains == "" || macros == "") { print plusargs ": no chain or macro count"; exit 1 } \
+	        if (bad) exit 1; \
+	        for (chain = 0; chain < chains; chain++) if (seen[chain] != 1) { print "chain " chain ": " (seen[chain] + 0) " summary lines"; exit 1 } \
+	        if (watched == "") { print "no macro summary"; exit 1 } \
+	        if (watched != macros || faults != 0) { print "macros watched " watched " of " macros ", faults " faults; exit 1 } \
+	        if (!passed) { print "no pass line"; exit 1 } }' $(CHECKS)/$(1)/scan_shift.log
+endef
 
 define scan_rules
 
 .PHONY: check-scan-$(1)
-check-scan-$(1): $(CELL_MODELS) $(call placed_stages,$(1))
+check-scan-$(1): $(CELL_MODELS)
+	@$$(call check_inputs,$(call final_netlists,$(1)) $(call chain_lists,$(1)))
 	@mkdir -p $(CHECKS)/$(1)
-	@$(CHECK_PYTHON) scripts/scan_chains.py --netlist $(PLACED_NETLIST_$(1)) \
-	   --chains $(BUILD)/$(1)/5_place.scan_chains.txt $(call chain_lists,$(1)) \
-	   --plusargs $(CHECKS)/$(1)/scan_chains.f > $(CHECKS)/$(1)/scan_chains.txt \
+	@rm -f $(CHECKS)/$(1)/scan_chains.f $(CHECKS)/$(1)/scan_shift.log
+	@$(CHECK_PYTHON) scripts/scan_chains.py --netlist $(FINAL_NETLIST_$(1)) --chains $(SCAN_CHAINS_$(1)) \
+	   $(call scan_partitions,$(1)) --plusargs $(CHECKS)/$(1)/scan_chains.f > $(CHECKS)/$(1)/scan_chains.txt 2>&1 \
 	 || { cat $(CHECKS)/$(1)/scan_chains.txt; exit 1; }
-	@printf '%s\n' $(CELL_MODELS) $(SCAN_TB_FILES) $(call placed_netlists,$(1)) tb/scan_shift_tb.sv \
+	@printf '%s\n' $(CELL_MODELS) $(SCAN_TB_FILES) $(call final_netlists,$(1)) tb/scan_shift_tb.sv \
 	   > $(CHECKS)/$(1)/scan_shift.f
 	@$(CHECK_TIME) -o $(CHECKS)/$(1)/scan_shift.time \
 	 $(SIM) $(SIM_NETLIST) $(call sim_files,$(CHECKS)/$(1)/scan_shift.f $(CHECKS)/$(1)/scan_chains.f) \
 	   $(call sim_define,$(call scan_defines,$(1))) $(call sim_top,scan_shift_tb) \
 	   > $(CHECKS)/$(1)/scan_shift.log 2>&1 \
 	 || { grep -v '^ *Time:' $(CHECKS)/$(1)/scan_shift.log | tail -30; exit 1; }
-	@grep -q '^scan shift passed' $(CHECKS)/$(1)/scan_shift.log
-	@echo "scan shift of $(1): $$$$(grep -c '^chain ' $(CHECKS)/$(1)/scan_shift.log) chains passed, $$$$(cat $(CHECKS)/$(1)/scan_shift.time)"
+	$$(call scan_summary,$(1))
+	@echo "scan shift of $(1): $$$$(grep -c '^chain .* passed$$$$' $(CHECKS)/$(1)/scan_shift.log) chains passed, $$$$(cat $(CHECKS)/$(1)/scan_shift.time)"
 
 endef
 
@@ -84,29 +117,43 @@ RESET_X_RTL        = $(patsubst rtl/%,$(RESET_X_RTL_DIR)/%,$(DESIGN_FILES))
 CHECK_MACRO_MODEL := macros/fakeregfile_128x64.sv
 CHECK_ICG_MODEL   := tb/cells/ICGx1_ASAP7_75t_R.sv
 
-.PHONY: check-reset-x check-reset-x-placed
+# The log must end on the testbench's own summary
+define reset_summary
+	@awk ' \
+	  /^[0-9]+ samples of the control outputs / { samples = $$1 } \
+	  /^res_credit high in [0-9]+ samples, [0-9]+ unknown or wrong values$$/ { wrong = $$6; summary = 1 } \
+	  /^reset X check passed$$/ { passed = 1 } \
+	  END { if (samples == "" || samples == 0 || !summary) { print "$(1): no summary of the samples"; exit 1 } \
+	        if (wrong != 0 || !passed) { print "$(1): " wrong " wrong values, no pass line"; exit 1 } }' $(1)
+endef
+
+.PHONY: check-reset-x check-reset-x-final
 
 check-reset-x:
 	@test -n "$(DESIGN_FILES)" || { echo "no design files in design.json"; exit 1; }
+	@$(call check_inputs,$(RESET_X_RTL) $(CHECK_MACRO_MODEL) $(CHECK_ICG_MODEL))
 	@mkdir -p $(CHECKS)/reset_x
+	@rm -f $(CHECKS)/reset_x/rtl.log
 	@printf '%s\n' $(RESET_X_RTL) $(CHECK_MACRO_MODEL) $(CHECK_ICG_MODEL) tb/reset_x_tb.sv > $(CHECKS)/reset_x/rtl.f
 	@$(CHECK_TIME) -o $(CHECKS)/reset_x/rtl.time \
 	 $(SIM) $(call sim_files,$(CHECKS)/reset_x/rtl.f) $(call sim_top,reset_x_tb) \
 	   > $(CHECKS)/reset_x/rtl.log 2>&1 \
 	 || { grep -v '^ *Time:' $(CHECKS)/reset_x/rtl.log | tail -30; exit 1; }
-	@grep -q '^reset X check passed' $(CHECKS)/reset_x/rtl.log
+	$(call reset_summary,$(CHECKS)/reset_x/rtl.log)
 	@echo "reset from X, RTL: passed, $$(cat $(CHECKS)/reset_x/rtl.time)"
 
-check-reset-x-placed: $(CELL_MODELS) $(call placed_stages,orf)
+check-reset-x-final: $(CELL_MODELS)
+	@$(call check_inputs,$(call final_netlists,orf) $(CHECK_MACRO_MODEL))
 	@mkdir -p $(CHECKS)/reset_x
-	@printf '%s\n' $(CELL_MODELS) $(CHECK_MACRO_MODEL) $(call placed_netlists,orf) tb/reset_x_tb.sv \
-	   > $(CHECKS)/reset_x/placed.f
-	@$(CHECK_TIME) -o $(CHECKS)/reset_x/placed.time \
-	 $(SIM) $(SIM_NETLIST) $(call sim_files,$(CHECKS)/reset_x/placed.f) $(call sim_top,reset_x_tb) \
-	   > $(CHECKS)/reset_x/placed.log 2>&1 \
-	 || { grep -v '^ *Time:' $(CHECKS)/reset_x/placed.log | tail -30; exit 1; }
-	@grep -q '^reset X check passed' $(CHECKS)/reset_x/placed.log
-	@echo "reset from X, placed top: passed, $$(cat $(CHECKS)/reset_x/placed.time)"
+	@rm -f $(CHECKS)/reset_x/final.log
+	@printf '%s\n' $(CELL_MODELS) $(CHECK_MACRO_MODEL) $(call final_netlists,orf) tb/reset_x_tb.sv \
+	   > $(CHECKS)/reset_x/final.f
+	@$(CHECK_TIME) -o $(CHECKS)/reset_x/final.time \
+	 $(SIM) $(SIM_NETLIST) $(call sim_files,$(CHECKS)/reset_x/final.f) $(call sim_top,reset_x_tb) \
+	   > $(CHECKS)/reset_x/final.log 2>&1 \
+	 || { grep -v '^ *Time:' $(CHECKS)/reset_x/final.log | tail -30; exit 1; }
+	$(call reset_summary,$(CHECKS)/reset_x/final.log)
+	@echo "reset from X, routed top: passed, $$(cat $(CHECKS)/reset_x/final.time)"
 
 # ----------------------------------------------------------------------------
 # SLVT share
@@ -114,12 +161,13 @@ check-reset-x-placed: $(CELL_MODELS) $(call placed_stages,orf)
 
 define slvt_rules
 
-SLVT_LAYOUT_$(1) ?= $(BUILD)/$(1)/5_place.def
+FINAL_LAYOUT_$(1) ?= $(BUILD)/$(1)/8_final.def
 
 .PHONY: check-slvt-$(1)
-check-slvt-$(1): $(BUILD)/$(1)/5_place.odb
+check-slvt-$(1):
+	@$$(call check_inputs,$$(FINAL_LAYOUT_$(1)))
 	@mkdir -p $(CHECKS)/$(1)
-	@$(CHECK_PYTHON) scripts/slvt_share.py $$(SLVT_LAYOUT_$(1)) > $(CHECKS)/$(1)/slvt_share.txt \
+	@$(CHECK_PYTHON) scripts/slvt_share.py $$(FINAL_LAYOUT_$(1)) > $(CHECKS)/$(1)/slvt_share.txt 2>&1 \
 	 || { cat $(CHECKS)/$(1)/slvt_share.txt; exit 1; }
 	@echo "$(1): $$$$(tail -1 $(CHECKS)/$(1)/slvt_share.txt)"
 

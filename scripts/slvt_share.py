@@ -28,20 +28,30 @@ def read_def(path):
     masters = Counter()
     declared = None
     inside = False
+    ended = False
     with open_text(path) as text:
-        for line in text:
+        for number, line in enumerate(text, 1):
             fields = line.split()
             if not fields:
                 continue
             if fields[0] == "COMPONENTS":
+                if declared is not None or len(fields) != 3 or not fields[1].isdigit():
+                    sys.exit(f"{path}:{number}: cannot read '{line.rstrip()}'")
                 declared = int(fields[1])
                 inside = True
-            elif inside and fields[0] == "END":
+            elif not inside:
+                continue
+            elif fields[:2] == ["END", "COMPONENTS"]:
+                ended = True
                 break
-            elif inside and fields[0] == "-":
+            elif fields[0] == "-" and len(fields) >= 3:
                 masters[fields[2]] += 1
+            elif fields[0] != "+":
+                sys.exit(f"{path}:{number}: cannot read '{line.rstrip()}' among the components")
     if declared is None:
         sys.exit(f"{path}: no COMPONENTS section")
+    if not ended:
+        sys.exit(f"{path}: COMPONENTS section without its end")
     if sum(masters.values()) != declared:
         sys.exit(f"{path}: {sum(masters.values())} components read, {declared} declared")
     return masters
@@ -65,7 +75,7 @@ def read_verilog(path):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("layout", help="placed DEF or netlist (.def, .v, optionally .gz)")
+    parser.add_argument("layout", help="DEF or netlist of a level (.def, .v, optionally .gz)")
     parser.add_argument("--limit", type=float, default=SLVT_LIMIT)
     args = parser.parse_args()
 

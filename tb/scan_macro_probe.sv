@@ -27,6 +27,7 @@ module fakeregfile_128x64 (
 
   initial begin
     where = $sformatf("%m");
+    scan_shift_pkg::macro_probes++;
   end
 
   // Each macro names its first fault only

@@ -22,13 +22,14 @@ module scan_shift_tb;
   localparam int MESSAGES_MAX     = 20;
 
   logic              clk     = 1'b0;
+  logic              reg_clk = 1'b0;
   logic              scan_en = 1'b1;
   logic [CHAINS-1:0] scan_in = '0;
   wire  [CHAINS-1:0] scan_out;
 
-  int length [CHAINS];
-  int cycles;
-  int checked;
+  int length   [CHAINS];
+  int compared [CHAINS];
+  int wrong    [CHAINS];
   int errors;
 
   // --------------------------------------------------------------------------
@@ -41,7 +42,7 @@ module scan_shift_tb;
 `ifdef SCAN_TOP
   orf dut (
     .clk       (clk),
-    .reg_clk   (clk),
+    .reg_clk   (reg_clk),
     .rst_n     (1'b1),
     .reg_rst_n (1'b1),
     .scan_en   (scan_en),
@@ -57,6 +58,23 @@ module scan_shift_tb;
     .scan_out (scan_out)
   );
 `endif
+
+  // --------------------------------------------------------------------------
+  // Chains by clock
+  // --------------------------------------------------------------------------
+
+  // At the top, chain 8 holds the register port's flops on reg_clk
+  function automatic bit on_reg_clk(int chain);
+`ifdef SCAN_TOP
+    return chain == 8;
+`else
+    return 1'b0;
+`endif
+  endfunction
+
+  function automatic string clock_name(int chain);
+    return on_reg_clk(chain) ? "reg_clk" : "clk";
+  endfunction
 
   // --------------------------------------------------------------------------
   // Pattern
@@ -89,55 +107,91 @@ module scan_shift_tb;
   // Shift
   // --------------------------------------------------------------------------
 
-  always #(PERIOD / 2) clk = !clk;
-
-  initial begin
-    int chains;
-
-    if (!$value$plusargs("scan_chains=%d", chains) || chains != CHAINS) begin
-      $fatal(1, "scan_chains=%0d given, the netlist has %0d chains", chains, CHAINS);
-    end
+  // Pulses only one clock, with the other held low, so that a flop on the
+  // wrong clock stops its chain. Each step compares scan_out with bit
+  // t - length and drives bit t, both while the clock is low, ahead of the
+  // edge that shifts bit t in.
+  task automatic shift(bit reg_domain);
+    int cycles;
     cycles = 0;
     for (int chain = 0; chain < CHAINS; chain++) begin
-      if (!$value$plusargs($sformatf("scan_length%0d=%%d", chain), length[chain]) || length[chain] < 1) begin
-        $fatal(1, "no length for chain %0d", chain);
-      end
-      if (length[chain] + PATTERN_BITS + TAIL_BITS > cycles) begin
+      if (on_reg_clk(chain) == reg_domain && length[chain] + PATTERN_BITS + TAIL_BITS > cycles) begin
         cycles = length[chain] + PATTERN_BITS + TAIL_BITS;
       end
     end
-
-    // Each step drives bit t and compares scan_out with bit t - length,
-    // both while the clock is low, ahead of the edge that shifts bit t in.
-    checked = 0;
-    errors  = 0;
     for (int step = 0; step < cycles; step++) begin
-      @(negedge clk);
+      #(PERIOD / 4);
       for (int chain = 0; chain < CHAINS; chain++) begin
         int back;
+        if (on_reg_clk(chain) != reg_domain) begin
+          continue;
+        end
         back = step - length[chain];
         if (back >= 0 && back < PATTERN_BITS + TAIL_BITS) begin
-          checked++;
+          compared[chain]++;
           if (scan_out[chain] !== pattern_bit(chain, back)) begin
+            wrong[chain]++;
             errors++;
             if (errors <= MESSAGES_MAX) begin
-              $error("chain %0d: scan_out %b at shift %0d, bit %0d of the pattern is %b",
-                     chain, scan_out[chain], step, back, pattern_bit(chain, back));
+              $error("chain %0d: scan_out %b at shift %0d on %s, bit %0d of the pattern is %b",
+                     chain, scan_out[chain], step, clock_name(chain), back, pattern_bit(chain, back));
             end
           end
         end
         scan_in[chain] = pattern_bit(chain, step);
       end
+      #(PERIOD / 4);
+      if (reg_domain) reg_clk = 1'b1;
+      else            clk     = 1'b1;
+      #(PERIOD / 2);
+      if (reg_domain) reg_clk = 1'b0;
+      else            clk     = 1'b0;
     end
+    $display("shifted %0d cycles on %s", cycles, reg_domain ? "reg_clk" : "clk");
+  endtask
 
-    @(negedge clk);
-    for (int chain = 0; chain < CHAINS; chain++) begin
-      $display("chain %0d  length %0d", chain, length[chain]);
+  initial begin
+    int chains;
+    int macros;
+
+    if (!$value$plusargs("scan_chains=%d", chains) || chains != CHAINS) begin
+      $fatal(1, "scan_chains=%0d given, the netlist has %0d chains", chains, CHAINS);
     end
-    $display("shifted %0d cycles, %0d bits compared, %0d wrong", cycles, checked, errors);
-    $display("macro clock edges and enables while shifting: %0d", scan_shift_pkg::macro_faults);
-    if (errors > 0 || checked != CHAINS * (PATTERN_BITS + TAIL_BITS) || scan_shift_pkg::macro_faults > 0) begin
+    if (!$value$plusargs("scan_macros=%d", macros)) begin
+      $fatal(1, "no macro count given");
+    end
+    for (int chain = 0; chain < CHAINS; chain++) begin
+      if (!$value$plusargs($sformatf("scan_length%0d=%%d", chain), length[chain]) || length[chain] < 1) begin
+        $fatal(1, "no length for chain %0d", chain);
+      end
+      compared[chain] = 0;
+      wrong[chain]    = 0;
+    end
+    errors = 0;
+
+    shift(1'b0);
+`ifdef SCAN_TOP
+    shift(1'b1);
+`endif
+
+    #(PERIOD);
+    for (int chain = 0; chain < CHAINS; chain++) begin
+      $display("chain %0d clock %s length %0d compared %0d wrong %0d %s", chain, clock_name(chain), length[chain],
+               compared[chain], wrong[chain],
+               wrong[chain] == 0 && compared[chain] == PATTERN_BITS + TAIL_BITS ? "passed" : "FAILED");
+    end
+    $display("macros watched %0d of %0d, clock edges and enables while shifting: %0d",
+             scan_shift_pkg::macro_probes, macros, scan_shift_pkg::macro_faults);
+    if (scan_shift_pkg::macro_probes != macros) begin
+      $fatal(1, "scan shift FAILED: %0d macros in the netlist, %0d watched", macros, scan_shift_pkg::macro_probes);
+    end
+    if (errors > 0 || scan_shift_pkg::macro_faults > 0) begin
       $fatal(1, "scan shift FAILED");
+    end
+    for (int chain = 0; chain < CHAINS; chain++) begin
+      if (compared[chain] != PATTERN_BITS + TAIL_BITS) begin
+        $fatal(1, "scan shift FAILED: chain %0d compared %0d bits", chain, compared[chain]);
+      end
     end
     $display("scan shift passed");
     $finish;
