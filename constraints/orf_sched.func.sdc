@@ -36,11 +36,11 @@ set_timing_derate -late  -net_delay  1.05
 # Drivers and loads
 # ----------------------------------------------------------------------------
 
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
-
-# Timing views are written with writing_views set and no driver on the clock
-# port, because write_timing_model would count it into every arc
+# Timing views are written with writing_views set and no driver on any
+# port. write_timing_model counts a clock port's driver into every arc, and
+# the top times the views behind drivers of its own.
 if {![info exists ::writing_views] || !$::writing_views} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
   set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports clk]
 }
 

@@ -100,6 +100,10 @@ proc end_net {chain} {
     if {[$out getITerms] ne {}} {
         set bterm [$::block findBTerm $name]
         $bterm disconnect
+
+        # Left with the port's name, the old net is renamed in the netlist
+        # but not in the parasitics, so flat timing could not join them
+        $out rename "scan_link_$chain"
         set out [odb::dbNet_create $::block "scan_end_$chain"]
         $bterm connect $out
     }

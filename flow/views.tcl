@@ -7,9 +7,9 @@ source [file join [file dirname [info script]] setup.tcl]
 set corner $::env(FLOW_CORNER)
 set stage  [expr {[info exists ::env(FLOW_VIEW_STAGE)] ? $::env(FLOW_VIEW_STAGE) : "5_place"}]
 
-# With writing_views set the SDC leaves the clock port without a driver,
-# which the timing model would otherwise count into every arc. The session
-# stops if the constraints it writes back still drive the clock port.
+# With writing_views set the SDC leaves every port without a driver, which
+# the timing model would otherwise count into its arcs. The session stops
+# if the constraints it writes back still drive a port.
 set ::writing_views 1
 
 # Behind the tree the port delays follow it and the clock is propagated, so
@@ -27,8 +27,8 @@ write_sdc $build/${level}_$corner.views.sdc
 set record [open $build/${level}_$corner.views.sdc]
 set written [read $record]
 close $record
-if {[regexp -line {^set_driving_cell .*\[get_ports \{?clk\}?\]} $written line]} {
-    error "views: the clock port keeps its driver: $line"
+if {[regexp -line {^set_driving_cell .*$} $written line]} {
+    error "views: a port keeps its driver: $line"
 }
 
 # ----------------------------------------------------------------------------
