@@ -9,6 +9,10 @@
 set common(signal_layers)           M2-M7
 set common(clock_layers)            M4-M7
 
+# Repair aims this far under the slew limit, because the extracted routes
+# of sign-off read up to 2 ps over the limit where the flow read under it
+set common(slew_margin)             10
+
 # Straps: width, spacing of the VSS and VDD pair, pitch, offset of VSS.
 # M7 crosses the partitions' M6 supply pins, and each rail covers a quarter
 # of M8 and of M9.
@@ -64,8 +68,8 @@ set floorplan(pin_corner_margin)    1.0
 set floorplan(pin_strap_clearance)  0.30
 set floorplan(pin_groups)           {
     {north {M5 0.144}          over               {res_data opd_data}}
-    {north {M7 0.192}          {west_of u_slice0} {opd_valid opd_warp opd_id}}
-    {north {M7 0.192}          {east_of u_slice0} {opd_ready res_valid res_credit res_tag}}
+    {north {M7 0.128}          {west_of u_slice0} {opd_valid opd_warp opd_id}}
+    {north {M7 0.128}          {east_of u_slice0} {opd_ready res_valid res_credit res_tag}}
     {west  {M4 0.096 M6 0.128} {centre u_sched}   {hint_valid hint_warp hint_delay op_ready op_valid op_data clk rst_n}}
     {south {M5 0.288}          {centre u_slice0/scan_in} {scan_in[0:7]}}
     {south {M5 0.288}          {centre u_sched}   {scan_out[0:7] scan_en}}

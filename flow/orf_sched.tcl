@@ -9,6 +9,10 @@
 set common(signal_layers)           M2-M6
 set common(clock_layers)            M4-M6
 
+# Repair aims this far under the slew limit, because the extracted routes
+# of sign-off read up to 2 ps over the limit where the flow read under it
+set common(slew_margin)             10
+
 # Straps: width, spacing of the VSS and VDD pair, pitch, offset of VSS
 set common(straps)                  {
     M5 {0.120 0.072 5.4 0.300}

@@ -9,10 +9,16 @@
 set common(signal_layers)           M2-M6
 set common(clock_layers)            M4-M6
 
+# Repair aims this far under the slew limit, because the extracted routes
+# of sign-off read up to 2 ps over the limit where the flow read under it
+set common(slew_margin)             10
+
 # Straps: width, spacing of the VSS and VDD pair, pitch, offset of VSS.
-# A VDD and VSS pair crosses every macro, whose supply stripes run on M4.
+# The macros' supply stripes run on M4 and reach M5 only where a pair
+# crosses them. At a 5.4 um pitch an 8.36 um macro got one pair or two, and
+# those with one dropped 0.84 % (run 010), so M5 runs at 2.7 um.
 set common(straps)                  {
-    M5 {0.120 0.072 5.4 0.300}
+    M5 {0.120 0.072 2.7 0.300}
     M6 {0.288 0.096 5.4 0.513}
 }
 

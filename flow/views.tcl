@@ -51,7 +51,9 @@ write_timing_model -library_name ${level}_$corner -cell_name $level $build/${lev
 # The writer covers each layer whole, 23 nm past the block's north and south
 # edges and over the pins, so the top's wires could only reach a pin through
 # an obstruction. Each layer is cut back to the outline, and a pin layer is
-# opened around every signal pin by the layer's spacing. Its obstruction is
+# opened around every signal pin by 2.5 times the layer's spacing. With the
+# spacing alone, the end-of-line keep-out of a wire that ends on a pin
+# reached the obstruction (M6 keeps 0.05 um clear ahead of a line end). Its obstruction is
 # given the layer's least width as its design rule width, because the table
 # for wide metal would close the openings between pins at 0.096 um.
 proc open_pins {path} {
@@ -68,11 +70,11 @@ proc open_pins {path} {
             continue
         }
         foreach {- layer rects} [regexp -all -inline {LAYER (\S+) ;\n((?:\s+RECT[^;]*;\n?)+)} $body] {
-            set spacing [[[ord::get_db_tech] findLayer $layer] getSpacing]
-            set spacing [expr {round($spacing * 1000.0 / [[ord::get_db_tech] getDbUnitsPerMicron])}]
+            set margin [[[ord::get_db_tech] findLayer $layer] getSpacing]
+            set margin [expr {round(2.5 * $margin * 1000.0 / [[ord::get_db_tech] getDbUnitsPerMicron])}]
             foreach {- x1 y1 x2 y2} [regexp -all -inline {RECT\s+(\S+) (\S+) (\S+) (\S+) ;} $rects] {
-                dict lappend openings $layer [list [expr {[nm $x1] - $spacing}] [expr {[nm $y1] - $spacing}] \
-                                                  [expr {[nm $x2] + $spacing}] [expr {[nm $y2] + $spacing}]]
+                dict lappend openings $layer [list [expr {[nm $x1] - $margin}] [expr {[nm $y1] - $margin}] \
+                                                  [expr {[nm $x2] + $margin}] [expr {[nm $y2] + $margin}]]
             }
         }
     }
