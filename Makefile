@@ -43,7 +43,7 @@ lint:
 # ----------------------------------------------------------------------------
 
 # Each level's function checks run side by side, five cores each.
-FUNCTION_CHECKS := lock,design,bench,mutants
+FUNCTION_CHECKS := lock,design,bench,mutants,coverage
 FUNCTION_CORES  := 5
 
 ci-function: $(addprefix ci-function-,$(LEVELS))
@@ -86,3 +86,36 @@ picture-%: $(BUILD)/%/$(PICTURE_STAGE).def
 	  PICTURE_RESOLUTION=$(if $(filter orf,$*),0.35,0.2) \
 	  PICTURE_LEFS="$(if $(filter orf,$*),$(BUILD)/orf_slice/orf_slice.lef $(BUILD)/orf_sched/orf_sched.lef)" \
 	  openroad -exit -no_init -no_splash scripts/layout_picture.tcl > $(BUILD)/$*/picture.log 2>&1
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+
+# Every level from its sources to GDS, then one whole sign-off run a level,
+# one at a time, and the project's own checks. A level's failure does not
+# stop the later ones, and the target fails at the end. RECORD=--record
+# writes the runs' figures to runs/signoff.csv.
+SIGNOFF_CORES ?= 8
+RECORD        ?=
+
+.PHONY: signoff layout bumps
+
+layout:
+	$(MAKE) final-orf_slice final-orf_sched
+	$(MAKE) VIEW_STAGE=8_final final-orf
+
+signoff: layout
+	status=0; \
+	for level in $(LEVELS); do \
+	  signoff run signoff/$$level.toml -j $(SIGNOFF_CORES) $(RECORD) \
+	    > $(BUILD)/signoff-$$level.log 2>&1 || status=1; \
+	  tail -1 $(BUILD)/signoff-$$level.log; \
+	done; \
+	$(MAKE) own-checks || status=1; \
+	$(MAKE) -j 4 flat-timing || status=1; \
+	exit $$status
+
+# The top's bump feed points follow its M9 straps, so they are written
+# again from the routed top whenever its grid changes
+bumps: $(BUILD)/orf/8_final.gds
+	python3 scripts/bump_sources.py $(BUILD)/orf/8_final.def --out signoff/orf.bumps.toml

@@ -63,3 +63,31 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flip-flops are swapped in after the floorplan and stitched after placement"
+
+# ----------------------------------------------------------------------------
+# Coverage
+# ----------------------------------------------------------------------------
+
+[[coverage.exclude]]
+module = "orf_sched"
+text   = ["if (wb_onehot_q[b] && cmd_q[0].rd_valid[b]"]
+reason = "a bank read and a write-back of one bank and row name one register, and the arbiter reads a register from its bank only while its cache entry is absent or clean, never while it is dirty. Only the assertion of that rule reads this flag."
+
+# ----------------------------------------------------------------------------
+# Base revision
+# ----------------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = [
+           "iq_data[53]", "iq_data[54]", "iq_data[55]", "iq_data[126]", "iq_data[127]", "iq_data[128]",
+           "iq_data[199]", "iq_data[200]", "iq_data[201]", "iq_data[272]", "iq_data[273]", "iq_data[274]",
+           "iq_data[345]", "iq_data[346]", "iq_data[347]", "iq_data[418]", "iq_data[419]", "iq_data[420]",
+           "iq_data[491]", "iq_data[492]", "iq_data[493]", "iq_data[564]", "iq_data[565]", "iq_data[566]"
+]
+reason = "last-use bits of the eight intake entries, which only the final revision reads (Operand Register File Specification, section 14)"
+
+[[allow]]
+what   = "constant_output"
+names  = ["rel_last_valid", "rel_last_addr"]
+reason = "single-register release of the final revision, tied off in the base revision (Operand Register File Specification, section 14)"
