@@ -93,10 +93,16 @@ module orf_tb;
   localparam int  ERROR_LIMIT    = 10;
   localparam int  STUCK_LIMIT    = 2000;
   localparam int  RP_TIMEOUT     = 40;
+  localparam int  CREDIT_HISTORY = 256;
   localparam real REG_PERIOD_NS  = 10.0;
 
   // reg_clk edges lie 0.175 ns after a clk edge at 1.25 ns, never on one
   localparam real REG_PHASE_NS   = 3.3;
+
+  // An exit is allocated one cycle after the move of its warp's last result
+  // at the earliest. That credit is on the pin one edge after the move, and
+  // an operand set four edges after its allocation.
+  localparam int  EXIT_GAP       = 4;
 
   real    period_ns = 1.25;
   int     seed      = 1;
@@ -125,6 +131,13 @@ module orf_tb;
   orf_result_sender  sender;
   orf_operation      op_current;
   orf_result         res_current;
+
+  // The design's assertions stay off until both resets have been low for
+  // long enough to clear every register. From a random power-up state a
+  // synchronized reset can read high for an edge or two before that.
+  initial begin
+    $assertoff;
+  end
 
   initial begin
     void'($value$plusargs("seed=%d", seed));
@@ -171,6 +184,12 @@ module orf_tb;
   int          exits_right_after   = 0;
   int          exits_accepted      = 0;
   longint      last_result_cycle [WARPS];
+  longint      results_since_reset = 0;
+  longint      last_result_index [WARPS];
+  longint      exit_freed_index [int];
+  longint      credit_cycle [CREDIT_HISTORY];
+  longint      offer_cycle         = 0;
+  longint      exit_credit_gap_min = -1;
   longint      latency_max         = 0;
   int          latency_limit       = 0;
   int          result_queue        = 32;
@@ -208,8 +227,10 @@ module orf_tb;
   longint      last_delivery       = 0;
 
   initial begin
-    for (int w = 0; w < WARPS; w++)
+    for (int w = 0; w < WARPS; w++) begin
       last_result_cycle[w] = -100;
+      last_result_index[w] = 0;
+    end
   end
 
   // --------------------------------------------------------------------------
@@ -252,6 +273,10 @@ module orf_tb;
     last_credit_since   = 0;
     credits_in_a_row    = 1'b1;
     result_cycles.delete();
+    results_since_reset = 0;
+    exit_freed_index.delete();
+    for (int w = 0; w < WARPS; w++)
+      last_result_index[w] = 0;
   endfunction
 
   function automatic bit next_ready();
@@ -274,6 +299,9 @@ module orf_tb;
     bit           delivered_now;
     int           accepted_address;
     longint       latency;
+    longint       freed;
+    longint       returned;
+    longint       gap;
 
     cycle++;
     if (!rst_n)
@@ -310,6 +338,8 @@ module orf_tb;
           scheduler.result_accepted(res_current);
           last_result_cycle[res_current.warp] = cycle;
           results_accepted++;
+          results_since_reset++;
+          last_result_index[res_current.warp] = results_since_reset;
           if (window_open)
             window_results++;
           result_cycles.push_back(cycle);
@@ -324,6 +354,8 @@ module orf_tb;
         else if (credits_since_reset <= RESULT_DEPTH && core_since != last_credit_since + 1)
           credits_in_a_row = 1'b0;
         last_credit_since = core_since;
+        if (credits_since_reset > RESULT_DEPTH)
+          credit_cycle[(credits_since_reset - RESULT_DEPTH) % CREDIT_HISTORY] = cycle;
         if (credits_since_reset > RESULT_DEPTH && result_cycles.size() > 0) begin
           latency = cycle - result_cycles.pop_front();
           credit_loop_sum += latency;
@@ -357,6 +389,7 @@ module orf_tb;
           board.accept(op, registers, cycle);
           if (op.exit_op) begin
             registers.release_warp(op.warp);
+            exit_freed_index[op.id] = last_result_index[op.warp];
             exits_accepted++;
             if (cycle - last_result_cycle[op.warp] == 1)
               exits_right_after++;
@@ -370,6 +403,8 @@ module orf_tb;
         op_refused++;
 
       // operand set delivered
+      if (opd_valid && !held_valid && !core_closed)
+        offer_cycle = cycle;
       delivered_now = 1'b0;
       if (opd_valid && opd_ready && !core_closed) begin
         delivered_now = 1'b1;
@@ -378,6 +413,26 @@ module orf_tb;
           error(board.message);
         if (op != null) begin
           scheduler.delivered(op);
+
+          // exit behind the credit of its warp's last result
+          if (op.exit_op && exit_freed_index.exists(op.id)) begin
+            freed    = exit_freed_index[op.id];
+            returned = credits_since_reset - RESULT_DEPTH;
+            if (returned < freed) begin
+              error($sformatf("exit %s left before the credit of its warp's last result (result %0d, %0d credits returned)",
+                              op.describe(), freed, returned));
+            end
+            else if (freed > 0 && returned - freed < CREDIT_HISTORY) begin
+              gap = offer_cycle - credit_cycle[freed % CREDIT_HISTORY];
+              if (exit_credit_gap_min < 0 || gap < exit_credit_gap_min)
+                exit_credit_gap_min = gap;
+              if (gap < EXIT_GAP)
+                error($sformatf("exit %s offered %0d edges after the credit of its warp's last result, %0d at the earliest",
+                                op.describe(), gap, EXIT_GAP));
+            end
+            exit_freed_index.delete(op.id);
+          end
+
           result = scheduler.returned_result(op, cycle);
           if (result != null)
             sender.scheduled.push_back(result);
@@ -626,6 +681,7 @@ module orf_tb;
     rst_n     = 1'b0;
     reg_rst_n = 1'b0;
     cycles(40);
+    $asserton;
     #0.2;
     reg_rst_n = 1'b1;
     cycles(3);
@@ -1169,6 +1225,54 @@ module orf_tb;
       scheduler.retiring[w] = 1'b1;
     wait_delivered(2000);
     wait_asleep(200);
+
+    exit_behind_result();
+  endtask
+
+  // Operations two cycles ahead queue the wakes of banks 0 to 4, so that of
+  // bank 5 starts last while eight results fill the cache with its dirty
+  // entries. Five more results then wait in the result buffer for one
+  // write-back each, the only result of warp 9 among them, and the exit of
+  // warp 9, accepted at the next edge, must wait behind that result. Each
+  // round sends thirteen results, which moves it on by one buffer entry, so
+  // six rounds take it through every entry. In the second pass an operation
+  // of warp 9 waits for bank 5 in the replay queue, and the exit follows it
+  // there and waits at the queue head. The result of warp 9 goes one place
+  // earlier then, so that the exit reaches the queue before bank 5 wakes.
+  task automatic exit_behind_result();
+    localparam int WAITING = 4;
+    int bank_five [$];
+    int number;
+    int ahead;
+
+    for (int a = 6 * REGS; a < 9 * REGS; a++)
+      if (a % BANKS == 5)
+        bank_five.push_back(a);
+    number = number_in_bank(9, 5);
+
+    for (int pass = 0; pass < 2; pass++) begin
+      ahead = pass == 0 ? WAITING : WAITING - 1;
+      for (int round = 0; round < RESULT_DEPTH; round++) begin
+        send_op(10, number_in_bank(10, 0), number_in_bank(10, 1), number_in_bank(10, 2));
+        send_op(11, number_in_bank(11, 3), number_in_bank(11, 4), -1);
+        if (pass == 1)
+          send_op(9, number, -1, -1);
+        cycles(2);
+        for (int k = 0; k < CACHE_ENTRIES + ahead; k++)
+          send_result(bank_five[k] / REGS, bank_five[k] % REGS, '1);
+        send_result(9, number + BANKS, '1);
+        for (int k = CACHE_ENTRIES + ahead; k < CACHE_ENTRIES + WAITING; k++)
+          send_result(bank_five[k] / REGS, bank_five[k] % REGS, '1);
+        send_exit(9);
+        wait_delivered(500);
+
+        for (int warp = 6; warp < 9; warp++)
+          send_exit(warp);
+        wait_delivered(200);
+        wait_asleep(300);
+      end
+    end
+    note($sformatf("closest exit offered %0d edges after the credit of its warp's last result", exit_credit_gap_min));
   endtask
 
   // --------------------------------------------------------------------------
