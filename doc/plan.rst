@@ -545,7 +545,7 @@ orf_sched  west   hint\_, iq\_, rtag\_, live_any, rel\_, cred_return,  M4, 0.096
 orf_sched  east   cfg\_, stat\_                                        M4, 0.096 um
 orf_sched  south  clk, rst_n, scan ports                               M5, 0.288 um
 orf        north  opd_data, res_data (2,048)                           M5, 0.144 um
-orf        north  opd_valid, opd_warp, opd_id, opd_ready, res_valid,   M7, 0.192 um
+orf        north  opd_valid, opd_warp, opd_id, opd_ready, res_valid,   M7, 0.128 um
                   res_tag, res_credit (65)
 orf        west   clk, rst_n, op\_, hint\_ (79)                        M4, 0.096 um and
                                                                        M6, 0.128 um

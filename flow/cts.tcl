@@ -52,7 +52,7 @@ write_figures 6_cts.tree
 # Repair at SS and FF
 # ----------------------------------------------------------------------------
 
-repair_design -slew_margin $common(slew_margin)
+repair_electrical
 repair_timing -setup -setup_margin $cts(setup_margin)
 repair_timing -hold -hold_margin $cts(hold_margin)
 

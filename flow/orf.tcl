@@ -13,6 +13,9 @@ set common(clock_layers)            M4-M7
 # of sign-off read up to 2 ps over the limit where the flow read under it
 set common(slew_margin)             10
 
+# Held low by the SDC, and freed for electrical repair
+set common(case_ports)              scan_en
+
 # Straps: width, spacing of the VSS and VDD pair, pitch, offset of VSS.
 # M7 crosses the partitions' M6 supply pins, and each rail covers a quarter
 # of M8 and of M9.
@@ -87,8 +90,10 @@ set pdn(rail_pitch)                 0.54
 set pdn(macro_halo)                 {0 0 0 0}
 
 # Via cut pitch between strap layers, where the kit's default breaks the
-# spacing rules of V6 and of the thick layers
+# spacing rules of V6 and of the thick layers. The rails' stacks up to M7
+# hold a V6 array too (18,127 V6 spacing markers at 0.034 um).
 set pdn(cut_pitch)                  {
+    M2-M7 0.078
     M6-M7 0.078
     M8-M9 0.114
 }

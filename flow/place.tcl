@@ -230,7 +230,7 @@ foreach group [$block getGroups] {
 global_placement -timing_driven -routability_driven -density $place(density)
 
 estimate_parasitics -placement
-repair_design -slew_margin $common(slew_margin)
+repair_electrical
 
 if {$place(repair_timing)} {
     repair_timing -setup -setup_margin $place(setup_margin)

@@ -82,7 +82,7 @@ write_figures 7_route.global [list overflow $overflow]
 
 if {$route(repair_timing)} {
     global_route -start_incremental
-    repair_design -slew_margin $common(slew_margin)
+    repair_electrical
     repair_timing -setup -setup_margin $route(setup_margin)
     repair_timing -hold -hold_margin $route(hold_margin)
     detailed_placement

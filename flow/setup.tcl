@@ -65,6 +65,21 @@ proc read_stage {stage} {
     set_routing_layers -signal $::common(signal_layers) -clock $::common(clock_layers)
 }
 
+# Electrical repair, with the ports that the SDC holds by case analysis
+# set free: a net at a constant value gets no slew repair, and sign-off
+# judges the slew of the scan enable tree in every mode.
+proc repair_electrical {} {
+    set held {}
+    if {[info exists ::common(case_ports)]} {
+        set held [get_ports $::common(case_ports)]
+        unset_case_analysis $held
+    }
+    repair_design -slew_margin $::common(slew_margin)
+    if {$held ne {}} {
+        set_case_analysis 0 $held
+    }
+}
+
 proc write_stage {stage} {
     write_db  $::build/$stage.odb
     write_def $::build/$stage.def

@@ -48,12 +48,14 @@ write_timing_model -library_name ${level}_$corner -cell_name $level $build/${lev
 # Abstract
 # ----------------------------------------------------------------------------
 
-# The writer covers each layer whole, 23 nm past the block's north and south
-# edges and over the pins, so the top's wires could only reach a pin through
-# an obstruction. Each layer is cut back to the outline, and a pin layer is
-# opened around every signal pin by 2.5 times the layer's spacing. With the
-# spacing alone, the end-of-line keep-out of a wire that ends on a pin
-# reached the obstruction (M6 keeps 0.05 um clear ahead of a line end). Its obstruction is
+# The writer covers each layer whole, over the pins too, so the top's wires
+# could only reach a pin through an obstruction. It also reaches 23 nm past
+# the north and south edges, where the rail via stacks stand out of the
+# block, and that much is kept. A pin layer is opened around every signal
+# pin, by the layer's spacing at its sides and by 2.5 times that beyond its
+# ends, because the end-of-line keep-out of a wire that ends on the pin
+# (0.05 um on M6) must stay clear. Wider side openings let the top's vias
+# land beside the block's own wires between two pins. The obstruction is
 # given the layer's least width as its design rule width, because the table
 # for wide metal would close the openings between pins at 0.096 um.
 proc open_pins {path} {
@@ -61,27 +63,44 @@ proc open_pins {path} {
     set text [read $file]
     close $file
 
-    regexp {SIZE ([0-9.]+) BY ([0-9.]+) ;} $text -> width height
-    set outline [list 0 0 [nm $width] [nm $height]]
-
     set openings {}
     foreach {- body} [regexp -all -inline {\n  PIN \S+\n(.*?)\n  END } $text] {
         if {![regexp {USE SIGNAL} $body]} {
             continue
         }
         foreach {- layer rects} [regexp -all -inline {LAYER (\S+) ;\n((?:\s+RECT[^;]*;\n?)+)} $body] {
-            set margin [[[ord::get_db_tech] findLayer $layer] getSpacing]
-            set margin [expr {round(2.5 * $margin * 1000.0 / [[ord::get_db_tech] getDbUnitsPerMicron])}]
+            set side [[[ord::get_db_tech] findLayer $layer] getSpacing]
+            set side [expr {round($side * 1000.0 / [[ord::get_db_tech] getDbUnitsPerMicron])}]
+            set end  [expr {round(2.5 * $side)}]
             foreach {- x1 y1 x2 y2} [regexp -all -inline {RECT\s+(\S+) (\S+) (\S+) (\S+) ;} $rects] {
-                dict lappend openings $layer [list [expr {[nm $x1] - $margin}] [expr {[nm $y1] - $margin}] \
-                                                  [expr {[nm $x2] + $margin}] [expr {[nm $y2] + $margin}]]
+                lassign [lmap value [list $x1 $y1 $x2 $y2] {nm $value}] x1 y1 x2 y2
+                if {$x2 - $x1 >= $y2 - $y1} {
+                    lassign [list $end $side] along_x along_y
+                } else {
+                    lassign [list $side $end] along_x along_y
+                }
+                dict lappend openings $layer [list [expr {$x1 - $along_x}] [expr {$y1 - $along_y}] \
+                                                  [expr {$x2 + $along_x}] [expr {$y2 + $along_y}]]
             }
         }
     }
 
     regexp -indices {\n  OBS\n.*?\n  END\n} $text span
+    set extents {}
+    foreach {- layer rects} [regexp -all -inline {LAYER (\S+) ;\n((?:\s+RECT[^;]*;\n?)+)} [string range $text {*}$span]] {
+        foreach {- x1 y1 x2 y2} [regexp -all -inline {RECT\s+(\S+) (\S+) (\S+) (\S+) ;} $rects] {
+            lassign [lmap value [list $x1 $y1 $x2 $y2] {nm $value}] x1 y1 x2 y2
+            if {[dict exists $extents $layer]} {
+                lassign [dict get $extents $layer] ex1 ey1 ex2 ey2
+                lassign [list [expr {min($x1, $ex1)}] [expr {min($y1, $ey1)}] \
+                              [expr {max($x2, $ex2)}] [expr {max($y2, $ey2)}]] x1 y1 x2 y2
+            }
+            dict set extents $layer [list $x1 $y1 $x2 $y2]
+        }
+    }
+
     set obstructions "\n  OBS\n"
-    foreach {- layer} [regexp -all -inline {LAYER (\S+) ;} [string range $text {*}$span]] {
+    dict for {layer outline} $extents {
         if {[dict exists $openings $layer]} {
             set rule [[[ord::get_db_tech] findLayer $layer] getWidth]
             set rule [format %.3f [expr {$rule / double([[ord::get_db_tech] getDbUnitsPerMicron])}]]
