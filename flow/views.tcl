@@ -99,6 +99,14 @@ proc open_pins {path} {
         }
     }
 
+    # The 23 nm stacks end in shapes up to 0.12 um wide, whose line ends
+    # need 40 nm (M5.S.2), while the router keeps only the least spacing
+    # from an obstruction. Another 20 nm north and south makes up for it.
+    dict for {layer outline} $extents {
+        lassign $outline x1 y1 x2 y2
+        dict set extents $layer [list $x1 [expr {$y1 - 20}] $x2 [expr {$y2 + 20}]]
+    }
+
     set obstructions "\n  OBS\n"
     dict for {layer outline} $extents {
         if {[dict exists $openings $layer]} {
