@@ -54,8 +54,9 @@ runs are named by their plusarg.
        cycle. hint_delay states the wait. In shift the macro enables are low
        and the bank clock gates closed.
      - the scheduler's assertion of two physical starts per cycle,
-       sleep_burst, case wake_staging, and the scan shift simulation (not
-       yet run)
+       sleep_burst, case wake_staging, and the scan shift simulation of the
+       routed netlists, which sees no macro clock edge or enable in shift
+       (run 010)
    * - R4
      - The cache directory held no lane mask. A result for warp 3 register 7
        (bank 1, row 17) with lanes 0x000F left lanes 4 to 15 stale, the next
@@ -95,9 +96,8 @@ runs are named by their plusarg.
      - Full-height macro columns, with the result buffer and cache at the
        channel ends and the collectors, crossbar and output FIFO across the
        north part.
-     - run 003, which placed the slice at 60.2 %. A global route outside the
-       flow left one spot beside the back-to-back macros near the command
-       pins, which routing (not yet run) must clear.
+     - run 003, which placed the slice at 60.2 %, and run 009, which routed
+       it with no overflow and no router marker
    * - R8
      - With every scheduler input registered the first grant is at I+3, and
        the pop returns two edges after the grant, so an entry still looked
@@ -135,8 +135,7 @@ runs are named by their plusarg.
      - Not adopted. The sign-off command adds its 2.0 mW per macro to the
        Liberty's clock power, so a slice's own drop stays near its 0.8 %
        share. The bump pitch is derived in the specification instead.
-     - the IR figures of the first full runs of orf_slice and orf, not yet
-       run
+     - the static IR drop of the whole sign-off runs (run 010)
    * - S1
      - A bank woken for a replayed operation could go to sleep again before
        the operation was dispatched, and the replay could wait indefinitely.

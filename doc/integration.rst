@@ -13,9 +13,9 @@ signals on M1 to M7 and carries its power grid on M7 to M9, so the chip routes
 nothing over it. Its outline and pin positions are those of the Operand Register
 File Specification, section 9, as placed.
 
-The Makefile builds the hand-off views below from a clean checkout. None has
-been built yet, because the clock trees, routing and sign-off of the block are
-not yet run.
+The Makefile builds the hand-off views below from a clean checkout. ``make
+layout`` writes the GDS, the netlists and the parasitics of every level. The
+top's own LEF, Liberty and SDC for the chip are not yet written.
 
 ========  =====================================================================
 View      Content
@@ -121,8 +121,10 @@ clocks and enables only. Its supply pins are landings on M9 for the bump array
 of the Operand Register File Specification, section 11, and the chip's bumps
 must fall on them. The block keeps its static IR drop within 3 % of the supply
 measured from those landings, and the package and bump drop is the chip's. The
-block's power from the workload run's activity is not yet run, and the macro
-power estimate is in the Operand Register File Specification, section 11.
+block draws 370.5 mW in the workload run at the TT corner, of which each
+slice takes 90.3 mW, and its own static drop from the bump landings is 2.11 %
+on VDD and 1.83 % on VSS (run 010). Both figures rest on the macro's typical
+view and are estimates.
 
 8 Final Revision
 ================

@@ -623,11 +623,18 @@ The top is fed from a bump array whose pitch is derived here.
   bumps may be at most 51 um apart.
 
 With VDD and VSS bumps in a checkerboard, the bump pitch is p / 1.41, or 36 um.
-The array is set at a 30 um pitch, which brings the lateral drop to 0.8 %. The
-top's grid is built (run 006), but it has no supply pins of its own until the
-bumps are placed at sign-off, and no IR drop has been computed. The IR figures
-of the first full runs replace this estimate, and the split is revisited only if
-one level fails while the other has room.
+The array is set at a 30 um pitch, which brings the lateral drop to 0.8 %. Its
+bumps are 16 um pads centred on the die, and each feeds the M9 straps of its
+rail under it. The top has no supply pins of its own, and sign-off feeds the
+grid at those points (signoff/orf.bumps.toml, written by ``make bumps``).
+
+The first whole runs (run 010) measured a static drop of 0.357 % inside the
+slice, 0.432 % inside the scheduler and 2.111 % in the top (VDD, over slice
+3), so a slice's rail sees 2.47 % in all. The top's figure sits close to its
+2.2 % share because the slice draws 90.3 mW, not 75 mW. Within a slice, the
+M5 straps run at a 2.7 um pitch, so that every 8.36 um macro is crossed by at
+least two pairs, because at 5.4 um the macros crossed by one pair dropped
+0.84 %.
 
 12 Resets and Scan
 ==================
@@ -843,9 +850,37 @@ credit       initial credits after reset, with the sender counting from zero
 wb_hazard    reads of partial dirty entries meeting their write-back
 ===========  =====================================================================
 
-All twelve runs pass on the base RTL with three collectors. The testbench does
-not yet replay the directed cases of tests/cases, and the Operand Register File
-Design Review names the run that covers the rule of each case.
+All twelve runs pass on the base RTL with three collectors. The exit run also
+requires an exit's operand set to leave at least four edges after the credit
+of its warp's last result, which section 5 gives as the shortest path. The
+testbench does not yet replay the directed cases of tests/cases, and the
+Operand Register File Design Review names the run that covers the rule of each
+case.
+
+Mutants that the bench does not catch are listed below with the reason that no
+legal input shows them at the ports. Each level meets its mutant limits with
+them.
+
+=======  ==========================================  ===========================================
+Level    Mutant                                      Reason
+=======  ==========================================  ===========================================
+sched    bank idle counter stuck one bit low once    a bank may sleep up to four cycles late,
+         saturated                                   only with an idle limit of 252 to 255
+sched    tag match not set on a push after           results accepted after the operation may
+         allocation                                  or may not be seen (Operand Register File
+                                                     Interface, section 9)
+orf      wake base bit 3 stuck high                  needs five wake requests while two banks
+                                                     still wake, which cannot occur
+orf      slice 2 result valid not reset              differs only in the first reset cycle,
+                                                     into a cache entry that is never read
+orf      collector 1 hit without alloc_valid         alloc_coll is zero whenever no allocation
+orf      collector 2 chosen with 0 and 1 busy        every use of the choice also needs
+                                                     alloc_valid
+orf,     bank active, or awake before scan_en,       accesses go to awake banks only, and
+slice    stuck high (two draws at each level)        scan_en is low in function, so only
+                                                     power differs
+orf      OPS counter bit 28                          needs 2\ :sup:`28` operand sets
+=======  ==========================================  ===========================================
 
 Sign-off uses the installed command with one configuration per level and
 revision. The project's own scripts cover flat timing across the hierarchy,
@@ -865,10 +900,14 @@ Run    Content
 005    abstracts and timing views of the placed partitions
 006    the top's outline, pins and power grid
 007    the top synthesized and placed against the partitions' views
+008    scan shift, reset from X and SLVT share on the placed netlists
+009    clock trees, routing, fill and GDS of every level
+010    the first whole sign-off runs of every level, with the own checks
 =====  ====================================================================
 
-The RTL freeze is not declared. The clock trees, routing, the partitions'
-views from routed blocks, flat timing, hold at the FF corner, DRC, IR drop,
-power, the equivalence of the top's netlist and sign-off are not yet run. The
-timing, IR and power figures above therefore rest on ideal clocks or on
-estimates. The final revision's RTL is not yet written.
+The base revision's RTL is frozen at commit a59a975. Run 010 called for no
+RTL change, and a later change names the report, review row or failing test
+that calls for it. Coverage runs in CI from the freeze on. The partitions
+pass sign-off (run 010). The top passes every check but DRC and its
+placement legality, as the README states with its figures. The final
+revision's RTL is not yet written.

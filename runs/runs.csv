@@ -21,3 +21,9 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 009,orf_slice,final,29.1,0.0,11.7,0,0,5121.2
 009,orf_sched,final,45.5,0.0,6.5,0,0,2097.8
 009,orf,final,102.0,0.0,10.1,0,0,1594.0
+010,orf_slice,sign-off (M5 straps at 5.4 um; IR 0.838 %),,,,0,0,
+010,orf_slice,sign-off,48.0,0.0,6.0,0,0,5072.4
+010,orf_sched,sign-off,56.4,0.0,5.0,0,0,2083.7
+010,orf,sign-off (rail stacks without V6 pitch; abstract cut to outline),120.6,0.0,9.7,0,18150,1525.1
+010,orf,sign-off (abstract 23 nm past north and south),80.4,0.0,6.7,0,6,1522.5
+010,orf,sign-off,104.5,0.0,8.4,0,0,1486.3
