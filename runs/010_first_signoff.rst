@@ -176,8 +176,9 @@ passed.
 7 Not Checked
 =============
 
-* The deck ran on 164 of the top's 816 windows and 36 of the slice's 132;
-  other windows were not checked in this run.
+* The deck ran on 164 of the top's 816 windows and 36 of the slice's 132. A
+  second DRC run of the top with ``--seed 2`` drew 164 other windows and
+  passed too. The remaining windows were not checked.
 * The top's legality rests on the flow's check, as section 3 says.
 * Shift was simulated without delays, so the scan check proves connections,
   not hold. Hold in shift is sign-off's timing check.
