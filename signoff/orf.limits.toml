@@ -11,6 +11,7 @@ ir_drop_pct = 2.2
 
 [routing]
 top_layer = "M7"
+top_supply_layer = "M7"
 
 [timing]
 max_delay_ns = 1.25
@@ -102,3 +103,13 @@ load_ff   = 4.0
 figure = "throughput_margin"
 value  = "bench_ops_per_cycle - 0.8 + 0.1 * max(0, min(1, 4 - bench_collectors))"
 min    = 0.0
+
+# ----------------------------------------------------------------------------
+# Outline
+# ----------------------------------------------------------------------------
+
+# Four slices at 51 %, the scheduler at 55 %, channels of at most 12 um, and a
+# south band no taller than the scheduler and its margin
+[[goal]]
+figure = "die_area_um2"
+max    = 72000

@@ -11,6 +11,7 @@ ir_drop_pct = 0.8
 
 [routing]
 top_layer = "M6"
+top_supply_layer = "M6"
 
 # ----------------------------------------------------------------------------
 # Clocks
@@ -27,3 +28,12 @@ name           = "*"
 modes          = ["shift"]
 period_ns      = 10.0
 uncertainty_ns = [0.008, 0.040]
+
+# ----------------------------------------------------------------------------
+# Outline
+# ----------------------------------------------------------------------------
+
+# 55 % of the core
+[[goal]]
+figure = "die_area_um2"
+max    = 2930

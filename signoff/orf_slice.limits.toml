@@ -11,6 +11,7 @@ ir_drop_pct = 0.8
 
 [routing]
 top_layer = "M6"
+top_supply_layer = "M6"
 
 [power]
 macro_mw.fakeregfile_128x64 = 2.0
@@ -30,3 +31,12 @@ name           = "*"
 modes          = ["shift"]
 period_ns      = 10.0
 uncertainty_ns = [0.008, 0.040]
+
+# ----------------------------------------------------------------------------
+# Outline
+# ----------------------------------------------------------------------------
+
+# 51 % of the core less the macros
+[[goal]]
+figure = "die_area_um2"
+max    = 11450
