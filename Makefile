@@ -98,7 +98,7 @@ picture-%: $(BUILD)/%/$(PICTURE_STAGE).def
 SIGNOFF_CORES ?= 8
 RECORD        ?=
 
-.PHONY: signoff layout bumps
+.PHONY: signoff layout
 
 layout:
 	$(MAKE) final-orf_slice final-orf_sched
@@ -114,8 +114,3 @@ signoff: layout
 	$(MAKE) own-checks || status=1; \
 	$(MAKE) -j 4 flat-timing || status=1; \
 	exit $$status
-
-# The top's bump feed points follow its M9 straps, so they are written
-# again from the routed top whenever its grid changes
-bumps: $(BUILD)/orf/8_final.gds
-	python3 scripts/bump_sources.py $(BUILD)/orf/8_final.def --out signoff/orf.bumps.toml

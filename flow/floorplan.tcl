@@ -189,6 +189,41 @@ foreach edge {north south west east} {
     }
 }
 
+# Groups that start at an edge's west or south end, short of the pins that
+# the centred groups hold there
+proc first_pin_along {edge} {
+    set die   [$::block getDieArea]
+    set first ""
+    foreach bterm [$::block getBTerms] {
+        foreach bpin [$bterm getBPins] {
+            foreach box [$bpin getBoxes] {
+                set on_edge [switch $edge {
+                    north { expr {[$box yMax] == [$die yMax]} }
+                    south { expr {[$box yMin] == [$die yMin]} }
+                    west  { expr {[$box xMin] == [$die xMin]} }
+                    east  { expr {[$box xMax] == [$die xMax]} }
+                }]
+                if {$on_edge} {
+                    set low [expr {$edge in {north south} ? [$box xMin] : [$box yMin]}]
+                    if {$first eq "" || $low < $first} {
+                        set first $low
+                    }
+                }
+            }
+        }
+    }
+    return $first
+}
+
+foreach edge {north south west east} {
+    if {[info exists floorplan(pins,$edge,start)]} {
+        lassign $floorplan(pins,$edge,start) layers groups
+        set limit [first_pin_along $edge]
+        set span  [list 0 [expr {$limit eq "" ? 1 << 40 : $limit - [dbu $floorplan(pin_corner_margin)]}]]
+        place_edge $edge $layers $groups 0 $span
+    }
+}
+
 set unplaced {}
 foreach bterm [$block getBTerms] {
     if {[$bterm getFirstPinPlacementStatus] eq "NONE"} {

@@ -183,6 +183,17 @@ tapcell -distance       $floorplan(tap_distance) \
         -row_min_width  $floorplan(row_min_width)
 
 # ----------------------------------------------------------------------------
+# Band channel
+# ----------------------------------------------------------------------------
+
+# The command wires of slices 0 and 3 run along the channel, so the top's
+# own cells may fill it only to a share of its area
+if {$floorplan(band_channel_density) < 100} {
+    create_blockage -region [list 0 [um $band_top] [um $die_width] [um $slice_y]] \
+                    -max_density $floorplan(band_channel_density)
+}
+
+# ----------------------------------------------------------------------------
 # Regions
 # ----------------------------------------------------------------------------
 

@@ -17,12 +17,10 @@ set common(slew_margin)             10
 set common(case_ports)              scan_en
 
 # Straps: width, spacing of the VSS and VDD pair, pitch, offset of VSS.
-# M7 crosses the partitions' M6 supply pins, and each rail covers a quarter
-# of M8 and of M9.
+# The grid ends on M7, which crosses the partitions' M6 supply pins and
+# carries the block's supply pins. M8 and M9 belong to the chip's grid.
 set common(straps)                  {
     M7 {0.544 0.544 10.8 2.7}
-    M8 {1.6   1.6   6.4  0.8}
-    M9 {1.6   1.6   6.4  0.8}
 }
 
 # ----------------------------------------------------------------------------
@@ -42,9 +40,12 @@ set floorplan(orientation)          R0
 set floorplan(halo)                 1.08
 
 # Least channel between slices, most between the slices and the south band,
-# and the least margins, all in um
+# and the least margins, all in um. The band channel carries the command
+# wires of slices 0 and 3 (section 9.1).
 set floorplan(slice_channel)        4.0
-set floorplan(band_channel)         12.0
+set floorplan(band_channel)         10.8
+# Most density of the top's own cells in the band channel, in percent
+set floorplan(band_channel_density) 30
 set floorplan(side_margin)          2.0
 set floorplan(south_margin)         4.0
 set floorplan(north_strip)          4.0
@@ -83,8 +84,8 @@ set floorplan(pin_groups)           {
 # Power grid
 # ----------------------------------------------------------------------------
 
-# No supply pins yet: the bumps feed M9 at sign-off
-set pdn(pin_layer)                  {}
+# Every M7 strap is a supply pin, where the chip's grid lands
+set pdn(pin_layer)                  M7
 set pdn(rail_width)                 0.018
 set pdn(rail_pitch)                 0.54
 set pdn(macro_halo)                 {0 0 0 0}
@@ -95,7 +96,6 @@ set pdn(macro_halo)                 {0 0 0 0}
 set pdn(cut_pitch)                  {
     M2-M7 0.078
     M6-M7 0.078
-    M8-M9 0.114
 }
 
 # ----------------------------------------------------------------------------
@@ -125,7 +125,11 @@ set scan(groups)                    {
 # Placement
 # ----------------------------------------------------------------------------
 
-set place(density)                  0.70
+# The top's own cells cluster west of the scheduler, under its west and
+# north pins: a low density spreads them over the band
+set place(density)                  0.50
+# The band channel's blockage steers only the global placement
+set place(release_blockages)        1
 set place(port_buffers)             1
 set place(repair_timing)            1
 set place(setup_margin)             0

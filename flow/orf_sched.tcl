@@ -25,10 +25,10 @@ set common(straps)                  {
 
 set floorplan(site)                 asap7sc7p5t
 set floorplan(utilization)          0.55
-# Empty: derived from the netlist at the utilization above
-set floorplan(core_width)           {}
-# The west edge carries the intake queue and live table ports, about 680
-set floorplan(rows)                 160
+# A wide, low core: 96 rows and 261 sites hold the cells at 55 % in at most
+# 2,930 um2, and give the command pins a long north edge
+set floorplan(core_width)           112.968
+set floorplan(rows)                 96
 set floorplan(tap_cell)             TAPCELL_ASAP7_75t_R
 set floorplan(tap_distance)         25
 set floorplan(halo)                 1.08
@@ -43,9 +43,16 @@ set floorplan(macro_columns)        {}
 set floorplan(pin_length)           0.192
 set floorplan(pin_corner_margin)    1.0
 set floorplan(pin_strap_clearance)  0.06
+# The intake queue stands west and south-west of the scheduler, the live
+# table and the result tags north-west of it. Entries 0 to 4 of the queue
+# take the west edge and entries 5 to 7 the south edge's west end, so their
+# wires stay out of the band channel (section 9.3).
 set floorplan(pins,north)           {
     {M5 0.096}
     {
+        {live_any rel_exit_valid rel_exit_warp rel_last_valid rel_last_addr}
+        {rtag_valid rtag_warp rtag_reg rtag_lanes}
+        {cred_return ordy_pop}
         {cmd_data}
     }
 }
@@ -53,10 +60,7 @@ set floorplan(pins,west)            {
     {M4 0.096 M6 0.128}
     {
         {hint_valid hint_warp hint_delay}
-        {iq_valid iq_head iq_pop iq_data}
-        {rtag_valid rtag_warp rtag_reg rtag_lanes}
-        {live_any rel_exit_valid rel_exit_warp rel_last_valid rel_last_addr}
-        {cred_return ordy_pop}
+        {iq_valid iq_head iq_pop iq_data[0:364]}
     }
 }
 set floorplan(pins,east)            {
@@ -69,6 +73,12 @@ set floorplan(pins,south)           {
     {M5 0.288}
     {
         {scan_in rst_n clk scan_en scan_out}
+    }
+}
+set floorplan(pins,south,start)     {
+    {M5 0.096}
+    {
+        {iq_data[365:583]}
     }
 }
 

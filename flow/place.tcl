@@ -229,6 +229,16 @@ foreach group [$block getGroups] {
 
 global_placement -timing_driven -routability_driven -density $place(density)
 
+# Partial blockages that only steer the global placement go before
+# legalization, whose check refuses the fixed taps under them
+if {[info exists place(release_blockages)] && $place(release_blockages)} {
+    foreach blockage [[ord::get_db_block] getBlockages] {
+        if {[$blockage getMaxDensity] > 0 && [$blockage getMaxDensity] < 100} {
+            odb::dbBlockage_destroy $blockage
+        }
+    }
+}
+
 estimate_parasitics -placement
 repair_electrical
 

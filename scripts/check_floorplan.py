@@ -16,7 +16,7 @@ SLVT_SHARE_MAX = 0.35
 ROW_MIN_WIDTH = 14.0
 TOP_LAYER = "M6"
 TOP_LEVEL_LAYER = "M7"
-TOP_LEVEL_SUPPLY_LAYER = "M9"
+TOP_LEVEL_SUPPLY_LAYER = "M7"
 CHANNEL_MAX = 12.0
 ON_GRID = 0.0005
 SITE = (0.054, 0.270)
@@ -757,8 +757,11 @@ def check_top_layers(report, layout, settings, grid):
                  f"routing layers up to {signal_top} (signal) and {clock_top} (clock), top {TOP_LEVEL_LAYER}")
     special = getattr(layout, "special_layers", set())
     if grid:
-        report.check({"M7", "M8", "M9"} <= special,
-                     f"supply mesh on {' '.join(sorted(special & {'M7', 'M8', 'M9'}))}, M7 to M9 expected")
+        report.check("M7" in special, f"supply straps on {' '.join(sorted(special & {'M6', 'M7'}))}, M7 expected")
+        supply_pins = {p["use"] for p in layout.pins.values()
+                       if p["use"] in ("POWER", "GROUND") and p["layer"] == TOP_LEVEL_SUPPLY_LAYER}
+        report.check(supply_pins == {"POWER", "GROUND"},
+                     f"supply pins on {TOP_LEVEL_SUPPLY_LAYER}: {' '.join(sorted(supply_pins)) or 'none'}")
     high = [l for l in special if l in LAYER_ORDER and LAYER_ORDER.index(l) > LAYER_ORDER.index(TOP_LEVEL_SUPPLY_LAYER)]
     report.check(not high, f"supply wires above {TOP_LEVEL_SUPPLY_LAYER}: {sorted(high)}")
 

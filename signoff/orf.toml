@@ -2,7 +2,7 @@
 # orf.toml  Operand register file top-level sign-off configuration
 # ----------------------------------------------------------------------------
 
-include = ["signoff/orf.limits.toml", "signoff/orf.bumps.toml"]
+include = "signoff/orf.limits.toml"
 design  = "design.json"
 
 [files]
