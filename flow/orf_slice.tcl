@@ -98,6 +98,9 @@ set scan(scan_master)               SDFHx%s_ASAP7_75t_%s
 set scan(sync_pattern)              {sync}
 set scan(out_buffer)                BUFx2_ASAP7_75t_R
 set scan(out_inverter)              INVx2_ASAP7_75t_R
+# Bank awake flags stay plain flops, cleared while scan_en is high, so that
+# a capture edge finds every bank clock gate closed
+set scan(keep_plain)                {u_bank\.awake}
 
 # ----------------------------------------------------------------------------
 # Placement

@@ -1,5 +1,5 @@
 # ============================================================================
-# scan_swap.tcl  Every flop becomes its scan twin
+# scan_swap.tcl  Flops become their scan twins
 # ============================================================================
 
 source [file join [file dirname [info script]] setup.tcl]
@@ -29,12 +29,19 @@ if {$enable_net eq "NULL"} {
 
 # The kit's scan flops have no pin-compatible twin, so each flop is made
 # anew under its own name with its nets and its region's group, and the old
-# one goes.
+# one goes. Flops that scan(keep_plain) names stay as they are and join no
+# chain.
+set keep_plain [expr {[info exists scan(keep_plain)] ? $scan(keep_plain) : {}}]
 set swapped 0
+set plain   0
 set refused {}
 foreach inst [$block getInsts] {
     set name [[$inst getMaster] getName]
     if {![regexp {^(DFF|SDF|DHL|DLL)} $name]} {
+        continue
+    }
+    if {$keep_plain ne {} && [regexp $keep_plain [$inst getName]]} {
+        incr plain
         continue
     }
     if {![regexp $scan(flop_pattern) $name -> drive vt]} {
@@ -68,7 +75,10 @@ foreach inst [$block getInsts] {
 if {$refused ne {}} {
     error "flops without a scan twin: [llength $refused], such as [lrange $refused 0 4]"
 }
-puts "scan: $swapped flops swapped"
+if {$keep_plain ne {} && $plain == 0} {
+    error "scan(keep_plain) names no flop"
+}
+puts "scan: $swapped flops swapped, $plain kept plain"
 
 global_connect
 

@@ -33,8 +33,11 @@ module orf_bank
   // Awake flag
   // --------------------------------------------------------------------------
 
+  // Kept out of the scan chains and cleared while shifting. A scanned flag
+  // would open the bank clock at the capture edge after any load, for up to
+  // every bank at once.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n || scan_en) begin
       awake <= 1'b0;
     end else if (wake) begin
       awake <= 1'b1;

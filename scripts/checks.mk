@@ -1,5 +1,5 @@
 # ============================================================================
-# checks.mk  Scan shift, reset and SLVT checks of each level
+# checks.mk  Scan, reset and SLVT checks of each level
 # ============================================================================
 
 CHECKS            = $(or $(BUILD),build)/checks
@@ -51,31 +51,45 @@ $(CHECKS)/cells/asap7_%.v: $(CELL_MODEL_FILES)
 	@cat $^ | sed -E 's/_ASAP7_75t_R\b/_ASAP7_75t_$*/g' > $@
 
 # ----------------------------------------------------------------------------
-# Scan shift
+# Scan shift and capture
 # ----------------------------------------------------------------------------
 
 SCAN_TB_FILES    := tb/scan_shift_pkg.sv tb/scan_macro_probe.sv
 scan_defines      = $(if $(CHECK_PARTS_$(1)),SCAN_TOP,SCAN_LEVEL=$(1))
 scan_partitions   = $(foreach part,$(CHECK_PARTS_$(1)),--partition $(part)=$(FINAL_NETLIST_$(part)),$(SCAN_CHAINS_$(part)))
 
+# Flops that a level keeps out of scan, by the pattern in its layout
+# settings. The pattern reaches the recipe as make text, so it must hold no $.
+scan_keep_plain   = $(shell sed -n 's/^set scan(keep_plain) *{\(.*\)}$$/\1/p' flow/$(1).tcl)
+scan_plain        = $(foreach level,$(call final_levels,$(1)),$(if $(call scan_keep_plain,$(level)),--plain '$(level)=$(call scan_keep_plain,$(level))'))
+
+# Random loads after the load of ones, each followed by a capture
+SCAN_RANDOM_LOADS := 3
+
 # The summary must hold one passing line for each traced chain, with the
-# traced length, and nothing else that starts like one.
+# traced length, one clean line for each capture, and nothing else that
+# starts like either.
 define scan_summary
-	@awk -v plusargs=$(CHECKS)/$(1)/scan_chains.f ' \
+	@awk -v plusargs=$(CHECKS)/$(1)/scan_chains.f -v random_loads=$(SCAN_RANDOM_LOADS) ' \
 	  BEGIN { while ((getline line < plusargs) > 0) { \
 	            if (line ~ /^\+scan_chains=[0-9]+$$/) { sub(/.*=/, "", line); chains = line } \
 	            else if (line ~ /^\+scan_length[0-9]+=[0-9]+$$/) { split(substr(line, 13), pair, "="); expected[pair[1]] = pair[2] } \
 	            else if (line ~ /^\+scan_macros=[0-9]+$$/) { sub(/.*=/, "", line); macros = line } \
-	            else { print plusargs ": cannot read " line; bad = 1 } } } \
+	            else if (line !~ /^\+scan_ones=[^ ]+$$/) { print plusargs ": cannot read " line; bad = 1 } } } \
 	  /^chain / { \
 	    if ($$0 !~ /^chain [0-9]+ clock [a-z_]+ length [0-9]+ compared [0-9]+ wrong [0-9]+ (passed|FAILED)$$/) { print "cannot read: " $$0; bad = 1; next } \
 	    seen[$$2]++; \
 	    if (!($$2 in expected) || $$6 != expected[$$2] || $$11 != "passed") { print "chain " $$2 " is not as traced: " $$0; bad = 1 } } \
+	  /^capture / { \
+	    if ($$0 !~ /^capture [0-9]+ load (ones|random) macros [0-9]+ clocked [0-9]+ enabled [0-9]+ (passed|FAILED)$$/) { print "cannot read: " $$0; bad = 1; next } \
+	    captured[$$2]++; \
+	    if (($$2 == 0) != ($$4 == "ones") || $$6 != macros || $$8 != 0 || $$10 != 0 || $$11 != "passed") { print "capture " $$2 " is not clean: " $$0; bad = 1 } } \
 	  /^macros watched [0-9]+ of [0-9]+, / { watched = $$3; faults = $$NF } \
 	  /^scan shift passed$$/ { passed = 1 } \
 	  END { if (chains == "" || macros == "") { print plusargs ": no chain or macro count"; exit 1 } \
 	        if (bad) exit 1; \
 	        for (chain = 0; chain < chains; chain++) if (seen[chain] != 1) { print "chain " chain ": " (seen[chain] + 0) " summary lines"; exit 1 } \
+	        for (capture = 0; capture <= random_loads; capture++) if (captured[capture] != 1) { print "capture " capture ": " (captured[capture] + 0) " summary lines"; exit 1 } \
 	        if (watched == "") { print "no macro summary"; exit 1 } \
 	        if (watched != macros || faults != 0) { print "macros watched " watched " of " macros ", faults " faults; exit 1 } \
 	        if (!passed) { print "no pass line"; exit 1 } }' $(CHECKS)/$(1)/scan_shift.log
@@ -87,19 +101,20 @@ define scan_rules
 check-scan-$(1): $(CELL_MODELS)
 	@$$(call check_inputs,$(call final_netlists,$(1)) $(call chain_lists,$(1)))
 	@mkdir -p $(CHECKS)/$(1)
-	@rm -f $(CHECKS)/$(1)/scan_chains.f $(CHECKS)/$(1)/scan_shift.log
+	@rm -f $(CHECKS)/$(1)/scan_chains.f $(CHECKS)/$(1)/scan_ones.txt $(CHECKS)/$(1)/scan_shift.log
 	@$(CHECK_PYTHON) scripts/scan_chains.py --netlist $(FINAL_NETLIST_$(1)) --chains $(SCAN_CHAINS_$(1)) \
-	   $(call scan_partitions,$(1)) --plusargs $(CHECKS)/$(1)/scan_chains.f > $(CHECKS)/$(1)/scan_chains.txt 2>&1 \
+	   $(call scan_partitions,$(1)) $(call scan_plain,$(1)) --plusargs $(CHECKS)/$(1)/scan_chains.f \
+	   --ones $(CHECKS)/$(1)/scan_ones.txt > $(CHECKS)/$(1)/scan_chains.txt 2>&1 \
 	 || { cat $(CHECKS)/$(1)/scan_chains.txt; exit 1; }
 	@printf '%s\n' $(CELL_MODELS) $(SCAN_TB_FILES) $(call final_netlists,$(1)) tb/scan_shift_tb.sv \
-	   > $(CHECKS)/$(1)/scan_shift.f
+	   +scan_random_loads=$(SCAN_RANDOM_LOADS) > $(CHECKS)/$(1)/scan_shift.f
 	@$(CHECK_TIME) -o $(CHECKS)/$(1)/scan_shift.time \
 	 $(SIM) $(SIM_NETLIST) $(call sim_files,$(CHECKS)/$(1)/scan_shift.f $(CHECKS)/$(1)/scan_chains.f) \
 	   $(call sim_define,$(call scan_defines,$(1))) $(call sim_top,scan_shift_tb) \
 	   > $(CHECKS)/$(1)/scan_shift.log 2>&1 \
 	 || { grep -v '^ *Time:' $(CHECKS)/$(1)/scan_shift.log | tail -30; exit 1; }
 	$$(call scan_summary,$(1))
-	@echo "scan shift of $(1): $$$$(grep -c '^chain .* passed$$$$' $(CHECKS)/$(1)/scan_shift.log) chains passed, $$$$(cat $(CHECKS)/$(1)/scan_shift.time)"
+	@echo "scan shift of $(1): $$$$(grep -c '^chain .* passed$$$$' $(CHECKS)/$(1)/scan_shift.log) chains and $$$$(grep -c '^capture .* passed$$$$' $(CHECKS)/$(1)/scan_shift.log) captures passed, $$$$(cat $(CHECKS)/$(1)/scan_shift.time)"
 
 endef
 

@@ -15,6 +15,7 @@ STANDARD_CELL = re.compile(r"_ASAP7_75t_(R|L|SL)$")
 
 # Cells that pass a scan path on
 SCAN_FLOP = re.compile(r"^SDF")
+PLAIN_FLOP = re.compile(r"^(DFF|DHL|DLL)")
 BUFFER = re.compile(r"^(BUF|HB\d|CKBUF)")
 INVERTER = re.compile(r"^(INV|CKINV)")
 
@@ -239,13 +240,14 @@ class Netlist:
 # ----------------------------------------------------------------------------
 
 class Chain:
-    def __init__(self, length, parity, end, own, segments, passed):
+    def __init__(self, length, parity, end, own, segments, passed, inversions):
         self.length = length
         self.parity = parity
         self.end = end
         self.own = own
         self.segments = segments
         self.passed = passed
+        self.inversions = inversions
 
 
 def bus_index(bits, name):
@@ -310,6 +312,7 @@ def trace_level(netlist, partitions):
     for bit, chain in sorted(bus_index(inputs, "scan_in").items(), key=lambda item: item[1]):
         members = []
         segments = []
+        inversions = []
         parity = 0
         length = 0
         passed = 0
@@ -334,6 +337,7 @@ def trace_level(netlist, partitions):
                     break
                 owner[where] = chain
                 members.append(where)
+                inversions.append(parity)
                 last = netlist.instances[where][1]
                 length += 1
                 pins = netlist.instances[where][2]
@@ -354,6 +358,7 @@ def trace_level(netlist, partitions):
                 faults.append(f"chain {chain}: {name}/scan_in[{inner}] is entered twice")
                 break
             segments.append((name, inner, segment.length))
+            inversions += [parity ^ inner_parity for inner_parity in segment.inversions]
             length += segment.length
             parity ^= segment.parity
             net = pin_net(netlist, number, "scan_out", len(pins["scan_out"]) - 1 - segment.end)
@@ -367,7 +372,7 @@ def trace_level(netlist, partitions):
         if parity:
             faults.append(f"chain {chain}: passes data inverted")
         own = [netlist.instances[number][1] for number in members]
-        chains[chain] = Chain(length, parity, end, own, segments, passed)
+        chains[chain] = Chain(length, parity, end, own, segments, passed, inversions)
 
     # Coverage of flops and partition chains
     missing = sorted(netlist.instances[number][1] for number in flops - set(owner))
@@ -379,6 +384,31 @@ def trace_level(netlist, partitions):
             if unused:
                 faults.append(f"{name}: chains {unused} of {cell} are on no chain of {netlist.module}")
     return chains, faults
+
+
+# ----------------------------------------------------------------------------
+# Plain flops
+# ----------------------------------------------------------------------------
+
+# Only the flops that the level's pattern names stay out of scan, and each
+# of those must be a plain flop.
+def check_plain(netlist, pattern):
+    plain = sorted(name for cell, name, _ in netlist.instances if PLAIN_FLOP.match(cell))
+    faults = []
+    if pattern is None:
+        if plain:
+            faults.append(f"plain flops: {len(plain)}, such as {', '.join(plain[:3])}")
+        return plain, faults
+    named = re.compile(pattern)
+    stray = [name for name in plain if not named.search(name)]
+    if stray:
+        faults.append(f"plain flops that {pattern} does not name: {len(stray)}, such as {', '.join(stray[:3])}")
+    scanned = sorted(name for cell, name, _ in netlist.instances if SCAN_FLOP.match(cell) and named.search(name))
+    if scanned:
+        faults.append(f"scan flops that {pattern} names: {len(scanned)}, such as {', '.join(scanned[:3])}")
+    if not plain:
+        faults.append(f"no plain flop, {pattern} names none")
+    return plain, faults
 
 
 # ----------------------------------------------------------------------------
@@ -426,14 +456,16 @@ def compare_listing(chains, listing, path):
 # Main
 # ----------------------------------------------------------------------------
 
-def trace(path, listing, partitions, label):
+def trace(path, listing, partitions, label, plain_patterns):
     netlist = Netlist(path)
     chains, faults = trace_level(netlist, partitions)
     if listing:
         faults += compare_listing(chains, read_listing(listing), listing)
+    plain, plain_faults = check_plain(netlist, plain_patterns.get(netlist.module))
+    faults += plain_faults
     for fault in faults:
         print(f"FAIL  {label}: {fault}", file=sys.stderr)
-    return netlist, chains, not faults
+    return netlist, chains, plain, not faults
 
 
 def main():
@@ -442,25 +474,40 @@ def main():
     parser.add_argument("--chains", help="chain list that placement wrote, for comparison")
     parser.add_argument("--partition", action="append", default=[], metavar="MODULE=NETLIST[,CHAINS]",
                         help="a partition whose netlist is linked under the level")
+    parser.add_argument("--plain", action="append", default=[], metavar="MODULE=REGEX",
+                        help="instance names of the flops of MODULE that stay out of scan")
     parser.add_argument("--plusargs", required=True)
+    parser.add_argument("--ones", required=True, help="inversions ahead of each flop, for a load of ones")
     args = parser.parse_args()
 
     ok = True
     partitions = {}
     part_macros = {}
+    part_plain = {}
+    plain_patterns = {}
     try:
+        for entry in args.plain:
+            module, _, pattern = entry.partition("=")
+            if not module or not pattern:
+                raise NetlistError(f"--plain {entry}: MODULE=REGEX expected")
+            try:
+                re.compile(pattern)
+            except re.error as error:
+                raise NetlistError(f"--plain {entry}: {error}")
+            plain_patterns[module] = pattern
         for entry in args.partition:
             module, _, paths = entry.partition("=")
             netlist_path, _, listing = paths.partition(",")
             if not module or not netlist_path:
                 raise NetlistError(f"--partition {entry}: MODULE=NETLIST[,CHAINS] expected")
-            part, chains, part_ok = trace(netlist_path, listing, {}, netlist_path)
+            part, chains, plain, part_ok = trace(netlist_path, listing, {}, netlist_path, plain_patterns)
             if part.module != module:
                 raise NetlistError(f"{netlist_path}: module {part.module}, {module} expected")
             ok = ok and part_ok
             partitions[module] = chains
             part_macros[module] = sum(1 for cell, _, _ in part.instances if not STANDARD_CELL.search(cell))
-        netlist, chains, level_ok = trace(args.netlist, args.chains, partitions, args.netlist)
+            part_plain[module] = len(plain)
+        netlist, chains, plain, level_ok = trace(args.netlist, args.chains, partitions, args.netlist, plain_patterns)
         ok = ok and level_ok
     except NetlistError as error:
         print(f"FAIL  {error}", file=sys.stderr)
@@ -469,8 +516,8 @@ def main():
     # Table
     for module, part_chains in partitions.items():
         copies = sum(1 for cell, _, _ in netlist.instances if cell == module)
-        print(f"{module}: {len(part_chains)} chains, {copies} instances")
-    print(f"{netlist.module}:")
+        print(f"{module}: {len(part_chains)} chains, {part_plain[module]} plain flops, {copies} instances")
+    print(f"{netlist.module}: {len(plain)} plain flops")
     print(f"{'chain':<7}{'own':>7}{'partitions':>12}{'length':>8}{'buffers':>9}  segments")
     for chain, found in sorted(chains.items()):
         own = len(found.own)
@@ -491,9 +538,14 @@ def main():
             macros += 1
     print(f"macros: {macros}")
 
+    with open(args.ones, "w") as out:
+        for chain, found in sorted(chains.items()):
+            out.write(f"{chain} {''.join(str(parity) for parity in found.inversions)}\n")
+
     with open(args.plusargs, "w") as out:
         out.write(f"+scan_chains={len(chains)}\n")
         out.write(f"+scan_macros={macros}\n")
+        out.write(f"+scan_ones={args.ones}\n")
         for chain, found in sorted(chains.items()):
             out.write(f"+scan_length{chain}={found.length}\n")
     return 0

@@ -1,5 +1,5 @@
 // ============================================================================
-// scan_shift_tb.sv  Scan shift through every chain of a netlist
+// scan_shift_tb.sv  Scan shift and capture through every chain of a netlist
 // ============================================================================
 
 module scan_shift_tb;
@@ -27,10 +27,12 @@ module scan_shift_tb;
   logic [CHAINS-1:0] scan_in = '0;
   wire  [CHAINS-1:0] scan_out;
 
-  int length   [CHAINS];
-  int compared [CHAINS];
-  int wrong    [CHAINS];
-  int errors;
+  int    length   [CHAINS];
+  int    compared [CHAINS];
+  int    wrong    [CHAINS];
+  string inverted [CHAINS];
+  int    errors;
+  int    capture_faults;
 
   // --------------------------------------------------------------------------
   // Device under test
@@ -150,9 +152,84 @@ module scan_shift_tb;
     $display("shifted %0d cycles on %s", cycles, reg_domain ? "reg_clk" : "clk");
   endtask
 
+  // --------------------------------------------------------------------------
+  // Load and capture
+  // --------------------------------------------------------------------------
+
+  // Fills every flop of the domain's chains, with ones or with random bits.
+  // The bit shifted in at a step ends in flop cycles - 1 - step of its chain,
+  // counted from scan_in. A flop that sits behind an odd number of
+  // inversions gets a zero, so that it holds a one.
+  task automatic load(bit reg_domain, bit ones);
+    int cycles;
+    cycles = 0;
+    for (int chain = 0; chain < CHAINS; chain++) begin
+      if (on_reg_clk(chain) == reg_domain && length[chain] > cycles) begin
+        cycles = length[chain];
+      end
+    end
+    for (int step = 0; step < cycles; step++) begin
+      #(PERIOD / 4);
+      for (int chain = 0; chain < CHAINS; chain++) begin
+        int flop;
+        if (on_reg_clk(chain) != reg_domain) begin
+          continue;
+        end
+        flop = cycles - 1 - step;
+        if (flop >= length[chain]) begin
+          scan_in[chain] = 1'b0;
+        end else if (ones) begin
+          scan_in[chain] = inverted[chain].getc(flop) == "0";
+        end else begin
+          scan_in[chain] = $urandom_range(1, 0);
+        end
+      end
+      #(PERIOD / 4);
+      if (reg_domain) reg_clk = 1'b1;
+      else            clk     = 1'b1;
+      #(PERIOD / 2);
+      if (reg_domain) reg_clk = 1'b0;
+      else            clk     = 1'b0;
+    end
+  endtask
+
+  // One clk edge with scan_en low. scan_en falls and rises again while the
+  // clock is low and high respectively, as the tester drives it.
+  task automatic capture(int index, bit ones, int macros);
+    bit clean;
+    scan_shift_pkg::capture_index   = index;
+    scan_shift_pkg::capture_clocked = 0;
+    scan_shift_pkg::capture_enabled = 0;
+
+    #(PERIOD / 4);
+    scan_shift_pkg::phase = scan_shift_pkg::CAPTURE;
+    scan_en = 1'b0;
+    #(PERIOD / 8);
+    scan_shift_pkg::phase = scan_shift_pkg::CAPTURE_EDGE;
+    #(PERIOD / 8);
+    clk = 1'b1;
+    #(PERIOD / 4);
+    scan_en = 1'b1;
+    #(PERIOD / 4);
+    clk = 1'b0;
+    #(PERIOD / 4);
+    scan_shift_pkg::phase = scan_shift_pkg::SHIFT;
+
+    clean = scan_shift_pkg::capture_clocked == 0 && scan_shift_pkg::capture_enabled == 0;
+    if (!clean) begin
+      capture_faults++;
+    end
+    $display("capture %0d load %s macros %0d clocked %0d enabled %0d %s", index, ones ? "ones" : "random",
+             macros, scan_shift_pkg::capture_clocked, scan_shift_pkg::capture_enabled,
+             clean ? "passed" : "FAILED");
+  endtask
+
   initial begin
-    int chains;
-    int macros;
+    int    chains;
+    int    macros;
+    int    random_loads;
+    string ones_file;
+    int    ones_fd;
 
     if (!$value$plusargs("scan_chains=%d", chains) || chains != CHAINS) begin
       $fatal(1, "scan_chains=%0d given, the netlist has %0d chains", chains, CHAINS);
@@ -167,12 +244,46 @@ module scan_shift_tb;
       compared[chain] = 0;
       wrong[chain]    = 0;
     end
-    errors = 0;
+    errors         = 0;
+    capture_faults = 0;
+
+    if (!$value$plusargs("scan_random_loads=%d", random_loads) || random_loads < 1) begin
+      $fatal(1, "no count of random loads given");
+    end
+
+    // One line a chain: its number, then for each flop from scan_in a 1
+    // where an odd number of inversions lies ahead of its scan input
+    if (!$value$plusargs("scan_ones=%s", ones_file)) begin
+      $fatal(1, "no file of chain inversions given");
+    end
+    ones_fd = $fopen(ones_file, "r");
+    if (ones_fd == 0) begin
+      $fatal(1, "cannot read %s", ones_file);
+    end
+    for (int line = 0; line < CHAINS; line++) begin
+      int    chain;
+      string bits;
+      if ($fscanf(ones_fd, "%d %s", chain, bits) != 2 || chain < 0 || chain >= CHAINS
+          || bits.len() != length[chain] || inverted[chain] != "") begin
+        $fatal(1, "%s: line %0d does not give the inversions of a chain", ones_file, line + 1);
+      end
+      inverted[chain] = bits;
+    end
+    $fclose(ones_fd);
 
     shift(1'b0);
 `ifdef SCAN_TOP
     shift(1'b1);
 `endif
+
+    // Capture after a load of ones, then after random loads
+    for (int index = 0; index <= random_loads; index++) begin
+      load(1'b0, index == 0);
+`ifdef SCAN_TOP
+      load(1'b1, index == 0);
+`endif
+      capture(index, index == 0, macros);
+    end
 
     #(PERIOD);
     for (int chain = 0; chain < CHAINS; chain++) begin
@@ -187,6 +298,10 @@ module scan_shift_tb;
     end
     if (errors > 0 || scan_shift_pkg::macro_faults > 0) begin
       $fatal(1, "scan shift FAILED");
+    end
+    if (capture_faults > 0) begin
+      $fatal(1, "scan shift FAILED: %0d of %0d captures clocked or enabled macros", capture_faults,
+             random_loads + 1);
     end
     for (int chain = 0; chain < CHAINS; chain++) begin
       if (compared[chain] != PATTERN_BITS + TAIL_BITS) begin
