@@ -79,13 +79,36 @@ clean:
 # ----------------------------------------------------------------------------
 
 PICTURE_STAGE ?= 5_place
+PICTURE_WIDTH_orf       := 1400
+PICTURE_WIDTH_orf_slice := 800
+PICTURE_WIDTH_orf_sched := 800
+
+# Routed stages are drawn with their wires, and the top's placed stages
+# with its own units coloured.
+picture_view = $(if $(filter 7_route 8_final,$(1)),route,place)
+picture      = QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/$(1)/$(2).def PICTURE_OUT=$(3) \
+	  PICTURE_VIEW=$(call picture_view,$(2)) PICTURE_WIDTH=$(PICTURE_WIDTH_$(1)) \
+	  PICTURE_UNITS=$(if $(filter orf-place,$(1)-$(call picture_view,$(2))),1,0) \
+	  PICTURE_LEFS="$(call block_lefs,$(1))" \
+	  openroad -exit -no_init -no_splash scripts/layout_picture.tcl > $(BUILD)/$(1)/picture.$(2).log 2>&1 \
+	  || { tail -20 $(BUILD)/$(1)/picture.$(2).log; exit 1; }
+
+PICTURES := $(foreach level,$(LEVELS),doc/pictures/$(level)_5_place.png doc/pictures/$(level)_8_final.png)
+
+.PHONY: pictures
+pictures: $(PICTURES)
+
+$(filter %_5_place.png,$(PICTURES)): doc/pictures/%_5_place.png: $(BUILD)/%/5_place.def scripts/layout_picture.tcl
+	mkdir -p doc/pictures
+	$(call picture,$*,5_place,$@)
+
+$(filter %_8_final.png,$(PICTURES)): doc/pictures/%_8_final.png: $(BUILD)/%/8_final.def scripts/layout_picture.tcl
+	mkdir -p doc/pictures
+	$(call picture,$*,8_final,$@)
 
 picture-%: $(BUILD)/%/$(PICTURE_STAGE).def
 	mkdir -p doc/pictures
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_OUT=doc/pictures/$*_$(PICTURE_STAGE).png \
-	  PICTURE_RESOLUTION=$(if $(filter orf,$*),0.35,0.2) \
-	  PICTURE_LEFS="$(if $(filter orf,$*),$(BUILD)/orf_slice/orf_slice.lef $(BUILD)/orf_sched/orf_sched.lef)" \
-	  openroad -exit -no_init -no_splash scripts/layout_picture.tcl > $(BUILD)/$*/picture.log 2>&1
+	$(call picture,$*,$(PICTURE_STAGE),doc/pictures/$*_$(PICTURE_STAGE).png)
 
 # ----------------------------------------------------------------------------
 # Sign-off
