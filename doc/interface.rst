@@ -63,16 +63,43 @@ Bits   Field       Meaning
 16     src1_valid  source 1 is read
 21:17  src2        register of source 2
 22     src2_valid  source 2 is read
-25:23  last_use    bit s marks the last read of source s, ignored by the base
+25:23  last_use    bit s marks the last read of source s (section 2.1)
 26     exit        the warp exits with this operation
 42:27  id          returned on opd_id
 63:43  reserved    ignored
 =====  ==========  ===============================================================
 
 A warp slot of 24 or more is not allowed. An exit operation yields its operand
-set like any other. Once it has been allocated, the base revision releases all
-32 registers of the warp, and they read undefined values until results write
-them again.
+set like any other. Once it has been allocated, the block releases all 32
+registers of the warp, and they read undefined values until results write them
+again.
+
+2.1 Last use
+------------
+
+The final revision also releases a register on its last read, as last_use marks
+it, and the base ignores the bits. The warp scheduler and the shader compiler
+must keep these rules in the final revision.
+
+* Bit s may be set only when the register is dead in all 16 lanes, that is,
+  when no later operation of the warp reads any lane of it before a result
+  writes it again. A register that one path of a divergent warp still reads is
+  not dead, so its last read on the other path carries no last-use bit.
+* After a last-use read, every lane of the register reads an undefined value
+  until a result writes it. A partial result defines only the lanes of its
+  mask, and the other lanes stay undefined.
+* A result to the register must not be sent before the operand set of the
+  operation that released it has been transferred. A result of a later
+  operation of the warp always meets this rule, because that operation's
+  operand set leaves after the releasing operation's and its result follows
+  its own operand set.
+* A last-use bit on a source whose valid bit is 0 is ignored. If two sources of
+  one operation name the same register, a bit on either releases it.
+
+Every source of the releasing operation reads the register's value, including a
+source whose register the same operation writes with its result. A last-use
+bit that breaks the first or the third rule is a protocol error, after which
+reads of the register may return stale values.
 
 3 Result Tag
 ============
@@ -94,8 +121,9 @@ Bits   Field       Meaning
 
 Source s (0 to 2), lane l (0 to 15) of an operand set is opd_data[512s+32l +:
 32], so source 2 lane 15 is bits 1535:1504. A source whose valid bit is 0 reads
-as zeros. A lane that no result has written since the core reset, or since its
-warp's exit, reads an undefined value.
+as zeros. A lane that no result has written since the core reset, since its
+warp's exit or, in the final revision, since a last-use read of its register
+(section 2.1) reads an undefined value.
 
 5 Transfer Rules
 ================
@@ -196,21 +224,30 @@ addresses read 0. Every register is reset by rst_n, and reg_rst_n resets none.
 =======  ========  ======  ==========  ======================================================
 Address  Name      Access  Reset       Fields
 =======  ========  ======  ==========  ======================================================
-0x00     ID        RO      0x0F0A0100  31:0 block identifier
+0x00     ID        RO      0x0F0A0100  31:0 block identifier, 0x0F0A0101 in the final
+                                       revision
 0x01     CTRL      RW      0x00001001  0 sleep_enable, 15:8 idle_limit in cycles
-0x02     STATUS    RO      0x00000100  5:0 awake mask by bank index, 8 intake queue empty
+0x02     STATUS    RO      0x00000100  5:0 awake mask by bank index, 8 intake queue empty,
+                                       21:16 live mask by bank index in the final revision
 0x03     OPS       RO      0x00000000  31:0 operand sets delivered at opd\_, wrapping
 0x04     REPLAYS   RO      0x00000000  31:0 operations entered into the replay queue, wrapping
 0x05     WAKES     RO      0x00000000  31:0 bank wakes started, one per bank index, wrapping
 0x06     SCRATCH   RW      0x00000000  31:0 free for software
+0x07     RELEASES  RO      0x00000000  31:0 registers released on last use, wrapping, in the
+                                       final revision only
 =======  ========  ======  ==========  ======================================================
 
-With sleep_enable low, no bank goes to sleep, but the banks still start asleep
-after reset and wake on demand. With it high, an awake bank with no demand
-sleeps at once if it holds no live register, and otherwise after idle_limit
-cycles without a read or write-back. A write to CTRL applies from the second
-clk cycle after the core performs it. A read of a counter returns its value at
-the clk edge at which the core performs the access.
+A register is live from the result that writes it until the allocation of its
+warp's exit and, in the final revision, until the allocation of its last-use
+read. A bank index is live while any of its registers is live. With
+sleep_enable low, no bank goes to sleep, but the banks still start asleep after
+reset and wake on demand. With it high, an awake bank with no demand sleeps at
+once if its index holds no live register, and otherwise after idle_limit cycles
+without a read or write-back. RELEASES counts each released register once, up
+to three in a cycle, two edges after the operation is allocated. The base reads
+0 at address 0x07 and in STATUS bits 21:16. A write to CTRL applies from the
+second clk cycle after the core performs it. A read of a counter returns its
+value at the clk edge at which the core performs the access.
 
 8 Resets
 ========
@@ -276,7 +313,7 @@ requester must keep rp_req low during reg_rst_n and start a new access after
 the reset interval. The core side sees the request fall and completes its half
 of the handshake. A write whose request had already crossed may have taken
 effect, and no rp_ack is given for it. Core traffic and the register map are
-not affected.
+not affected, and neither are the live table and the cache directory.
 
 9 Ordering Rules
 ================
@@ -300,7 +337,18 @@ given below, or the order is stated to be free.
        mask. A lane set in both masks holds the later result.
    * - Partial lane masks
      - A lane holds the last result whose mask included it. A lane that no mask
-       has included since the core reset or the warp's exit is undefined.
+       has included since the core reset, the warp's exit or, in the final
+       revision, a last-use read of the register is undefined.
+   * - Last-use read and a later result to the register (final revision)
+     - The result may be sent only after the releasing operation's operand set
+       has been transferred. It defines the lanes of its mask, and the other
+       lanes stay undefined.
+   * - Last-use read and a later read of the register (final revision)
+     - A read after a result defines the lanes of that result's mask. A read
+       before any result breaks the last-use rule and returns undefined values.
+   * - Last use on a source that the same operation writes (final revision)
+     - The operation reads the old value, and its result then defines the
+       lanes of its mask.
    * - Read that hits during a write-back
      - The read returns the newest data. It is taken from the cache entry while
        all 16 lanes are valid. A partly valid entry waiting for its write-back

@@ -95,14 +95,16 @@ orf_slice  orf_collector        NUM_COLLECTORS collectors of three 128-bit slots
                                 FIFO and its output register stage
 orf_sched  orf_lookahead        the scheduler's own intake head and the source banks of the queue
 orf_sched  orf_allocator        collector and output FIFO allocation, replay push and hint
-orf_sched  orf_arbiter          per bank, the oldest of the 3 x NUM_COLLECTORS requests
-orf_sched  orf_cache_directory  tags, lane-valid masks, dirty bits, LRU and write-back choice
+orf_sched  orf_arbiter          per bank, the oldest of the 3 x NUM_COLLECTORS requests, and in
+                                the final revision the slots' release marks and entry kills
+orf_sched  orf_cache_directory  tags, lane-valid masks, dirty bits, LRU and write-back choice,
+                                and in the final revision the drop of dead entries
 orf_sched  orf_result_tags      pending result tags, a mirror of the slices' result buffers
 orf_sched  orf_replay_queue     REPLAY_DEPTH operations that met a bank not awake
 orf_sched  orf_wake_predictor   sleep and wake decision per bank index
 orf_sched  orf_wake_sequencer   staged wake starts, at most two physical banks per cycle
 orf        orf_intake           operation input register and the intake queue
-orf        orf_live_table       one live bit per register and a live flag per bank
+orf        orf_live_table       one live bit per register and a live flag per bank index
 orf        orf_credit           initial and returned result credits (section 5.5)
 orf        orf_regport          four-phase register port and the control registers
 orf        orf_reset_sync       two-stage reset synchronizer, one per clock domain
@@ -117,8 +119,9 @@ itself sit in a scan chain, and the first shift edge could then clock and enable
 the macros. The partition port groups are cmd\_ (scheduler to one slice, one
 registered copy per slice), iq\_ (intake queue to scheduler), live\_ and rel\_
 (live table), rtag\_ (result tag to scheduler), cred\_, ordy\_, hint\_, cfg\_
-and stat\_. They carry both revisions' signals from the start, and the base ties
-the final-only signals off inside the partitions.
+and stat\_. They carry both revisions' signals from the start. The only
+final-only signals are rel_last_valid and rel_last_addr, which the base's
+scheduler ties off, and the slices are the same in both revisions.
 
 4 Pipeline
 ==========
@@ -185,6 +188,10 @@ The scheduler relies on these consequences.
   allocation may use the entry whose transfer it learns of in that cycle.
   Section 6 gives the rates without it.
 
+In the final revision the allocation edge G also loads the release of the
+operation's last-use registers, and the grant of a register's last read kills
+its cache entry one edge later. Section 14 gives both paths edge by edge.
+
 5 Result Cache and Hazard Rules
 ===============================
 
@@ -193,8 +200,9 @@ The scheduler relies on these consequences.
 
 Each slice holds CACHE_ENTRIES result entries of 128 bits. The directory is
 kept once, in the scheduler, and holds per entry the address, a 16-bit
-lane-valid mask, a dirty bit and the LRU order (the final revision adds a dead
-bit). Each slice receives its four lane bits with every command. Results are
+lane-valid mask, a dirty bit and the LRU order. The final revision also drops an
+entry when the last read of its register has been granted (section 14.3). Each
+slice receives its four lane bits with every command. Results are
 written into the cache by lane, and an entry is never filled from the bank on
 allocation.
 
@@ -279,19 +287,24 @@ countdown starts at (t - now) + WAKE_CYCLES. The wake command goes to slices 0
 and 1 in the cycle in which the countdown equals WAKE_CYCLES, and to slices 2
 and 3 one cycle later. The bank can be granted when the countdown reaches 0. A
 wake commanded in cycle T therefore sets the awake flags at T+2 and T+3, allows
-the first grant in T+4, and reaches the macro at T+6. At most two physical
-banks start in any cycle, and the scheduler asserts it. This follows the
-staging of array clock enables in *DVFS, Voltage Droop, Adaptive Clocking, and
-Thermal Management*, section 5.5 (Current ramp control). The limit of two
-physical banks per cycle is the block's own. Sleep commands go to all four
-slices at once, because turning a bank off draws no inrush.
+the first grant in T+4, and reaches the macro at T+6. The four cycles of a wake
+are counted in the scheduler, and the bank wrappers hold no counter. The awake
+flag of a physical bank thus rises four edges before its first macro access in
+slices 0 and 1 and three edges before it in slices 2 and 3. A product macro
+that needs longer to leave its sleep mode needs a larger WAKE_CYCLES. At most
+two physical banks start in any cycle, and the scheduler asserts it. This
+follows the staging of array clock enables in *DVFS, Voltage Droop, Adaptive
+Clocking, and Thermal Management*, section 5.5 (Current ramp control). The
+limit of two physical banks per cycle is the block's own. Sleep commands go to
+all four slices at once, because turning a bank off draws no inrush.
 
 An awake bank goes to sleep when sleep_enable is set, it has no demand, no
 grant or write-back to it is commanded in this cycle, and either it holds no
 live register or it has been idle for idle_limit cycles. Idle cycles are
 counted since the last grant or write-back to the bank. Reads and writes
 commanded up to the cycle before the sleep reach the macro before its awake
-flag falls.
+flag falls. In the final revision a register also stops being live at its last
+read, so a bank index can sleep while its warps still run (section 14.4).
 
 While scan_en is high, every bank clock gate is closed and the macro enables
 are held low, whatever the bank state.
@@ -469,45 +482,73 @@ the slice's, 4.4 % of the scheduler's and 0.7 % of the top's own cells.
 The die is a rectangle. The four slices stand in a row along the north edge,
 slice 0 at the west, each under its own operand and result pins. A south band
 holds the scheduler in the middle, so that its distances to slice 0 and slice 3
-differ by one grid step. Every partition stands
-in orientation R0 with its north pins facing the die's north edge, on a
-placement grid that keeps its pins on the top's tracks.
+differ by one grid step. Every partition stands in orientation R0 with its north
+pins facing the die's north edge, on a placement grid that keeps its pins on the
+top's tracks.
 
-The top's own logic fills the channels and the south band. The placer puts the
-intake queue and live table against the scheduler's west pins, and the register
-port between the scheduler's east pins and the south pins. Regions for these
-units were tried and cost slack, because a region keeps out every other cell
-(run 007). Only a north strip region, 31.4 x 3.0 um between the data pins of
-slices 0 and 1, holds the 37 result tag, credit and pop registers together with
-the buffers of the tag, credit and ready pins.
+The top's own logic stands beside the scheduler in the south band and in the
+band channel above it. The placer puts the intake queue against the
+scheduler's west and south-west pins, the live table and the result tags at
+its north-west pins, and the register port between the scheduler's east pins
+and the south pins. A partial placement blockage of 30 % over the band channel
+steers the global placement only, so that the command wires keep their tracks
+there. Only a north strip region, between the data pins of slices 0 and 1,
+holds the 37 result tag, credit and pop registers together with the buffers of
+the tag, credit and ready pins, because a region keeps out every other cell and
+larger regions cost slack (run 007).
 
-The sizes below are those of the partitions' first placement (run 003) and the
-top's floorplan (run 006).
+The table gives the sizes of the base revision's outlines (runs 011 to 013). The
+final revision keeps them exactly.
 
 =============================  ======================  ==================================================
 Item                           Size                    Derivation
 =============================  ======================  ==================================================
 Macro                          8.36 x 33.6 um          kit LEF, 281 um², pins on M4 along one long edge
 Slice core                     113.35 x 100.98 um      four macro columns and two channels of 39.9 um,
-                                                       374 rows of 0.27 um for three macros
-Scheduler core                 69.71 x 43.20 um        width of its 652 north pins kept clear of the M5
-                                                       straps, 160 rows
+                                                       374 rows of 0.27 um for three macros; 11,446 um²
+Scheduler core                 112.968 x 25.920 um     96 rows and 2,092 sites, 1,610 um² of cells at
+                                                       55.0 %; 2,928 um²
 Slice placement grid           0.432 x 0.270 um        site, M5 pitch and row
 Scheduler placement grid       0.432 x 8.640 um        site, the M5, M4 and M6 pitches and row
 Side margin                    2.160 um                west of slice 0 and east of slice 3
 Channel, slice to slice        4.158 um                at least 4 um, on the grid
-Channel, slices to south band  11.880 um               at most 12 um, on the grid
+Channel, slices to south band  10.800 um               the command wires below, on the grid
 North strip                    4.050 um                4 um, rounded to the row
-Scheduler's south margin       8.640 um                at least 4 um, on the grid
-Die                            470.178 x 168.750 um    79,343 um², the side margins, four slices and
+Scheduler's south margin       8.640 um                at least 4 um, on the scheduler's grid
+Die                            470.178 x 150.390 um    70,710 um², the side margins, four slices and
                                                        three channels across, and the south margin,
                                                        scheduler, channel, slice and north strip from
                                                        south to north
 =============================  ======================  ==================================================
 
-The channel between the slices and the south band carries the cmd\_ copies of
-two slices on each side of the scheduler, 326 wires. The layer pitches give it
-about 760 horizontal tracks on M2, M4 and M6.
+The scheduler is wide and low. At 96 rows its cells fill 55 % of a core of at
+most 2,930 um², and the north edge of 113 um holds the 652 command pins with room
+for the live table's and result tags' pins. The final revision's scheduler (about
+58 %) and slice (about 53 %) fit the same outlines.
+
+The south band is no taller than the scheduler and its margin, 34.56 um, and
+about 13,000 um² of it beside the scheduler holds the top's own cells (1,551 um²
+in the base, about 3,000 um² in the final revision). The scheduler's south margin
+follows its 8.64 um placement grid, the least multiple over 4 um.
+
+The band channel carries the command copies of two slices on each side of the
+scheduler, 326 wires, and the wires of the live table, result tags, credit and
+pop to the scheduler's north-west pins, 74 more. At 10.8 um it gives 300 tracks
+on M2, 225 on M4 and 169 on M6, or 588 after the global router's 20 % reserve on
+M2 and M4, so the 400 wires take 68 % and the rest serves the top's own cells in
+the channel. The global route of the top overflowed in 1,054 cells at the scheduler's
+north-west corner with an 8.64 um channel and the queue's entries 5 to 7 on the
+north edge, in 124 with the channel at 10.8 um and those entries on the south
+edge, and in 1 once the blockage was added (run 012).
+
+The channels between slices and the side margins carry no rows. A row there
+would be 4.16 um or 2.16 um wide, under the 14 um below which the tap insertion
+places no tap, so each would need taps of its own at both ends, about 2,200 in
+all, beside the partitions' edges. The nets that cross these channels (the ready
+tree, the result tags and the credit) meet their slew and timing without a
+buffer there (runs 010 and 013), so the rows would give nothing that the design
+needs. 171 of the core's 553 row positions hold rows, and the sign-off's
+placement legality check cannot judge such a core (section 16).
 
 9.2 Slice
 ---------
@@ -539,10 +580,12 @@ Level      Side   Pins                                                 Layer and
 orf_slice  north  opd_data, res_data, opd_valid, opd_warp, opd_id,     M5, 0.144 um
                   res_valid, ordy_ready (536)
 orf_slice  south  cmd_data (163), clk, rst_n, scan ports               M5, 0.288 um
-orf_sched  north  cmd_data (652)                                       M5, 0.096 um
-orf_sched  west   hint\_, iq\_, rtag\_, live_any, rel\_, cred_return,  M4, 0.096 um and
-                  ordy_pop (681)                                       M6, 0.128 um
+orf_sched  north  live_any, rel\_, rtag\_, cred_return, ordy_pop       M5, 0.096 um
+                  (74), cmd_data (652)
+orf_sched  west   hint\_, iq_valid, iq_head, iq_pop, iq_data of        M4, 0.096 um and
+                  entries 0 to 4 (388)                                 M6, 0.128 um
 orf_sched  east   cfg\_, stat\_                                        M4, 0.096 um
+orf_sched  south  iq_data of entries 5 to 7 (219), at the west end     M5, 0.096 um
 orf_sched  south  clk, rst_n, scan ports                               M5, 0.288 um
 orf        north  opd_data, res_data (2,048)                           M5, 0.144 um
 orf        north  opd_valid, opd_warp, opd_id, opd_ready, res_valid,   M7, 0.128 um
@@ -555,8 +598,18 @@ orf        south  reg_clk, reg_rst_n, rp\_, scan\_ (96)                M5, 0.288
 A slice's north pins take 77 um of its edge. The result bits and the three
 operand sources of one lane are interleaved, so the result and operand wires of
 a lane stay together, and the control and id pins sit between lanes 1 and 2.
-The scheduler's west pins give 18 pins per um, so its 681 west pins need 37 um
-of edge, and 160 rows leave margin for the corners.
+The scheduler's inputs from the top's intake queue, live table, result tags,
+credit and pop number 681. On the west edge, M4 and M6 give 18 pins per um, or
+408 slots on the 23.9 um between the corner margins once the M6 straps are
+kept clear. The intake queue stands west of the scheduler, so its control pins
+and the 365 data bits of entries 0 to 4 take the west edge (388 pins), and the
+219 bits of entries 5 to 7 take the west end of the south edge, where the queue
+reaches round the corner through the south margin. The live table's release
+pins, the result tags, the credit and the pop arrive from the north-west and
+the north strip, so these 74 pins lie on the north edge just west of the
+command pins. The north edge holds 726 pins over 76 um of its 113 um. With entries 5 to 7
+on the north edge, their wires crowded the band channel at the scheduler's
+north-west corner, where the global route overflowed (run 012).
 
 At the die's north edge the 512 data pins of slice k lie on M5 straight above
 the slice's own pins. The 65 other north pins lie on M7 beside slice 0's data
@@ -596,45 +649,49 @@ port's own flip-flops and its reset synchronizer.
 =============
 
 Each partition has M1 and M2 follow-pin rails and straps on M5 and M6 that also
-cross the macros, which block M1 to M4. Its supply pins are on M6. The top
-carries its grid on M7 to M9 and connects to the partitions' M6 pins through
-M7. Static IR drop is at most 3 % per rail in total, shared as 0.8 % inside a
-partition and 2.2 % in the top, because the two levels' drops add.
+cross the macros, which block M1 to M4. Its supply pins are on M6. The top has
+its own rails on M1 and M2 and one layer of straps, on M7, which cross the
+partitions' M6 pins. Every M7 strap is a VDD or VSS pin of the block, where the
+chip's grid lands, and M8 and M9 above the block are the chip's. Static IR drop
+is at most 3 % per rail in total, shared as 0.8 % inside a partition and 2.2 %
+in the top, because the two levels' drops add. Sign-off computes it at the
+typical corner, 0.70 V.
 
 The sign-off command takes each macro at 2.0 mW, added to the power that the
 macro's Liberty gives for its clock activity (about 4.3 mW for an awake macro).
-A slice may then draw about 75 mW, and its own drop is estimated at 0.6 to 0.8
-%. Both figures rest on the typical macro Liberty and are estimates.
+A slice draws 90.4 mW in the workload run (run 017). Both figures rest on the
+typical macro Liberty and are estimates.
 
-The top is fed from a bump array whose pitch is derived here.
+The M7 straps are sized as follows.
 
-* The top's share is 2.2 % of 0.63 V, or 13.9 mV. Half of it, 6.9 mV, is left
-  for the lateral spread in M8 and M9, and the rest for M7, the via stacks and
-  the top's own cells.
-* The densest load is a slice, 75 mW over its core (section 9.1), which is
-  10.4 uA per um² at 0.63 V.
-* The platform's RC table gives M7 12.5 ohm per um at 0.032 um width, or
-  0.40 ohm per square, and M8 and M9 are taken as no better. Each rail's straps
-  cover a quarter of each of M8 and M9, so the mesh is 1.6 ohm per square.
-* For a sheet fed at a square array of landings of pitch p, each a quarter of p
-  wide, a finite-difference solution of one cell gives a largest drop of
-  0.16 J R p².
-* So p² = 6.9 mV / (0.16 x 10.4 uA/um² x 1.6 ohm) = 2,590 um², and each rail's
-  bumps may be at most 51 um apart.
+* The width is 0.544 um, the widest that the M7 width table allows. The
+  platform's RC table gives M7 12.5 ohm per um at 0.032 um, or 0.40 ohm per
+  square, so a strap has 0.74 ohm per um.
+* The pitch of each rail is 10.8 um, twice the partitions' M6 pitch of 5.4 um.
+  Each M7 strap then crosses every M6 strap of its rail over a partition, with
+  one via array at each crossing, and the two rails take 10 % of M7, which
+  leaves the rest to the north pins and the top's long nets.
+* The densest load is a slice, 90.4 mW over its 11,446 um², or 11.3 uA per um²
+  at 0.70 V. A strap serves a swath of 10.8 um, so it carries 122 uA per um of
+  its length.
+* The chip's M8 straps land on every M7 strap, at most L apart. Between two
+  landings a strap drops at most i r L² / 8 = 11.2 uV x L², which is 4.5 mV or
+  0.64 % at L = 20 um.
 
-With VDD and VSS bumps in a checkerboard, the bump pitch is p / 1.41, or 36 um.
-The array is set at a 30 um pitch, which brings the lateral drop to 0.8 %. Its
-bumps are 16 um pads centred on the die, and each feeds the M9 straps of its
-rail under it. The top has no supply pins of its own, and sign-off feeds the
-grid at those points (signoff/orf.bumps.toml, written by ``make bumps``).
+Sign-off feeds each rail over its M7 pins along their whole length, so its
+figure holds the via arrays down to the partitions' M6 pins and the top's own
+rails, but not the spread along M7 between landings. It measured 0.94 % on VDD
+and 0.74 % on VSS (run 017). With the chip's landings at most 20 um apart the top
+therefore drops at most 1.58 %, which leaves 0.62 % of its 2.2 % share for the
+final revision. The final revision keeps the slices as they are and adds about
+2,300 cells to the top's own logic and 300 to the scheduler, about 1 mW in the
+south band, away from the worst drop over the slices, so that margin holds.
+The integration notes give the landing rule.
 
-The first whole runs (run 010) measured a static drop of 0.357 % inside the
-slice, 0.432 % inside the scheduler and 2.111 % in the top (VDD, over slice
-3), so a slice's rail sees 2.47 % in all. The top's figure sits close to its
-2.2 % share because the slice draws 90.3 mW, not 75 mW. Within a slice, the
-M5 straps run at a 2.7 um pitch, so that every 8.36 um macro is crossed by at
-least two pairs, because at 5.4 um the macros crossed by one pair dropped
-0.84 %.
+Inside the partitions, run 017 measured a static drop of 0.36 % in the slice
+and 0.45 % in the scheduler. Within a slice, the M5 straps run at a 2.7 um
+pitch, so that every 8.36 um macro is crossed by at least two pairs, because at
+5.4 um the macros crossed by one pair dropped 0.84 % (run 010).
 
 12 Resets and Scan
 ==================
@@ -656,25 +713,38 @@ Interface, section 8.
 
 Scan uses the ASAP7 scan flip-flops (SDFH), swapped in after the floorplan and
 stitched by location after a first global placement. The RTL carries the scan
-ports and ties their outputs low. Each partition has eight chains on clk, of 799
-or 800 flip-flops in a slice and 355 or 356 in the scheduler (run 003). At the
-top, chain i (0 to 7) runs from scan_in[i] through slices 0 to 3, the scheduler
-and 203 or 204 of the top's own clk flip-flops to scan_out[i], so a clk chain
-holds about 3,760 flip-flops. Chain 8 holds the 79 reg_clk flip-flops, and no
-chain ends on a synchronizer (run 007). Shift runs at 100 MHz with a 2.5 ns port
+ports and ties their outputs low. Every flip-flop is scanned except the 24 bank
+awake flags, six in each slice. These stay non-scan flip-flops and are cleared
+at every clk edge while scan_en is high. Each partition has eight chains on clk,
+of 798 or 799 flip-flops in a slice and 355 or 356 in the scheduler. At the top,
+chain i (0 to 7) runs from scan_in[i] through slices 0 to 3, the scheduler and
+203 or 204 of the top's own clk flip-flops to scan_out[i], so a clk chain holds
+about 3,755 flip-flops. Chain 8 holds the 79 reg_clk flip-flops, and no chain
+ends on a synchronizer (run 007). Shift runs at 100 MHz with a 2.5 ns port
 budget. scan_en gets a buffer tree at every level, and it is not registered at
 the slice inputs (section 3). While scan_en is high the macro enables are low
 and the bank clock gates closed, so shifting neither writes the arrays nor turns
 all 24 banks on at once.
 
+A capture is one clk edge with scan_en low, and scan_en must be high again
+before the next clk edge. A load clears every awake flag, so the capture edge
+clocks no bank and finds every macro enable low, whatever values were loaded.
+A scanned awake flag would instead open every bank clock at that edge after a
+load of ones, twelve times the staging limit of section 5.4. The flags take the
+captured wake commands at the capture edge, so a second edge with scan_en still
+low would start every bank whose wake command was loaded. The wake and sleep
+logic in front of the flags is not observed by the chains.
+
 13 Register Map
 ===============
 
 The register port is a four-phase request and acknowledge handshake on reg_clk
-with 8-bit word addresses and 32-bit data. Seven registers are mapped. ID reads
-a fixed value, CTRL holds sleep_enable and idle_limit, STATUS shows the awake
-banks and an empty intake queue, OPS, REPLAYS and WAKES count events since the
-core reset, and SCRATCH is a free register. OPS counts operand sets delivered at
+with 8-bit word addresses and 32-bit data. Seven registers are mapped in the
+base and eight in the final revision. ID reads a fixed value for each revision,
+CTRL holds sleep_enable and idle_limit, STATUS shows the awake banks and an
+empty intake queue, OPS, REPLAYS and WAKES count events since the core reset,
+and SCRATCH is a free register. The final revision adds the live flags to
+STATUS and the count RELEASES (section 14.5). OPS counts operand sets delivered at
 opd\_, from the top's pop register, and not allocations. The full map, the
 handshake and the reset behaviour are in the Operand Register File Interface,
 sections 6 to 8.
@@ -682,22 +752,241 @@ sections 6 to 8.
 14 Revisions
 ============
 
-Two revisions are delivered, and the base stays as the fallback.
+Two revisions are delivered, and the base stays as the fallback. Both have the
+same pins, the same partition ports and the same slices. The final revision
+changes only the scheduler's arbiter, cache directory and output registers and
+the top's live table and register port. It is laid out in the base's outlines,
+pins and macro placement, which its sign-off configurations hold in a frozen
+table.
 
 The base releases a warp's registers when its exit operation is allocated. It
-ignores the last-use bits of op_data and ties the rel_last\_ outputs off.
+ignores the last-use bits of op_data, and its scheduler ties rel_last_valid and
+rel_last_addr off. The final revision releases each register on its last read,
+as the shader compiler marks it in op_data[25:23], whose encoding is frozen. The
+release has two effects. The register's live bit is cleared, so that a bank
+whose live registers are all released may sleep while its warps still run, and
+the register's cache entry is dropped, so that its write-back is skipped. Exits
+release as in the base.
 
-The final revision releases each register on its last read, as the shader
-compiler marks it in the last-use bits. The release clears the register's live
-bit when the operation is allocated, which is before its operand set leaves, so
-a later result of the same warp always follows the release. The cache entry of
-a released register is marked dead only after the last read has been granted,
-and a dead entry skips its write-back. A bank whose live registers are all
-released may sleep in mid-warp, once the read has been granted. The final
-revision adds about 8 % of total cells, most of them in the top's live table.
-It is implemented in the base's outlines, pins and macro placement, which its
-sign-off configurations hold in a frozen table. Its RTL awaits the compiler's
-freeze of the last-use encoding and is not yet written.
+14.1 Release on last read
+-------------------------
+
+A source is marked for release when it is valid and any valid source of the
+same operation that names the same register has its last-use bit set. The mark
+is the OR over the sources that name the register, so a register read by two
+sources is released by either bit. A last-use bit on a source that is not valid
+is ignored.
+
+The live bit is cleared when the operation is allocated, from the intake queue
+or from the replay queue. A push to the replay queue releases nothing, and an
+operation with no valid source releases nothing. At the allocation edge G the
+scheduler loads one release lane per marked register into its output register,
+lane s for the lowest-numbered source that names it, with rel_last_addr[s]
+holding the address {warp, register}. Each register therefore appears once,
+and at most three are released per cycle.
+
+The cache entry of a released register is dropped only after its last read has
+been granted, because earlier grants and the operation's other sources may
+still need the entry (section 14.3).
+
+14.2 Live table
+---------------
+
+The live table holds one bit per register address. A result accepted at edge R
+sets the bit at R+1. A release allocated at edge G, from an exit or from a last
+use, clears it at G+2. A set and a clear of one bit in the same cycle leave it
+set. The table below gives the path of a last-use release from the allocation
+edge G.
+
+=====  ===================================================================
+Edge   Step
+=====  ===================================================================
+G      operation allocated, rel_last_valid and rel_last_addr loaded in the
+       scheduler's output register
+G+1    release held in the top's boundary register, RELEASES counts it at
+       the next edge
+G+2    live bit cleared
+G+3    live flag of the bank index (live_any) falls if no other live bit of
+       that index is set
+G+4    live flag loaded in the scheduler's input register
+G+5    earliest sleep command for the bank index
+=====  ===================================================================
+
+A result can follow a release of its register only in the order above. The
+warp scheduler issues no read of a register whose result is outstanding, so
+every result of an earlier operation to that register was accepted before the
+releasing operation. Every later result must come after the releasing
+operation's operand set has been transferred (Operand Register File Interface,
+section 2.1), and that transfer is at G+5 at the earliest, so the result sets
+the bit at G+7 or later, after the clear.
+
+The live bits are used for sleep only. A bit that is wrong costs power, never
+data, because the macros keep their contents while asleep.
+
+14.3 Dead cache entries
+-----------------------
+
+The arbiter keeps the release mark of every collector slot from its allocation.
+A cache entry dies when a marked slot whose address the entry holds is granted,
+from the bank or from the cache, and no slot of any collector, including the
+other sources of the same operation, still waits for that address after the
+grants of the cycle. The check uses the registered slot state and the grants of
+the cycle, as the arbiter's pending bits do.
+
+=====  ===================================================================
+Edge   Step
+=====  ===================================================================
+Gr     last read granted, kill bit of the entry loaded in the arbiter's kill
+       register
+Gr+1   entry invalid and clean in the directory, its bank demand cleared
+Gr+2   macro read or cache read register of the granted read
+=====  ===================================================================
+
+The directory applies the kill register in the cycle after the grant, so that
+no directory update waits on the late grant logic. These rules follow.
+
+* A write-back chosen in the grant cycle goes out. In the next cycle the
+  write-back choice passes over an entry whose kill bit is set, so a dirty
+  entry that dies skips its write-back and the bank keeps the older row.
+* An entry that is filled by a result, as the victim of a miss, in the grant
+  cycle or in the next cycle, keeps its new register, and the kill is dropped.
+  A fill commanded at Gr or Gr+1 lands at Gr+2 or Gr+3, no earlier than the
+  granted read samples the entry.
+* A dead entry is invalid, so no result ever merges into it. The next result to
+  the register misses, takes a victim by rule 1 of section 5.1, and its lane
+  mask holds only its own lanes. The lanes that it does not write read from the
+  bank and are undefined.
+* A read of a partly valid dirty entry waits for its write-back as in the base,
+  so the write-back that a read needs is never skipped.
+* A kill of a clean entry, or of an entry whose read went to the bank, only
+  frees the entry.
+
+Two facts make the kill safe. The oldest request wins on each bank and on the
+cache port, and two reads of one address always take the same route, so the
+marked read is the last of all outstanding reads of its register. No result to
+the register can be pending at the kill, because the read was not blocked, and
+the interface allows none before the operand set leaves.
+
+14.4 Sleep in mid-warp
+----------------------
+
+The sleep and wake rules of section 5.4 are unchanged, and only their inputs
+change. A bank index whose last live register is released has no live register,
+so with sleep_enable set and no demand it sleeps at once, without waiting for
+idle_limit. A dead entry is no longer dirty, so it is no longer demand for its
+bank. After a last use, the earliest sleep command for the bank is loaded at
+the latest of these edges:
+
+* G+5, when the live flag reaches the wake predictor;
+* Gr+1, when the last read no longer waits, with no dirty entry killed;
+* Gr+2, when a dirty entry of the bank was killed, because the registered bank
+  demand of dirty entries clears at Gr+1.
+
+The awake flags then fall at Gr+3 at the earliest, after the macro read of the
+last grant at Gr+2.
+
+A bank named by a replay entry has demand, so it cannot sleep while a replayed
+operation waits for it, whatever releases other operations make. An operation
+that meets a bank that slept in mid-warp is pushed to the replay queue with its
+hint, like any other operation that meets a bank not awake, and its warp's
+later operations queue behind it. The wake predictor gets no new input, and the
+idle counter matters only while the bank index holds a live register. Every
+wake after a mid-warp sleep is started by the wake sequencer under the staging
+rule of section 5.4 and counted in WAKES, so mid-warp sleep changes how often
+banks wake and never how many start in a cycle.
+
+With 24 warps resident each bank index holds about five registers of every
+warp, and a bank index rarely runs out of live registers. Mid-warp sleep
+therefore appears with few resident warps. With warp 0 alone resident and
+sleep_enable set, for example, a result to r1 makes bank 1 live, an operation
+that reads r1 with its last-use bit set releases it, and bank 1 sleeps without
+waiting for idle_limit. A later result to r7, also in bank 1, wakes it again
+and advances WAKES by one.
+
+14.5 Registers
+--------------
+
+The final revision shows the release in the register map without a port change
+at the partitions, because the register port and the live table are both in the
+top.
+
+==========  =================================================================
+Register    Final revision
+==========  =================================================================
+ID          reads 0x0F0A0101, so that software can tell the revisions apart
+STATUS      bits 21:16 show the live flags by bank index, from the live table
+RELEASES    new at 0x07, counts the registers released on last use, up to
+            three per cycle, from the top's boundary register
+others      as in the base, with higher counts in WAKES and REPLAYS when
+            banks sleep in mid-warp
+==========  =================================================================
+
+The scheduler's status outputs keep their base meanings, and none of them
+reports a skipped write-back, so no count of skipped write-backs is given.
+
+14.6 Resets
+-----------
+
+A core reset alone clears the live table, the kill register, the slot marks,
+the cache directory and RELEASES with everything else in the core. Afterwards
+no register is live, every bank index has a clear live flag, and a release of a
+register that no result has written since the reset is harmless. A release in
+flight at the reset is lost with the operation that made it. A register port
+reset alone leaves the live table, the directory and every register of the map
+unchanged.
+
+14.7 Cases settled
+------------------
+
+Five cases were raised on this section by reading alone. Each is settled below
+with the rule that answers it and the test or model case that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 40 28
+
+   * - Case
+     - Verdict
+     - Rule
+     - Covered by
+   * - 1, a result merged into a dead cache entry (r7 = r7 + 1 with last use
+       on r7)
+     - Right
+     - A dead entry is invalid from Gr+1, so the result misses and takes a
+       victim with only its own lanes valid. No entry is ever dirty and dead.
+     - case final_dead_merge, and a run with last use on a source that the
+       same operation writes, then a read of that register
+   * - 2, the dead mark follows one source bit (r10 = r7 x r9 + r7, last use
+       on source 0)
+     - Right
+     - The mark is the OR over the sources that name the register, and the
+       entry dies only when no slot of any collector still waits for its
+       address.
+     - case final_shared_source, and a run with one register on two or three
+       sources and the bit on one of them
+   * - 3, last_use has no lane scope
+     - Right
+     - The last-use bit may be set only when the register is dead in all 16
+       lanes. After a last-use read every lane is undefined until a result
+       writes it (Operand Register File Interface, section 2.1).
+     - a run with a last-use read, a partial result and a read, the unwritten
+       lanes undefined in the reference model
+   * - 4, mid-warp sleep is rare in the workload
+     - Right
+     - The rule stands (section 14.4). Only a run with few resident warps
+       shows a bank sleeping after its last release and waking again.
+     - a directed run with warp 0 alone, comparing STATUS and WAKES with the
+       reference model
+   * - 5, wake timing of slices 2 and 3
+     - Wrong
+     - The four cycles are counted at the scheduler, from the wake command to
+       the first grant, and the wrappers hold no counter. Each bank's clock
+       runs at least three cycles before its first macro access (section
+       5.4), so a check of four cycles in every wrapper fails on slices 2 and
+       3 of both revisions.
+     - an assertion in each slice that no macro access comes fewer than
+       WAKE_CYCLES edges after the awake flag rose in slices 0 and 1, or
+       WAKE_CYCLES - 1 in slices 2 and 3
 
 15 Protocol Models
 ==================
@@ -708,21 +997,26 @@ freeze of the last-use encoding and is not yet written.
 Three models check the scheduler's rules. The throughput model of section 6
 gives the rate of the collectors and the output FIFO. Two Murphi models cover
 the bank and cache messages (model/orf_messages.m) and the scheduler pipeline
-cycle by cycle (model/orf_pipeline.m), with the rules of sections 4 and 5. make
-model runs all of them outside CI, on four threads, in about five minutes, and
-they pass. The Operand Register File Models describe them in full.
+cycle by cycle (model/orf_pipeline.m), with the rules of sections 4 and 5, and
+each runs once more in a final configuration with the rules of section 14. make
+model runs all of them outside CI, on four threads, in 12 minutes on a shared
+machine, and they pass. The Operand Register File Models describe them in full.
 
 The table gives the size of each Murphi run and its cost.
 
 ============================  ========================================  =========  ========
 Model                         Size                                      States     Run time
 ============================  ========================================  =========  ========
-orf_messages.m                2 registers, 2 banks, 2 lanes, 1 cache    4,684,473  68 s
+orf_messages.m                2 registers, 2 banks, 2 lanes, 1 cache    4,684,473  89 s
                               entry, 1 collector
-orf_pipeline.m, collide       3 banks, 4 registers, 2 lanes,            5,154,804  170 s
+orf_pipeline.m, collide       3 banks, 4 registers, 2 lanes,            5,154,804  224 s
                               2 collectors, 2 operations
-orf_pipeline.m, resource      as above with 1 collector, 3 operations   575,468    24 s
+orf_pipeline.m, resource      as above with 1 collector, 3 operations   575,468    27 s
                               and 1 result
+orf_messages.m, final         as orf_messages.m, 5 kinds of operation   5,296,535  105 s
+                              with last use
+orf_pipeline.m, final         as collide, 6 kinds of operation with     3,777,369  172 s
+                              last use, write-back port held at will
 ============================  ========================================  =========  ========
 
 The message model holds the scheduler's directory, result queue, replay queue,
@@ -754,47 +1048,89 @@ message model's checks it checks the following.
 * Once inputs stop, every operation and result completes within 64 cycles.
 
 The pipeline model leaves out the register port, scan and every reset but the
-credit start-up, the final revision's release, stalls at a full operation port,
-hint saturation, LRU order among several entries and the write-back choice among
-several dirty entries. It runs sleep with an idle limit of one cycle and gives
-the live table one register stage less than the block. Progress is not checked
-while inputs keep arriving.
+credit start-up, stalls at a full operation port, hint saturation, LRU order
+among several entries and the write-back choice among several dirty entries. It
+runs sleep with an idle limit of one cycle and gives the live table one register
+stage less than the block. Progress is not checked while inputs keep arriving.
+
+The final configurations add last-use bits to the operations, the release of
+the live bit after allocation, the slots' release marks and the death of cache
+entries by the rules of section 14. In the pipeline model the kill is applied
+one cycle after the grant, and another entry may take the write-back port in
+any cycle, which stands in for the lower-numbered dirty entries that delay a
+write-back in the block. The message model applies the kill at the grant. The
+reference holds a released flag per lane, set when a releasing operation
+arrives and cleared by a result's lanes, and the sender holds back a result to
+a register whose releasing operation has not been delivered. Three checks are
+added.
+
+* No operand reads stale data of a released register, including the other
+  sources of the releasing operation.
+* No dead entry's write-back is skipped while a later read needs it.
+* No bank sleeps while a collector read, a replay entry or a dirty entry waits
+  for it.
+
+The final configurations leave out the lane scope of the last-use bit, which is
+the compiler's rule, so a release covers both model lanes. They also leave out
+several cache entries and the register port, and the message model has no live
+table, because its sleep is free.
 
 15.2 Variants and cases
 -----------------------
 
 Each rule can be replaced by a faulty variant, or a check made stricter, by a
-constant that is false in the models. make model-faults runs all 20 variants,
+constant that is false in the models. make model-faults runs all 27 variants,
+each on one thread so that its counterexample does not depend on thread timing,
 requires each to fail, and writes each counterexample as a directed case in
-tests/cases. The cases and their failures are listed below.
+tests/cases. The cases and their failures are listed below. The final cases
+also give the last-use bits and the cycles in which another entry holds the
+write-back port, which a test arranges with dirty entries of lower number.
 
-==========================  ============  ========================  ===============================================
-Case                        Model         Variant                   Failure
-==========================  ============  ========================  ===============================================
-arrival_order               pipeline      CHECK_ARRIVAL_ORDER       delivery out of arrival order
-replay_bank_sleep           pipeline      FAULT_REPLAY_DEMAND       replay hint does not match the bank wake
-partial_read_writeback      pipeline      FAULT_SAME_CYCLE_WB       bank read and write-back of one row in a cycle
-credit_in_reset             pipeline      FAULT_CREDIT_EARLY        credit returned while the sender is in reset
-merge_during_writeback      pipeline      FAULT_MERGE_CLEAN         bank does not hold every clean lane
-exit_behind_result          pipeline      FAULT_EXIT_EARLY          exit passes a result of its warp
-read_behind_result          pipeline      FAULT_PENDING_READ        operand is not the visible result
-partial_lanes               pipeline      FAULT_PARTIAL_HIT         operand is not the visible result
-intake_double_dispatch      pipeline      FAULT_TOP_HEAD            operation dispatched twice
-wake_staging                pipeline      FAULT_WAKE_SPACING        more than two physical banks start in a cycle
-wake_four_cycles            pipeline      FAULT_WAKE_EARLY          grant before the wake completes
-operand_landing             pipeline      FAULT_DONE_EARLY          collector done before allocation
-intake_depth                pipeline      INTAKE_DEPTH = 3          operation dispatched twice
-message_replay_sleep        message       FAULT_REPLAY_DEMAND       bank woken twice for one replayed operation
-message_writeback_mask      message       FAULT_WB_ALL_LANES        bank does not hold every clean lane
-message_lane_mask           message       FAULT_NO_LANE_MASK        operand is not the visible result
-message_exit                message       FAULT_EXIT_EARLY          exit passes a result of its warp
-message_collector_reuse     message       FAULT_FREE_EARLY          allocation of an active collector
-message_dirty_read          message       FAULT_WB_WHILE_READ       operand is not the visible result
-message_credit              message       FAULT_CREDIT_EARLY        result buffer overflow
-==========================  ============  ========================  ===============================================
+============================  ============  ========================  ===============================================
+Case                          Model         Variant                   Failure
+============================  ============  ========================  ===============================================
+arrival_order                 pipeline      CHECK_ARRIVAL_ORDER       delivery out of arrival order
+replay_bank_sleep             pipeline      FAULT_REPLAY_DEMAND       replay hint does not match the bank wake
+partial_read_writeback        pipeline      FAULT_SAME_CYCLE_WB       bank read and write-back of one row in a cycle
+credit_in_reset               pipeline      FAULT_CREDIT_EARLY        credit returned while the sender is in reset
+merge_during_writeback        pipeline      FAULT_MERGE_CLEAN         operand is not the visible result
+exit_behind_result            pipeline      FAULT_EXIT_EARLY          exit passes a result of its warp
+read_behind_result            pipeline      FAULT_PENDING_READ        operand is not the visible result
+partial_lanes                 pipeline      FAULT_PARTIAL_HIT         operand is not the visible result
+intake_double_dispatch        pipeline      FAULT_TOP_HEAD            operation dispatched twice
+wake_staging                  pipeline      FAULT_WAKE_SPACING        more than two physical banks start in a cycle
+wake_four_cycles              pipeline      FAULT_WAKE_EARLY          grant before the wake completes
+operand_landing               pipeline      FAULT_DONE_EARLY          collector done before allocation
+intake_depth                  pipeline      INTAKE_DEPTH = 3          operation dispatched twice
+message_replay_sleep          message       FAULT_REPLAY_DEMAND       bank woken twice for one replayed operation
+message_writeback_mask        message       FAULT_WB_ALL_LANES        bank does not hold every clean lane
+message_lane_mask             message       FAULT_NO_LANE_MASK        operand is not the visible result
+message_exit                  message       FAULT_EXIT_EARLY          exit passes a result of its warp
+message_collector_reuse       message       FAULT_FREE_EARLY          allocation of an active collector
+message_dirty_read            message       FAULT_WB_WHILE_READ       operand is not the visible result
+message_credit                message       FAULT_CREDIT_EARLY        result buffer overflow
+final_dead_merge              pipeline      FAULT_DEAD_MARK           dead entry's write-back skipped while a later
+                                                                      read needs it
+final_shared_source           pipeline      FAULT_DEAD_FIRST          operand reads stale data of a released register
+final_kill_refill             pipeline      FAULT_KILL_REFILL         dead entry's write-back skipped while a later
+                                                                      read needs it
+final_release_demand          pipeline      FAULT_RELEASE_DEMAND      bank sleeps while a read, replay or write-back
+                                                                      waits for it
+final_message_dead_merge      message       FAULT_DEAD_MARK           dead entry's write-back skipped while a later
+                                                                      read needs it
+final_message_shared_source   message       FAULT_DEAD_FIRST          operand reads stale data of a released register
+final_message_release_demand  message       FAULT_RELEASE_DEMAND      bank sleeps while a read, replay or write-back
+                                                                      waits for it
+============================  ============  ========================  ===============================================
 
-intake_depth runs in the resource configuration and every other pipeline case in
-the collide configuration. The pipeline model's drain check also fails when the
+intake_depth runs in the resource configuration, the final cases in the final
+configurations and every other pipeline case in the collide configuration.
+FAULT_DEAD_MARK keeps a dead entry valid with a mark and evicts it as clean,
+FAULT_DEAD_FIRST kills the entry at the grant of the source with the bit,
+FAULT_KILL_REFILL applies a kill to an entry that a result has taken, and
+FAULT_RELEASE_DEMAND drops a marked read's demand before its grant. On one
+thread, FAULT_MERGE_CLEAN first shows as a stale operand, and the bank invariant
+fails on a longer trace. The pipeline model's drain check also fails when the
 replay hint check is taken out of FAULT_REPLAY_DEMAND, and the message model's
 progress check fails when write-backs are disabled and a bank may always idle.
 
@@ -822,6 +1158,19 @@ The rules of sections 4 and 5 pass both models, which settle these points.
    update the LRU order on result writes only. The RTL also counts a cache read
    as a use, which changes only which clean entry is evicted. The write-back
    order remains open (section 5.1).
+
+The rules of section 14 pass both final configurations, which settle these
+points.
+
+8. A dead entry is invalid at once. A dead mark on a valid entry lets a later
+   result merge into it and then skips that result's write-back (case 1 of
+   section 14.7).
+9. An entry dies only when no collector slot waits for its register, and the
+   mark is the OR over the sources that name it (case 2 of section 14.7).
+10. A kill applied in the cycle after the grant is dropped for an entry that a
+    result takes as its victim in the grant cycle or the next.
+11. A marked read is demand for its bank until it is granted, so a bank sleeps
+    after a release only once the last read has been granted.
 
 16 Verification and Status
 ==========================

@@ -25,6 +25,9 @@ const
   GARBAGE       : RESULTS + 1;
   FULL          : 3;
 
+  -- final revision, release on last read
+  FINAL_REVISION : false;
+
   -- rule variants, each false in the design
   FAULT_REPLAY_DEMAND : false;
   FAULT_WB_ALL_LANES  : false;
@@ -33,6 +36,9 @@ const
   FAULT_FREE_EARLY    : false;
   FAULT_WB_WHILE_READ : false;
   FAULT_CREDIT_EARLY  : false;
+  FAULT_DEAD_MARK     : false;
+  FAULT_DEAD_FIRST    : false;
+  FAULT_RELEASE_DEMAND : false;
 
 -- ----------------------------------------------------------------------------
 -- Types
@@ -82,10 +88,13 @@ var
   op : array [op_id] of record
     valid  : array [src_t] of boolean;
     reg    : array [src_t] of reg_t;
+    last   : array [src_t] of boolean;
     exit   : boolean;
     seen   : res_count;
     order  : op_count;
     state  : op_state;
+    undef  : array [src_t] of array [lane_t] of boolean;
+    rel    : array [src_t] of boolean;
   end;
   res          : array [res_id] of record reg: reg_t; lanes: mask_t; end;
   arrived      : op_count;
@@ -94,6 +103,10 @@ var
   accepted     : res_count;
   processed    : res_count;
   credits      : 0 .. RESULT_DEPTH;
+
+  -- released lanes read undefined until a result writes them
+  released     : array [reg_t] of array [lane_t] of boolean;
+  relflag      : array [reg_t] of boolean;
 
   -- scheduler: intake, results, directory, power, replay, collectors
   intake       : array [0 .. INTAKE_DEPTH - 1] of op_id;
@@ -105,6 +118,7 @@ var
     reg    : reg_t;
     lanes  : mask_t;
     dirty  : boolean;
+    dead   : boolean;
   end;
   power        : array [bank_t] of power_t;
   replay       : array [0 .. REPLAY_DEPTH - 1] of op_id;
@@ -179,9 +193,22 @@ procedure SetOperation(id: op_id; kind: 1 .. OP_KINDS);
 begin
   for s: src_t do
     op[id].valid[s] := false;
+    op[id].last[s] := false;
     undefine op[id].reg[s];
   end;
   op[id].exit := false;
+  if FINAL_REVISION then
+    switch kind
+      case 1: op[id].valid[0] := true; op[id].reg[0] := 0; op[id].last[0] := true;
+      case 2: op[id].valid[0] := true; op[id].reg[0] := 0; op[id].valid[1] := true; op[id].reg[1] := 0;
+              op[id].last[0] := true;
+      case 3: op[id].valid[0] := true; op[id].reg[0] := 0;
+      case 4: op[id].valid[0] := true; op[id].reg[0] := 0; op[id].valid[1] := true; op[id].reg[1] := 1;
+              op[id].last[1] := true;
+      case 5: op[id].valid[0] := true; op[id].reg[0] := 1; op[id].exit := true;
+    end;
+    return;
+  end;
   switch kind
     case 1: op[id].valid[0] := true; op[id].reg[0] := 0;
     case 2: op[id].valid[0] := true; op[id].reg[0] := 0; op[id].valid[1] := true; op[id].reg[1] := 1;
@@ -200,9 +227,46 @@ begin
   end;
 end;
 
+function ResultReg(kind: 1 .. RESULT_KINDS): reg_t;
+begin
+  if kind = 4 then return 1; end;
+  return 0;
+end;
+
 -- ----------------------------------------------------------------------------
 -- Scheduler views
 -- ----------------------------------------------------------------------------
+
+-- A last-use bit on any source naming the register releases it
+function Releases(id: op_id; s: src_t): boolean;
+begin
+  if !FINAL_REVISION | !op[id].valid[s] then return false; end;
+  for t: src_t do
+    if op[id].valid[t] & op[id].last[t] & op[id].reg[t] = op[id].reg[s] then return true; end;
+  end;
+  return false;
+end;
+
+-- The scheduler's release mark of a collector slot
+function Mark(id: op_id; s: src_t): boolean;
+begin
+  if FAULT_DEAD_FIRST then return FINAL_REVISION & op[id].valid[s] & op[id].last[s]; end;
+  return Releases(id, s);
+end;
+
+-- The warp scheduler sends no result to a register whose releasing
+-- operation has not yet been delivered.
+function ReleasePending(x: reg_t): boolean;
+begin
+  for i: op_id do
+    if op[i].state = QUEUED | op[i].state = REPLAYED | op[i].state = ALLOCATED then
+      for s: src_t do
+        if Releases(i, s) & op[i].reg[s] = x then return true; end;
+      end;
+    end;
+  end;
+  return false;
+end;
 
 function Lookup(x: reg_t): 0 .. ENTRIES;
 begin
@@ -248,17 +312,49 @@ begin
   for c: coll_t do
     if coll[c].busy then
       for s: src_t do
-        if coll[c].want[s] & BankOf(op[coll[c].id].reg[s]) = b then return true; end;
+        if coll[c].want[s] & BankOf(op[coll[c].id].reg[s]) = b &
+           !(FAULT_RELEASE_DEMAND & Mark(coll[c].id, s)) then return true; end;
       end;
     end;
   end;
   for e: entry_t do
-    if dir[e].valid & dir[e].dirty & BankOf(dir[e].reg) = b then return true; end;
+    if dir[e].valid & dir[e].dirty & !dir[e].dead & BankOf(dir[e].reg) = b then return true; end;
   end;
   for i: 0 .. RESULT_DEPTH - 1 do
     if i < pending_n & BankOf(res[pending[i]].reg) = b then return true; end;
   end;
   return false;
+end;
+
+-- A read, a replay entry or a dirty entry that still needs the bank
+function Waits(b: bank_t): boolean;
+begin
+  for c: coll_t do
+    if coll[c].busy then
+      for s: src_t do
+        if coll[c].want[s] & BankOf(op[coll[c].id].reg[s]) = b then return true; end;
+      end;
+    end;
+  end;
+  for i: 0 .. REPLAY_DEPTH - 1 do
+    if i < replay_n & Uses(replay[i], b) then return true; end;
+  end;
+  for e: entry_t do
+    if dir[e].valid & dir[e].dirty & !dir[e].dead & BankOf(dir[e].reg) = b then return true; end;
+  end;
+  return false;
+end;
+
+-- A dirty entry may lose its write-back only while every lane it holds is
+-- released, so that no later read needs it.
+procedure CheckSkip(e: entry_t);
+begin
+  if dir[e].valid & dir[e].dirty then
+    for l: lane_t do
+      assert "dead entry's write-back skipped while a later read needs it"
+        !HasLane(dir[e].lanes, l) | released[dir[e].reg][l];
+    end;
+  end;
 end;
 
 function Expected(x: reg_t; l: lane_t; seen: res_count): value_t;
@@ -315,6 +411,10 @@ begin
   accepted := 0;
   processed := 0;
   credits := RESULT_DEPTH;
+  for x: reg_t do
+    relflag[x] := false;
+    for l: lane_t do released[x][l] := false; end;
+  end;
 
   undefine intake;
   intake_n := 0;
@@ -323,6 +423,7 @@ begin
   for e: entry_t do
     dir[e].valid := false;
     dir[e].dirty := false;
+    dir[e].dead := false;
     undefine dir[e].reg;
     undefine dir[e].lanes;
   end;
@@ -385,6 +486,21 @@ ruleset kind: 1 .. OP_KINDS do
     SetOperation(arrived, kind);
     op[arrived].seen := accepted;
     op[arrived].state := QUEUED;
+    for s: src_t do
+      if op[arrived].valid[s] then
+        for l: lane_t do op[arrived].undef[s][l] := released[op[arrived].reg[s]][l]; end;
+        op[arrived].rel[s] := relflag[op[arrived].reg[s]] | Releases(arrived, s);
+      else
+        undefine op[arrived].undef[s];
+        undefine op[arrived].rel[s];
+      end;
+    end;
+    for s: src_t do
+      if Releases(arrived, s) then
+        relflag[op[arrived].reg[s]] := true;
+        for l: lane_t do released[op[arrived].reg[s]][l] := true; end;
+      end;
+    end;
     intake[intake_n] := arrived;
     intake_n := intake_n + 1;
     arrived := arrived + 1;
@@ -393,11 +509,14 @@ end;
 
 ruleset kind: 1 .. RESULT_KINDS do
   rule "result arrives"
-    accepted < RESULTS & credits > 0
+    accepted < RESULTS & credits > 0 & !ReleasePending(ResultReg(kind))
   ==>
   begin
     accepted := accepted + 1;
     SetResult(accepted, kind);
+    for l: lane_t do
+      if HasLane(res[accepted].lanes, l) then released[res[accepted].reg][l] := false; end;
+    end;
     credits := credits - 1;
     assert "result buffer overflow" rbuf_n < RESULT_DEPTH & pending_n < RESULT_DEPTH;
     rbuf[rbuf_n] := accepted;
@@ -419,8 +538,15 @@ begin
   for s: src_t do
     for l: lane_t do
       if op[id].valid[s] then
-        assert "operand is not the visible result"
-          Acceptable(op[id].reg[s], l, op[id].seen, fifo[out_head].value[s][l]);
+        if op[id].undef[s][l] then
+          -- undefined until a result writes it
+        elsif op[id].rel[s] then
+          assert "operand reads stale data of a released register"
+            Acceptable(op[id].reg[s], l, op[id].seen, fifo[out_head].value[s][l]);
+        else
+          assert "operand is not the visible result"
+            Acceptable(op[id].reg[s], l, op[id].seen, fifo[out_head].value[s][l]);
+        end;
       else
         assert "operand without source is not zero" fifo[out_head].value[s][l] = 0;
       end;
@@ -429,6 +555,9 @@ begin
   op[id].state := DELIVERED;
   undefine op[id].valid;
   undefine op[id].reg;
+  undefine op[id].last;
+  undefine op[id].undef;
+  undefine op[id].rel;
   undefine op[id].exit;
   undefine op[id].seen;
   undefine op[id].order;
@@ -455,7 +584,7 @@ begin
     if e = ENTRIES & !dir[k].valid then e := k; end;
   end;
   for k: entry_t do
-    if e = ENTRIES & !dir[k].dirty then e := k; end;
+    if e = ENTRIES & (!dir[k].dirty | dir[k].dead) then e := k; end;
   end;
   return e;
 end;
@@ -477,6 +606,7 @@ begin
     dir[e].valid := true;
     dir[e].reg := res[r].reg;
     dir[e].lanes := res[r].lanes;
+    dir[e].dead := false;
   end;
   dir[e].dirty := true;
   Blank(cmd, FILL);
@@ -494,7 +624,8 @@ end;
 
 ruleset e: entry_t do
   rule "write-back"
-    dir[e].valid & dir[e].dirty & power[BankOf(dir[e].reg)] = AWAKE & channel_n < CHANNEL_DEPTH
+    dir[e].valid & dir[e].dirty & !dir[e].dead & power[BankOf(dir[e].reg)] = AWAKE &
+    channel_n < CHANNEL_DEPTH
   ==>
   var cmd: command_t;
   begin
@@ -534,6 +665,9 @@ ruleset c: coll_t; s: src_t do
   var
     x    : reg_t;
     cmd  : command_t;
+    e    : 0 .. ENTRIES;
+    kill : boolean;
+    skip : boolean;
   begin
     x := op[coll[c].id].reg[s];
     if Route(c, s) = CACHE then
@@ -554,6 +688,35 @@ ruleset c: coll_t; s: src_t do
     cmd.id := coll[c].id;
     Send(cmd);
     coll[c].want[s] := false;
+
+    -- the entry dies once no slot waits for the register
+    e := Lookup(x);
+    skip := false;
+    if e < ENTRIES & Mark(coll[c].id, s) then
+      kill := true;
+      if !FAULT_DEAD_FIRST then
+        for k: coll_t do
+          if coll[k].busy then
+            for t: src_t do
+              if coll[k].want[t] & op[coll[k].id].reg[t] = x then kill := false; end;
+            end;
+          end;
+        end;
+      end;
+      if kill then
+        skip := dir[e].dirty;
+        CheckSkip(e);
+        if FAULT_DEAD_MARK then
+          dir[e].dead := true;
+        else
+          dir[e].valid := false;
+          dir[e].dirty := false;
+          undefine dir[e].reg;
+          undefine dir[e].lanes;
+        end;
+      end;
+    end;
+    cover "dead entry skips its write-back" !FINAL_REVISION | skip;
     if FAULT_FREE_EARLY & forall k: src_t do !coll[c].want[k] end then
       coll[c].busy := false;
       undefine coll[c].id;
@@ -670,6 +833,7 @@ ruleset b: bank_t do
     Blank(cmd, SLEEP);
     cmd.bank := b;
     cover "bank sleeps with commands in flight" channel_n > 0;
+    assert "bank sleeps while a read, replay or write-back waits for it" !FINAL_REVISION | !Waits(b);
     Send(cmd);
     power[b] := ASLEEP;
   end;
@@ -855,7 +1019,12 @@ invariant "bank holds every clean lane"
   ->
   forall x: reg_t do forall l: lane_t do
     (Lookup(x) < ENTRIES & dir[Lookup(x)].dirty & HasLane(dir[Lookup(x)].lanes, l)) |
-    bank[x][l] = Expected(x, l, accepted)
+    released[x][l] | bank[x][l] = Expected(x, l, accepted)
+  end end;
+
+invariant "dead entry's write-back skipped while a later read needs it"
+  forall e: entry_t do forall l: lane_t do
+    (dir[e].valid & dir[e].dead & dir[e].dirty & HasLane(dir[e].lanes, l)) -> released[dir[e].reg][l]
   end end;
 
 invariant "cache holds every valid lane"

@@ -30,6 +30,11 @@ const
   GARBAGE       : RESULTS + 1;
   FULL          : 3;
 
+  -- final revision, release on last read, and a write-back port that an
+  -- entry outside the model may take in any cycle
+  FINAL_REVISION : false;
+  WB_HOLD        : false;
+
   -- rule variants, each false in the design
   FAULT_REPLAY_DEMAND  : false;
   FAULT_SAME_CYCLE_WB  : false;
@@ -42,6 +47,10 @@ const
   FAULT_WAKE_SPACING   : false;
   FAULT_WAKE_EARLY     : false;
   FAULT_DONE_EARLY     : false;
+  FAULT_DEAD_MARK      : false;
+  FAULT_DEAD_FIRST     : false;
+  FAULT_KILL_REFILL    : false;
+  FAULT_RELEASE_DEMAND : false;
 
   -- property variants
   CHECK_ARRIVAL_ORDER  : false;
@@ -121,10 +130,13 @@ var
     warp   : warp_t;
     valid  : array [src_t] of boolean;
     addr   : array [src_t] of addr_t;
+    last   : array [src_t] of boolean;
     exit   : boolean;
     seen   : res_count;
     order  : op_count;
     state  : op_state;
+    undef  : array [src_t] of array [lane_t] of boolean;
+    rel    : array [src_t] of boolean;
   end;
   res : array [res_id] of record
     addr   : addr_t;
@@ -138,6 +150,10 @@ var
   last_id      : array [warp_t] of op_count;
   quiet        : boolean;
   drained      : 0 .. DRAIN_CYCLES;
+
+  -- released lanes read undefined until a result writes them
+  released     : array [addr_t] of array [lane_t] of boolean;
+  relflag      : array [addr_t] of boolean;
 
   -- result credits
   sender_reset : boolean;
@@ -164,6 +180,8 @@ var
   live_any     : array [bank_t] of boolean;
   exit_out     : record valid: boolean; warp: warp_t; end;
   exit_top     : record valid: boolean; warp: warp_t; end;
+  rel_out      : array [addr_t] of boolean;
+  rel_top      : array [addr_t] of boolean;
   pop_top      : boolean;
   pop_in       : boolean;
 
@@ -176,7 +194,9 @@ var
     addr   : addr_t;
     lanes  : mask_t;
     dirty  : boolean;
+    dead   : boolean;
   end;
+  kill         : array [entry_t] of boolean;
   lru          : entry_t;
   replay       : array [replay_t] of record id: op_id; hint: countdown; end;
   replay_count : replay_n;
@@ -266,10 +286,28 @@ procedure SetOperation(id: op_id; kind: op_kind);
 begin
   for s: src_t do
     op[id].valid[s] := false;
+    op[id].last[s] := false;
     undefine op[id].addr[s];
   end;
   op[id].warp := 0;
   op[id].exit := false;
+  if FINAL_REVISION then
+    switch kind
+      case 1:
+        Source(id, 0, 0); op[id].last[0] := true;
+      case 2:
+        Source(id, 0, 0); Source(id, 1, 0); Source(id, 2, 0); op[id].last[0] := true;
+      case 3:
+        Source(id, 0, 0);
+      case 4:
+        op[id].warp := 1; Source(id, 0, 3); op[id].last[0] := true;
+      case 5:
+        op[id].warp := 1; Source(id, 0, 3); op[id].exit := true;
+      case 6:
+        Source(id, 0, 1); Source(id, 1, 2); op[id].last[1] := true;
+    end;
+    return;
+  end;
   switch kind
     case 1:
       Source(id, 0, 0); Source(id, 1, 1); Source(id, 2, 2);
@@ -296,9 +334,50 @@ begin
   end;
 end;
 
+function ResultAddr(kind: res_kind): addr_t;
+begin
+  switch kind
+    case 2: return 3;
+    case 5: return 1;
+  else
+    return 0;
+  end;
+end;
+
 -- ----------------------------------------------------------------------------
 -- Scheduler views
 -- ----------------------------------------------------------------------------
+
+-- A last-use bit on any source naming the register releases it
+function Releases(id: op_id; s: src_t): boolean;
+begin
+  if !FINAL_REVISION | !op[id].valid[s] then return false; end;
+  for t: src_t do
+    if op[id].valid[t] & op[id].last[t] & op[id].addr[t] = op[id].addr[s] then return true; end;
+  end;
+  return false;
+end;
+
+-- The scheduler's release mark of a collector slot
+function Mark(id: op_id; s: src_t): boolean;
+begin
+  if FAULT_DEAD_FIRST then return FINAL_REVISION & op[id].valid[s] & op[id].last[s]; end;
+  return Releases(id, s);
+end;
+
+-- The warp scheduler sends no result to a register whose releasing
+-- operation has not yet been delivered.
+function ReleasePending(a: addr_t): boolean;
+begin
+  for i: op_id do
+    if op[i].state = QUEUED | op[i].state = REPLAYED | op[i].state = ALLOCATED then
+      for s: src_t do
+        if Releases(i, s) & op[i].addr[s] = a then return true; end;
+      end;
+    end;
+  end;
+  return false;
+end;
 
 function Lookup(a: addr_t): 0 .. ENTRIES;
 begin
@@ -363,17 +442,52 @@ begin
   for c: coll_t do
     if coll[c].state = COLLECT then
       for s: src_t do
-        if coll[c].want[s] then dem[BankOf(op[coll[c].id].addr[s])] := true; end;
+        if coll[c].want[s] & !(FAULT_RELEASE_DEMAND & Mark(coll[c].id, s)) then
+          dem[BankOf(op[coll[c].id].addr[s])] := true;
+        end;
       end;
     end;
   end;
   for e: entry_t do
-    if dir[e].valid & dir[e].dirty then dem[BankOf(dir[e].addr)] := true; end;
+    if dir[e].valid & dir[e].dirty & !dir[e].dead then dem[BankOf(dir[e].addr)] := true; end;
   end;
   for i: result_t do
     if i < pending_n then dem[BankOf(res[pending[i]].addr)] := true; end;
   end;
   for b: bank_t do wake[b] := wake[b] | dem[b]; end;
+end;
+
+
+
+-- A read, a replay entry or a dirty entry that still needs the bank
+function Waits(k: bank_t): boolean;
+begin
+  for c: coll_t do
+    if coll[c].state = COLLECT then
+      for s: src_t do
+        if coll[c].want[s] & BankOf(op[coll[c].id].addr[s]) = k then return true; end;
+      end;
+    end;
+  end;
+  for i: replay_t do
+    if i < replay_count & OpUsesBank(replay[i].id, k) then return true; end;
+  end;
+  for e: entry_t do
+    if dir[e].valid & dir[e].dirty & !dir[e].dead & BankOf(dir[e].addr) = k then return true; end;
+  end;
+  return false;
+end;
+
+-- A dirty entry may lose its write-back only while every lane it holds is
+-- released, so that no later read needs it.
+procedure CheckSkip(k: entry_t);
+begin
+  if dir[k].valid & dir[k].dirty then
+    for l: lane_t do
+      assert "dead entry's write-back skipped while a later read needs it"
+        !HasLane(dir[k].lanes, l) | released[dir[k].addr][l];
+    end;
+  end;
 end;
 
 -- The result accepted last at or before the operation, for one lane
@@ -427,7 +541,7 @@ end;
 -- One clock cycle
 -- ----------------------------------------------------------------------------
 
-procedure Cycle(kind: op_kind; rkind: res_kind; ready: boolean);
+procedure Cycle(kind: op_kind; rkind: res_kind; ready: boolean; hold: boolean);
 var
   c           : command_t;
   pw          : array [bank_t] of power_t;
@@ -471,11 +585,15 @@ var
   any         : boolean;
   new_exit    : record valid: boolean; warp: warp_t; end;
   new_pop     : boolean;
+  new_rel     : array [addr_t] of boolean;
+  killing     : array [entry_t] of boolean;
 begin
   ClearCommand(c);
   new_exit.valid := false;
   undefine new_exit.warp;
   new_pop := false;
+  for x: addr_t do new_rel[x] := false; end;
+  for k: entry_t do killing[k] := false; end;
 
   -- bank state seen this cycle
   Demand(dem, wake);
@@ -506,10 +624,10 @@ begin
       for k: entry_t do
         if e = ENTRIES & !dir[k].valid then e := k; end;
       end;
-      if e = ENTRIES & !dir[lru].dirty then e := lru; end;
+      if e = ENTRIES & (!dir[lru].dirty | dir[lru].dead) then e := lru; end;
       if e = ENTRIES then
         for k: entry_t do
-          if e = ENTRIES & !dir[k].dirty then e := k; end;
+          if e = ENTRIES & (!dir[k].dirty | dir[k].dead) then e := k; end;
         end;
       end;
       if e < ENTRIES then
@@ -526,11 +644,16 @@ begin
     end;
   end;
 
-  -- write-back, lowest dirty entry with its bank awake
+  -- write-back, lowest dirty entry with its bank awake, passing over a
+  -- dead entry and one whose kill is pending
   wb_go := false;
   undefine wb_entry;
   for k: entry_t do
-    if !wb_go & dir[k].valid & dir[k].dirty & pw[BankOf(dir[k].addr)] = AWAKE then
+    if dir[k].dead then CheckSkip(k); end;
+  end;
+  for k: entry_t do
+    if !wb_go & !hold & dir[k].valid & dir[k].dirty & !dir[k].dead & !kill[k] &
+       pw[BankOf(dir[k].addr)] = AWAKE then
       wb_go := true;
       wb_entry := k;
     end;
@@ -649,6 +772,9 @@ begin
     end;
     op[id].state := ALLOCATED;
     op[id].order := allocated;
+    for s: src_t do
+      if Releases(id, s) then new_rel[op[id].addr[s]] := true; end;
+    end;
     coll[new_coll].state := COLLECT;
     coll[new_coll].id := id;
     coll[new_coll].order := allocated;
@@ -712,6 +838,7 @@ begin
           if route = CACHE & !cache_busy then
             cache_busy := true;
             cover "read served from the cache" true;
+            if Mark(coll[oldest].id, s) then killing[hit] := true; end;
             c.crd.valid := true;
             c.crd.entry := hit;
             c.crd.addr := a;
@@ -722,6 +849,7 @@ begin
           elsif route = BANK & pw[b] = AWAKE & !granted[b] then
             assert "grant before the wake completes" since_wake[b] >= WAKE_CYCLES;
             granted[b] := true;
+            if hit < ENTRIES & Mark(coll[oldest].id, s) then killing[hit] := true; end;
             c.rd[b].valid := true;
             c.rd[b].addr := a;
             c.rd[b].coll := oldest;
@@ -753,10 +881,42 @@ begin
   assert "bank read and write-back of one row in one cycle"
     !(c.wb.valid & c.rd[BankOf(c.wb.addr)].valid & c.rd[BankOf(c.wb.addr)].addr = c.wb.addr);
 
+  -- an entry dies only when no slot still waits for its register
+  for k: entry_t do
+    if killing[k] & !FAULT_DEAD_FIRST then
+      for j: coll_t do
+        if coll[j].state = COLLECT then
+          for s: src_t do
+            if coll[j].want[s] & op[coll[j].id].addr[s] = dir[k].addr then killing[k] := false; end;
+          end;
+        end;
+      end;
+    end;
+  end;
+
   -- directory updates from the result and the write-back
   if wb_go then
     cover "write-back and result merge in one cycle" res_go & wb_entry = res_entry;
     dir[wb_entry].dirty := false;
+  end;
+
+  -- kills of the last cycle, dropped for an entry that a result takes
+  for k: entry_t do
+    cover "dead entry skips its write-back" !FINAL_REVISION | (kill[k] & dir[k].valid & dir[k].dirty);
+    cover "dead entry drops a clean entry" !FINAL_REVISION | (kill[k] & dir[k].valid & !dir[k].dirty);
+    cover "kill dropped for a refilled entry" !FINAL_REVISION | (kill[k] & res_go & res_entry = k);
+    if kill[k] & (FAULT_KILL_REFILL | !(res_go & res_entry = k)) then
+      CheckSkip(k);
+      if FAULT_DEAD_MARK then
+        dir[k].dead := true;
+      else
+        dir[k].valid := false;
+        dir[k].dirty := false;
+        undefine dir[k].addr;
+        undefine dir[k].lanes;
+      end;
+    end;
+    kill[k] := killing[k] & (FAULT_KILL_REFILL | !(res_go & res_entry = k));
   end;
   if res_go then
     r := pending[0];
@@ -766,6 +926,7 @@ begin
       dir[res_entry].valid := true;
       dir[res_entry].addr := res[r].addr;
       dir[res_entry].lanes := res[r].lanes;
+      dir[res_entry].dead := false;
     end;
     if !(FAULT_MERGE_CLEAN & wb_go & wb_entry = res_entry) then
       dir[res_entry].dirty := true;
@@ -787,8 +948,11 @@ begin
   -- sleep when idle and without demand
   for k: bank_t do
     if pw[k] = AWAKE & !dem[k] & !granted[k] & !wrote[k] & (!live_any[k] | idle[k]) then
+      assert "bank sleeps while a read, replay or write-back waits for it" !FINAL_REVISION | !Waits(k);
       cover "bank sleeps with live registers" live_any[k];
       cover "bank sleeps with no live register" !live_any[k];
+      cover "bank sleeps after a release" !FINAL_REVISION |
+        (!live_any[k] & exists x: addr_t do relflag[x] & BankOf(x) = k end);
       pw[k] := ASLEEP;
       c.sleep[k] := true;
     end;
@@ -866,8 +1030,16 @@ begin
     for s: src_t do
       for l: lane_t do
         if op[id].valid[s] then
-          assert "operand is not the visible result"
-            Acceptable(op[id].addr[s], l, op[id].seen, outreg.data[s][l]);
+          cover "released lane read before a result" !FINAL_REVISION | op[id].undef[s][l];
+          if op[id].undef[s][l] then
+            -- undefined until a result writes it
+          elsif op[id].rel[s] then
+            assert "operand reads stale data of a released register"
+              Acceptable(op[id].addr[s], l, op[id].seen, outreg.data[s][l]);
+          else
+            assert "operand is not the visible result"
+              Acceptable(op[id].addr[s], l, op[id].seen, outreg.data[s][l]);
+          end;
         else
           assert "operand without source is not zero" outreg.data[s][l] = 0;
         end;
@@ -882,6 +1054,9 @@ begin
     undefine op[id].order;
     undefine op[id].exit;
     undefine op[id].warp;
+    undefine op[id].last;
+    undefine op[id].undef;
+    undefine op[id].rel;
   end;
   if (!outreg.valid | transfer) & fifo[out_head].valid & fifo[out_head].complete then
     outreg.valid := true;
@@ -1043,6 +1218,9 @@ begin
       if live[x] & BankOf(x) = k then live_any[k] := true; end;
     end;
   end;
+  for x: addr_t do
+    if rel_top[x] then live[x] := false; end;
+  end;
   if rtag_top.valid then live[res[rtag_top.id].addr] := true; end;
   if exit_top.valid then
     for x: addr_t do
@@ -1051,6 +1229,8 @@ begin
   end;
   exit_top := exit_out;
   exit_out := new_exit;
+  rel_top := rel_out;
+  rel_out := new_rel;
 
   -- result tag and data
   rtag := rtag_top;
@@ -1061,6 +1241,9 @@ begin
   if rkind > 0 then
     accepted := accepted + 1;
     SetResult(accepted, rkind);
+    for l: lane_t do
+      if HasLane(res[accepted].lanes, l) then released[res[accepted].addr][l] := false; end;
+    end;
     credits := credits - 1;
     rtag_top.valid := true;
     rtag_top.id := accepted;
@@ -1091,6 +1274,23 @@ begin
   if kind > 0 then
     SetOperation(arrived, kind);
     op[arrived].seen := accepted;
+    for s: src_t do
+      if op[arrived].valid[s] then
+        a := op[arrived].addr[s];
+        for l: lane_t do op[arrived].undef[s][l] := released[a][l]; end;
+        op[arrived].rel[s] := relflag[a] | Releases(arrived, s);
+      else
+        undefine op[arrived].undef[s];
+        undefine op[arrived].rel[s];
+      end;
+    end;
+    for s: src_t do
+      if Releases(arrived, s) then
+        a := op[arrived].addr[s];
+        relflag[a] := true;
+        for l: lane_t do released[a][l] := true; end;
+      end;
+    end;
     op[arrived].state := QUEUED;
     op_in.valid := true;
     op_in.id := arrived;
@@ -1121,6 +1321,10 @@ begin
   for w: warp_t do last_id[w] := 0; end;
   quiet := false;
   drained := 0;
+  for x: addr_t do
+    relflag[x] := false;
+    for l: lane_t do released[x][l] := false; end;
+  end;
 
   sender_reset := true;
   sender_wait := 0;
@@ -1154,6 +1358,10 @@ begin
   undefine exit_out.warp;
   exit_top.valid := false;
   undefine exit_top.warp;
+  for x: addr_t do
+    rel_out[x] := false;
+    rel_top[x] := false;
+  end;
   pop_top := false;
   pop_in := false;
 
@@ -1163,8 +1371,10 @@ begin
   for k: entry_t do
     dir[k].valid := false;
     dir[k].dirty := false;
+    dir[k].dead := false;
     undefine dir[k].addr;
     undefine dir[k].lanes;
+    kill[k] := false;
   end;
   lru := 0;
   undefine replay;
@@ -1226,14 +1436,15 @@ end;
 -- Rules
 -- ----------------------------------------------------------------------------
 
-ruleset kind: op_kind; rkind: res_kind; ready: boolean do
+ruleset kind: op_kind; rkind: res_kind; ready: boolean; hold: boolean do
   rule "cycle"
     (kind = 0 | arrived < OPERATIONS) &
-    (rkind = 0 | (accepted < RESULTS & credits > 0 & !sender_reset)) &
-    (ready | outreg.valid)
+    (rkind = 0 | (accepted < RESULTS & credits > 0 & !sender_reset & !ReleasePending(ResultAddr(rkind)))) &
+    (ready | outreg.valid) &
+    (!hold | WB_HOLD)
   ==>
   begin
-    Cycle(kind, rkind, ready);
+    Cycle(kind, rkind, ready, hold);
     quiet := kind = 0 & rkind = 0 & ready;
     drained := 0;
   end;
@@ -1250,7 +1461,7 @@ var
 begin
   cycles := 0;
   while (delivered < arrived | processed < accepted) & cycles < DRAIN_CYCLES do
-    Cycle(0, 0, true);
+    Cycle(0, 0, true, false);
     cycles := cycles + 1;
   end;
   assert "operation or result stuck once input stops" delivered = arrived & processed = accepted;
@@ -1277,8 +1488,9 @@ invariant "bank holds every clean lane"
   ->
   forall x: addr_t do forall l: lane_t do
     (Lookup(x) < ENTRIES & dir[Lookup(x)].dirty & HasLane(dir[Lookup(x)].lanes, l)) |
-    bank[x][l] = Expected(x, l, accepted)
+    released[x][l] | bank[x][l] = Expected(x, l, accepted)
   end end;
+
 
 invariant "cache holds every valid lane"
   !cmd1.fill.valid & !cmd2.fill.valid

@@ -32,6 +32,12 @@ PIPELINE_NOTE = """\
 # "drain N" holds every input idle with opd_ready high for N cycles.
 """
 
+FINAL_NOTE = """\
+# Final revision only. last= lists the sources whose last-use bit is set.
+# "write-back held" marks a cycle in which another cache entry takes the
+# write-back, which a test arranges with dirty entries of lower number.
+"""
+
 MESSAGE_NOTE = """\
 # The message model has no clock. Arrivals are listed in order with the
 # protocol steps between them, which a test reproduces by spacing the
@@ -81,6 +87,11 @@ def register(table, state, key):
 # Case writing
 # ----------------------------------------------------------------------------
 
+def last_use(state, prefix, count):
+    sources = [f"s{s}" for s in range(count) if state.get(f"{prefix}.last[{s}]") == "true"]
+    return f" last={','.join(sources)}" if sources else ""
+
+
 def pipeline_lines(steps):
     lines = ["# cycle  event"]
     cycle = 0
@@ -107,7 +118,8 @@ def pipeline_lines(steps):
                         sources.append("-")
                 exit_flag = 1 if state[f"op[{index}].exit"] == "true" else 0
                 lines.append(f"{cycle:<8} op id={index} warp={state[f'op[{index}].warp']} "
-                             f"src={','.join(sources)} exit={exit_flag}")
+                             f"src={','.join(sources)} exit={exit_flag}"
+                             f"{last_use(state, f'op[{index}]', 3)}")
             if result:
                 number = int(state["accepted"])
                 name = register(PIPELINE_REGISTERS, state, f"res[{number}].addr")
@@ -115,6 +127,8 @@ def pipeline_lines(steps):
                 lines.append(f"{cycle:<8} result {name} lanes={lanes} value={number}")
             if parameters["ready"] == "false":
                 lines.append(f"{cycle:<8} opd_ready 0")
+            if parameters.get("hold") == "true":
+                lines.append(f"{cycle:<8} write-back held")
             cycle += 1
             if released:
                 lines.append(f"{cycle:<8} sender out of reset")
@@ -146,7 +160,8 @@ def message_lines(steps):
                 else:
                     sources.append("-")
             exit_flag = 1 if state[f"op[{index}].exit"] == "true" else 0
-            lines.append(f"{number:<8} op id={index} warp=0 src={','.join(sources)} exit={exit_flag}")
+            lines.append(f"{number:<8} op id={index} warp=0 src={','.join(sources)} exit={exit_flag}"
+                         f"{last_use(state, f'op[{index}]', 2)}")
         elif rule == "result arrives":
             index = int(state["accepted"])
             name = register(MESSAGE_REGISTERS, state, f"res[{index}].reg")
@@ -162,6 +177,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--model", choices=["orf_pipeline", "orf_messages"], required=True)
     parser.add_argument("--variant", required=True)
+    parser.add_argument("--final", action="store_true")
     parser.add_argument("--purpose", required=True)
     parser.add_argument("--log", required=True)
     parser.add_argument("--out", required=True)
@@ -182,6 +198,8 @@ def main():
     name = Path(arguments.out).stem
     text = HEADER.format(name=name, model=arguments.model, variant=arguments.variant,
                          failure=failure, purpose=arguments.purpose)
+    if arguments.final:
+        text += FINAL_NOTE
     Path(arguments.out).write_text(text + note + "\n" + "\n".join(body) + "\n")
     print(f"wrote {arguments.out}: {failure}")
     return 0
