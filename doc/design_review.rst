@@ -173,6 +173,36 @@ runs are named by their plusarg.
        the six-entry result buffer covers. Initial credits wait in a counter
        for cycles without a returned credit.
      - workload, credit, and case message_credit
+   * - C1
+     - The top carried straps on M8 and M9 and was fed from a bump model of
+       its own, so a chip could neither route over the block nor draw its
+       grid there, against the specification's M7 for the top.
+     - Serious
+     - The top's grid ends on M7, and every M7 strap is a VDD or VSS pin where
+       the chip's grid lands. The strap width and pitch and the chip's
+       landing pitch are derived in the specification, section 11.
+     - sign-off's grid, routing and ir checks with top_supply_layer M7 (runs
+       013 and 017)
+   * - C2
+     - The scheduler filled 53.5 % of a 69.7 x 43.2 um core against 55 %, and
+       the top's 52 um south band was about 80 % empty, so the die was 79,343
+       um², 10 % over what the data flow needs.
+     - Moderate
+     - The scheduler is 112.97 x 25.92 um at 55.0 %, its inputs split over the
+       west, south and north edges by the unit that drives them, and the band
+       channel is sized from its wire count. The die is 470.18 x 150.39 um
+       (70,710 um²).
+     - runs 011 and 012 at global route, sign-off's die_area goals (run 017)
+   * - C3
+     - The awake flags sat in the scan chains and a bank's clock enable is
+       awake and not scan_en. After a load of all ones, the capture edge
+       clocked all 48 macros with their scanned enables, twelve times the
+       staging rule.
+     - Serious
+     - The awake flags are plain flip-flops, cleared while scan_en is high and
+       kept out of the chains (an RTL change after the freeze).
+     - the scan simulation's capture cycles after a load of ones and three
+       random loads, which failed on the previous netlists (run 015)
 
 The models' counterexamples became directed cases in tests/cases. The testbench
 does not yet replay them, so the table gives the bench run that covers the rule
