@@ -2,77 +2,198 @@
 Operand Register File Integration Notes
 =========================================
 
-1 Hierarchy and Views
+1 Block and Revisions
 =====================
 
 The block orf is one shader core's operand register file, delivered as a hard
 macro. It contains four orf_slice partitions, one orf_sched partition and the
 top's own logic, each hardened on its own and assembled at the top, with 48
-SRAM macros inside the slices. Chip integration sees only the top. It routes
-signals on M1 to M7 and carries its power grid on M7 to M9, so the chip routes
-nothing over it. Its outline and pin positions are those of the Operand Register
-File Specification, section 9, as placed.
+SRAM macros inside the slices. Chip integration sees only the top, a rectangle
+of 470.178 x 150.390 um. The block routes its signals on M1 to M7 and carries
+its supply straps on M7. M8 and M9 over the block belong to the chip, for its
+power grid and its own wires, and the chip routes nothing on M1 to M7 inside
+the outline.
 
-The Makefile builds the hand-off views below from a clean checkout. ``make
-layout`` writes the GDS, the netlists and the parasitics of every level. The
-top's own LEF, Liberty and SDC for the chip are not yet written.
+Two revisions share the outline, pins, macro placement and supply pins, so
+either fits the same place in the chip. The base revision releases a warp's
+registers when the warp exits, and ignores the last-use bits of op_data. The
+final revision releases each register on its last read, as the shader
+compiler marks it (Operand Register File Interface, section 2.1), so banks may
+sleep in mid-warp. Use the final revision with a compiler that sets the
+last-use bits by the interface's rules. Use the base revision where the bits
+may be missing or unreliable, since it ignores them and never loses a value
+to a wrong bit. The interface's timing, budgets and reset behaviour are the
+same for both.
 
-========  =====================================================================
-View      Content
-========  =====================================================================
-GDS       merged layout of the top, its partitions and the macros
-LEF       outline, pins and obstructions, with the supply landings
-Liberty   timing of the pins at the slow and fast corners, functional mode
-Netlist   Verilog of the top and its partitions
-SPEF      parasitics of the top and each partition at each corner
-SDC       clocks, port budgets and modes of the pins
-========  =====================================================================
+2 Hand-off Views
+================
 
-The kit's SRAM model is a single typical view, so the Liberty and every timing
-and power figure that rests on the macros are estimates.
+``make handoff`` writes the views of one revision of the top into
+``build/handoff/REVISION``, after ``make layout``, and checks each with the
+tools that read it. The base revision is the default, and
+``HANDOFF_REVISION=final`` takes the final one from ``build/final``. Every
+view comes from the routed databases, so the views of a revision always
+belong to one layout. The table lists them.
 
-2 Pins by Side
-==============
+=========  ===================================  ===========  =======================================
+View       Files                                Corner/mode  Use at the chip
+=========  ===================================  ===========  =======================================
+GDS        orf.gds                              none         streamed in for the chip's layout
+LEF        orf.lef                              none         placement, routing and the supply grid
+Liberty    orf_SS.lib, orf_TT.lib, orf_FF.lib   func         timing of the chip with the block whole
+Netlist    orf.v                                none         flat timing, simulation, equivalence
+SPEF       LEVEL_SS.spef, _TT, _FF per level    each corner  flat timing with orf.v
+SDC        orf.func.sdc, orf.shift.sdc          each mode    the block's clocks, modes and budgets
+=========  ===================================  ===========  =======================================
+
+2.1 Abstract
+------------
+
+The abstract is 470.178 x 150.39 um, with its origin at the die's lower left
+corner. It covers M1 to M7 whole and leaves M8 and M9 free for the chip's
+grid. Each pin is opened in the obstruction of its layer, so that a chip
+wire can end on it. Its pins are these.
+
+=======  ======================================================================
+Pins     Shapes
+=======  ======================================================================
+signal   2,288 pins on M4 to M7 at the north, west and south edges, as placed in
+         the Operand Register File Specification, section 9.3
+VDD      44 straps on M7 across the block, 0.544 um wide, and the M1 and M2
+         rail ends at the east and west edges
+VSS      44 straps on M7, beside the VDD straps, and the M1 and M2 rail ends
+=======  ======================================================================
+
+The chip's grid must land on the M7 straps from M8. The openings around a
+signal pin reach one layer spacing beyond its sides and 2.5 spacings beyond
+its ends. Those around a supply strap reach one spacing all round.
+
+2.2 Timing Views
+----------------
+
+Each Liberty view holds the block as one cell at one corner, in the
+functional mode, with the partitions' routed views inside it.
+
+======  =========  ===========
+Corner  Supply     Temperature
+======  =========  ===========
+SS      0.63 V     100 C
+TT      0.70 V     25 C
+FF      0.77 V     0 C
+======  =========  ===========
+
+A view holds a setup and a hold check on every input that a register takes,
+early and late clock-to-output arcs on every output, combinational arcs from
+rst_n to op_ready, res_credit, opd_valid and hint_valid and from reg_rst_n to
+rp_ack, and the clock tree delay from
+clk and reg_clk to the block's registers. Its checks already carry the
+block's on-chip variation derates (0.95 early, 1.05 late). Its delay arcs do
+not, so the chip's SDC must derate the block's cell delays as it derates its
+own, and must not derate its checks again.
+
+These inputs have no arc in a view:
+
+* scan_en, which the functional mode holds low. Shift timing is judged on the
+  netlist and parasitics with the shift SDC.
+* The 38 bits of op_data and res_tag that the block never reads (the last-use
+  bits and the reserved bits).
+
+A view holds no path exception. The paths from rst_n and reg_rst_n, which
+the block's SDC bounds by set_max_delay with clock latency ignored, are timed
+in a view as ordinary setup and hold checks, so their exceptions must stand
+in the chip's SDC.
+
+2.3 Clock Insertion Delay
+-------------------------
+
+The port budgets of the Operand Register File Interface, section 1, count
+from the mean clock arrival at the block's own registers. The chip's clock
+tree must bring its units' clock to that arrival, so that the budgets hold.
+The table gives the mean arrival from the clock pin, with the block's drivers
+and derates, over its 1,631 clk and 79 reg_clk registers.
+
+======  =================  =================
+Corner  clk, early / late  reg_clk
+======  =================  =================
+SS      397.6 / 457.2 ps   71.0 / 84.6 ps
+TT      298.1 / 341.8 ps   52.9 / 62.5 ps
+FF      241.3 / 275.7 ps   43.0 / 50.3 ps
+======  =================  =================
+
+Counted from these arrivals, the block's budgets are met at every port and
+corner, by at least 108.9 ps of setup and 10.2 ps of hold (run 018).
+
+2.4 Constraints
+---------------
+
+The SDC of each mode is the block's own, written out pin by pin on the flat
+netlists, so it serves flat timing with ``orf.v`` and needs no script of the
+project. Each port delay counts from one register of the netlist, which may
+lie inside a partition, and the lists of register pins in the reset bounds
+name every register of the block. Every input is driven by BUFx4_ASAP7_75t_R
+of the corner's library and every output loads 4 fF. The clock-domain
+crossings between clk and reg_clk and the reset bounds are the exceptions.
+
+2.5 Netlist and Parasitics
+--------------------------
+
+``orf.v`` holds the routed netlists of orf_slice, orf_sched and orf, in that
+order, and links on the kit's cells and the register file macro. Each level
+has its own parasitics at each corner. A partition's file is read under each
+of its instances (u_slice0 to u_slice3, u_sched) with ``read_spef -path``,
+and every driver with a load is then annotated. The kit's extraction rules
+hold a single model, so the three corners' files carry the same values.
+
+2.6 Layout
+----------
+
+``orf.gds`` is the merged layout of the top and the partitions, on the kit's
+layer map: drawing on datatype 0, pin shapes on 251 and labels on 2. Every pin
+has a label on its own shape. The 48 register file macros are empty cells,
+because the kit has no layout of them.
+
+3 Pins by Side and Layer
+========================
 
 The pins are placed by side toward the units that they connect to. The full
-port list with budgets is in the Operand Register File Interface, section 1,
-and the pin layers and counts are in the Operand Register File Specification,
-section 9.3.
+port list with budgets is in the Operand Register File Interface, section 1.
 
-======  ==================================================  ====================
-Side    Pins                                                Connects to
-======  ==================================================  ====================
-north   opd_valid, opd_warp, opd_id, opd_data, opd_ready,   execution lanes
-        res_valid, res_tag, res_data, res_credit
-west    clk, rst_n, op_valid, op_data, op_ready,            warp scheduler
-        hint_valid, hint_warp, hint_delay
-south   reg_clk, reg_rst_n, rp_req, rp_write, rp_addr,      chip control and test
-        rp_wdata, rp_ack, rp_rdata, scan_en, scan_in,
-        scan_out
+======  =====================================================  ====================  ==================
+Side    Pins                                                   Layer and pitch       Connects to
+======  =====================================================  ====================  ==================
+north   opd_data, res_data (2,048)                             M5, 0.144 um          execution lanes
+north   opd_valid, opd_warp, opd_id, opd_ready, res_valid,     M7, 0.128 um          execution lanes
+        res_tag, res_credit (65)
+west    clk, rst_n, op_valid, op_data, op_ready, hint_valid,   M4, 0.096 um and      warp scheduler
+        hint_warp, hint_delay (79)                             M6, 0.128 um
+south   reg_clk, reg_rst_n, rp\_, scan_en, scan_in,            M5, 0.288 um          chip control, test
+        scan_out (96)
 east    none
-======  ==================================================  ====================
+======  =====================================================  ====================  ==================
 
 The operand and result pins of lanes 4k to 4k+3 lie above slice k, so the
-execution lanes are best placed in lane order from west to east.
+execution lanes are best placed in lane order from west to east. The 65 M7
+pins lie above slice 0 and keep 0.30 um from the supply straps.
 
-3 Clocks and Resets
+4 Clocks and Resets
 ===================
 
 clk runs at 800 MHz and must come from the source that clocks the warp
-scheduler and the execution lanes. The chip's clock tree must balance those
-units to the block's insertion delay (Operand Register File Specification,
-section 10), so that the pin budgets hold. reg_clk runs at 100 MHz from any
-source and is asynchronous to clk. In the shift mode both clocks run at
-100 MHz.
+scheduler and the execution lanes. The chip's clock tree must bring those
+units' clock to the block's mean register arrival of section 2.3, so that the
+port budgets hold. Inside the block, insertion delay is at most 600 ps and
+skew at most 100 ps, measured flat (Operand Register File Specification,
+section 10). reg_clk runs at 100 MHz from any source and is asynchronous to
+clk. In the shift mode both clocks run at 100 MHz.
 
 rst_n resets the core domain and reg_rst_n the register port. Either can be
 asserted asynchronously at any time, alone or with the other, and each must be
 held low for the minimum time of the Operand Register File Interface, section
 8.1, with both clocks running. The block releases each reset through its own
-synchronizer. What each reset does alone is in the Operand Register File
-Interface, section 8.
+synchronizer. What each reset does alone, in both revisions, is in the
+Operand Register File Interface, section 8.
 
-4 Result Credits
+5 Result Credits
 ================
 
 The unit that sends results keeps a credit count. rst_n resets it to zero, and
@@ -83,7 +204,7 @@ while the count is above zero. The block returns its first credits a fixed
 number of cycles after rst_n rises (Operand Register File Interface, section
 5.3), and the count never exceeds RESULT_DEPTH.
 
-5 Warp Scheduler Obligations
+6 Warp Scheduler Obligations
 ============================
 
 The warp scheduler must keep these rules, which the block does not check.
@@ -93,47 +214,47 @@ The warp scheduler must keep these rules, which the block does not check.
   at the result port.
 * No operation reads a register whose result has not yet been accepted at the
   result port.
-* In the final revision, the last-use bit of a source is set only on the last
-  read before the register is written again. A later read of a released
-  register returns an undefined value.
+* In the final revision, a last-use bit is set only on the last read of the
+  register before it is written again, and only when the register is dead in
+  all 16 lanes (Operand Register File Interface, section 2.1). Until a result
+  writes it again, every lane of a released register reads undefined.
 
 The replay hint tells the warp scheduler that an operation of the warp waits
 for a bank and for how many cycles. It may use the hint to issue other warps
 first and to time that warp's next issue. It may also ignore the hint, because
 the block replays the operation itself.
 
-6 Scan
+7 Scan
 ======
 
-The block has nine scan chains. Chains 0 to 7 run on clk through the four
-slices, the scheduler and the top's clk flip-flops, and chain 8 holds the
-reg_clk flip-flops. The chip's scan controller drives scan_en and scan_in and
-reads scan_out in the shift mode, and it holds scan_en low in the functional
-mode. While scan_en is high the macros' enables are held low and the bank
-clocks stopped, so shifting leaves the arrays unchanged and draws no wake
-current. The macros themselves are not on any chain.
+The block has nine scan chains. Chains 0 to 7 run on clk from scan_in[i]
+through the four slices (798 or 799 flip-flops each), the scheduler (355 or
+356) and 203 or 204 of the top's own flip-flops to scan_out[i], 3,750 to 3,756
+flip-flops a chain. Chain 8 holds the 79 reg_clk flip-flops. The chip's scan
+controller drives scan_en and scan_in and reads scan_out in the shift mode, and
+holds scan_en low in the functional mode. While scan_en is high the macros'
+enables are held low and the bank clocks stopped, so shifting leaves the
+arrays unchanged and draws no wake current. The 24 bank awake flags are plain
+flip-flops that clear while scan_en is high, so the capture edge that follows
+a load starts no bank. A pattern must use one capture edge per load, because a
+second one would start every bank whose wake command was loaded. The macros
+themselves are on no chain.
 
-7 Power
-=======
+8 Supply and the Chip's Grid
+============================
 
 The block has one supply, VDD and VSS, with no power switches. Bank sleep gates
-clocks and enables only. Its supply pins are landings on M9 for the bump array
-of the Operand Register File Specification, section 11, and the chip's bumps
-must fall on them. The block keeps its static IR drop within 3 % of the supply
-measured from those landings, and the package and bump drop is the chip's. The
-block draws 370.5 mW in the workload run at the TT corner, of which each
-slice takes 90.3 mW, and its own static drop from the bump landings is 2.11 %
-on VDD and 1.83 % on VSS (run 010). Both figures rest on the macro's typical
-view and are estimates.
+clocks and enables only. Its supply pins are its 44 VDD and 44 VSS straps on
+M7, 0.544 um wide, running north to south over the whole block at a pitch of
+10.8 um for each net, as the abstract shows (section 2.1). The chip's grid
+must land on every one of these straps from M8, with its M8 straps at most
+20 um apart over the block, so that the spread along M7 between landings stays
+within 0.64 % of the supply (Operand Register File Specification, section 11).
+The chip may run its M8 and M9 grid and wires anywhere over the block.
 
-8 Final Revision
-================
-
-The final revision keeps the base's outline, pins, macro placement and bump
-pattern, so its LEF is the base's and the swap needs no change at the chip. It
-honours the last-use bits of op_data and releases each register on its last
-read. Banks then sleep in mid-warp, and the cache skips write-back of released
-registers. The revision adds about 8 % of cells, so its Liberty, netlist, SPEF
-and power change. The base stays available with the same pins as a fallback.
-The final RTL awaits the shader compiler's freeze of the last-use encoding and
-is not yet written.
+The block keeps its static IR drop within 3 % of the supply measured from the
+landings, 0.8 % inside a partition and 2.2 % in the top. Sign-off fed from
+the M7 pins measured 0.94 % on VDD and 0.74 % on VSS in the top and 0.36 %
+inside a slice (run 017). The block draws 370 mW in the workload run at the TT
+corner, each slice about 90 mW. Both figures rest on the macro's typical view
+and are estimates.
