@@ -4,7 +4,9 @@ Operand Register File Design Review
 
 The architecture plan was reviewed against the requirements before design work
 began, three later cases were worked through the specification, and the
-testbench found one more on the RTL. Each finding is listed below with its
+testbench found one more on the RTL. The final revision's specification was
+reviewed the same way, and its findings (F1 to F9) and the five cases raised on
+its section 14 (L1 to L5) close the table. Each finding is listed below with its
 failing case, its severity, the fix or the reason for none, and the test or run
 that covers it. Severity is serious for wrong data, a lost or repeated transfer,
 a hang or a missed target, moderate for a broken rule or budget that a check
@@ -204,32 +206,186 @@ runs are named by their plusarg.
      - the scan simulation's capture cycles after a load of ones and three
        random loads, which failed on the previous netlists (run 015)
 
+   * - F1
+     - The kill check used the registered slots and the grants of the cycle.
+       Warp 3's r10 = r7 x r9 + r7, last use on source 0, was allocated while
+       entry 2 held address 103 dirty behind lower-numbered dirty entries.
+       Source 0 took the cache port in the allocation cycle and source 2 lost
+       it, so the entry was killed and skipped its write-back. An older
+       collector took the port in the next cycle, and source 2 then read the
+       stale row of bank 1.
+     - Serious
+     - The check also counts the valid sources of the operation allocated in
+       the cycle that are not granted in it, and within one collector the
+       lower-numbered source is the older (Operand Register File
+       Specification, sections 5.1 and 14.3). The final RTL already counted
+       them.
+     - case final_kill_allocation, and wb_hazard on the final revision
+   * - F2
+     - Section 14.7 cited model cases that no model produced, and the release
+       marks, the kill register and the live bits were not model-checked.
+     - Moderate
+     - Both models run in final configurations that hold the release marks,
+       the kill register and the live table, with eight variants of the final
+       rules, FAULT_KILL_ALLOC for F1 among them (Operand Register File
+       Specification, section 15).
+     - make model-final and make model-faults
+   * - F3
+     - Section 14.7 added four runs to the twelve of section 16, the bench's
+       limit, and the workload did not say how it sets last-use bits, so the
+       final revision's rate and power activity were undefined.
+     - Moderate
+     - Each check of section 14.7 is a part of an existing run, and the
+       workload sends the same operations to both revisions, with the
+       last-use bit on one valid source in eight within the interface's rules.
+     - partial, wb_hazard, sleep_burst, exit and workload on the final
+       revision
+   * - F4
+     - Section 8 derived a final slice utilization of about 53 % from 4 % more
+       slice cells, though the slices are the same in both revisions, and
+       followed an estimate of 8 % more cells, most in a live table that the
+       base already holds.
+     - Moderate
+     - Section 8 gives the synthesized cells of both revisions. The slice
+       netlist is unchanged, the scheduler gains 309 cells (2.8 %) and the
+       top's own logic 2,284 (40.9 %), 2.1 % of the block against the 8 %
+       estimated. The slice stays at 51.0 % and the scheduler goes from 55.0 %
+       to 56.9 %.
+     - the synthesis of both revisions, and the utilization check of the final
+       sign-off configurations
+   * - F5
+     - A result to r7 and an operation reading r7 with last use, accepted at
+       one edge, give the write-back and the last read the same first cycle,
+       and a write-back chosen in the grant cycle goes out. With eager
+       write-back a kill skips one only while lower-numbered dirty entries
+       hold the port, and a result to a sleeping bank index still wakes it.
+     - Moderate
+     - Not adopted. Write-back stays eager, because a lazy write-back would
+       change the demand rule, the progress of the result buffer and both
+       models. The specification states that a kill mostly frees the entry,
+       that the power saved by dead entries is small and that the revision
+       saves power through mid-warp sleep (section 14.3).
+     - cases final_dead_merge and final_kill_refill, and wb_hazard on the
+       final revision
+   * - F6
+     - After warp 3's last result to r7 and its exit, entry 2 stayed dirty
+       with dead data, woke bank 1 for its write-back and took a partial
+       result of the slot's next warp, against two sentences of section 14.
+     - Minor
+     - The sentences hold for kills on a last use. An exit kills no entry, as
+       in the base. The data stays legal, since the new warp's other lanes
+       are undefined, and the cost is at most one write-back per entry.
+     - exit on the final revision
+   * - F7
+     - Case 4's test ran at the reset idle_limit of 16, at which both
+       revisions sleep bank 1 before a register port access can see it, so
+       STATUS and WAKES matched on both.
+     - Minor
+     - The directed part of sleep_burst sets idle_limit to 255 and sends the
+       result to r7 within 255 cycles of the result to r1. The final revision
+       then shows bank 1 asleep and one more wake, and the base does not.
+       STATUS is compared only where no bank changes state.
+     - sleep_burst
+   * - F8
+     - Case 5's assertion asked each slice for its own count of four or three
+       edges, but the slice is one design placed four times with no slice
+       number. The sizing of WAKE_CYCLES ignored the edge that slices 2 and 3
+       lose.
+     - Minor
+     - The slice asserts at least WAKE_CYCLES - 1 edges, and the top asserts
+       the one-cycle stagger and the WAKE_CYCLES spacing on each slice
+       instance's commands. A macro that needs four clocked edges needs
+       WAKE_CYCLES = 5 (sections 5.4 and 14.7).
+     - both assertions, in every run of both revisions
+   * - F9
+     - After a reset warp 0 read r1, never written, with its last-use bit set.
+       RELEASES, the count of registers released on last use, could read 0 or
+       1, and last-use bits on an exit were not covered.
+     - Minor
+     - RELEASES counts every register that last-use bits mark in an
+       allocated operation, live or not and exits included, but not an exit's
+       release of the whole warp. The RTL counts this way.
+     - exit and regport on the final revision
+   * - L1
+     - Warp 3 ran r7 = r7 + 1 with last use on r7 while entry 2 held r7 clean.
+       With a dead mark on a valid entry the result merged into it and set it
+       dirty, and the mark then skipped its write-back. Evicting such an
+       entry as clean lost the new value.
+     - Serious
+     - An entry killed on a last use is invalid from the edge after the kill
+       is loaded, so the next result misses and takes a victim with only its
+       own lanes valid.
+     - cases final_dead_merge and final_message_dead_merge, and partial on the
+       final revision
+   * - L2
+     - r10 = r7 x r9 + r7 with last use on source 0 only and r7 dirty. A kill
+       at the grant of source 0 dropped the entry, and source 2 read the stale
+       row.
+     - Serious
+     - The mark is the OR over the sources that name the register, and the
+       entry dies only when no source waits for its address, the ungranted
+       sources of the operation allocated in the cycle included (F1).
+     - cases final_shared_source, final_message_shared_source and
+       final_kill_allocation, and wb_hazard on the final revision
+   * - L3
+     - A warp read r7 for the last time on an if-path in lanes 0 to 7 while
+       the else-path still read it in lanes 8 to 15. A release of the whole
+       register gave the else-path stale data.
+     - Serious
+     - The last-use bit is allowed only when the register is dead in all 16
+       lanes, and after a last-use read every lane is undefined until a
+       result writes it (Operand Register File Interface, section 2.1).
+     - partial on the final revision
+   * - L4
+     - With 24 warps resident each bank index holds about five registers of
+       every warp, so the workload rarely shows a bank sleeping after its
+       last release.
+     - Moderate
+     - A directed part of sleep_burst runs warp 0 alone (F7).
+     - sleep_burst, and case final_release_demand
+   * - L5
+     - A proposed assertion required each slice's wrapper to count four
+       cycles before any macro access.
+     - None
+     - Not adopted. The four cycles are counted at the scheduler, and the
+       macros of slices 2 and 3 get three edges by design (Operand Register
+       File Specification, section 5.4). The check is split as F8 states.
+     - the assertions of F8
+
 The models' counterexamples became directed cases in tests/cases. The testbench
 does not yet replay them, so the table gives the bench run that covers the rule
 of each case.
 
-==========================  ================================================
-Case                        Covered by
-==========================  ================================================
-arrival_order               sleep_burst and wake_replay, through the order
-                            check of every run
-replay_bank_sleep           wake_replay
-partial_read_writeback      wb_hazard
-credit_in_reset             credit
-merge_during_writeback      partial
-exit_behind_result          exit
-read_behind_result          wb_hazard
-partial_lanes               partial
-intake_double_dispatch      full_rate
-wake_staging                sleep_burst
-wake_four_cycles            sleep_burst and wake_replay
-operand_landing             workload and full_rate
-intake_depth                none, because the block has eight slots
-message_replay_sleep        wake_replay
-message_writeback_mask      partial
-message_lane_mask           partial
-message_exit                exit
-message_collector_reuse     full_rate
-message_dirty_read          wb_hazard
-message_credit              workload and credit
-==========================  ================================================
+=============================  ================================================
+Case                           Covered by
+=============================  ================================================
+arrival_order                  sleep_burst and wake_replay, through the order
+                               check of every run
+replay_bank_sleep              wake_replay
+partial_read_writeback         wb_hazard
+credit_in_reset                credit
+merge_during_writeback         partial
+exit_behind_result             exit
+read_behind_result             wb_hazard
+partial_lanes                  partial
+intake_double_dispatch         full_rate
+wake_staging                   sleep_burst
+wake_four_cycles               sleep_burst and wake_replay
+operand_landing                workload and full_rate
+intake_depth                   none, because the block has eight slots
+message_replay_sleep           wake_replay
+message_writeback_mask         partial
+message_lane_mask              partial
+message_exit                   exit
+message_collector_reuse        full_rate
+message_dirty_read             wb_hazard
+message_credit                 workload and credit
+final_dead_merge               partial on the final revision
+final_shared_source            wb_hazard on the final revision
+final_kill_refill              wb_hazard on the final revision
+final_release_demand           sleep_burst on the final revision
+final_kill_allocation          wb_hazard on the final revision
+final_message_dead_merge       partial on the final revision
+final_message_shared_source    wb_hazard on the final revision
+final_message_release_demand   sleep_burst on the final revision
+=============================  ================================================

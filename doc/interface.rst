@@ -243,8 +243,11 @@ read. A bank index is live while any of its registers is live. With
 sleep_enable low, no bank goes to sleep, but the banks still start asleep after
 reset and wake on demand. With it high, an awake bank with no demand sleeps at
 once if its index holds no live register, and otherwise after idle_limit cycles
-without a read or write-back. RELEASES counts each released register once, up
-to three in a cycle, two edges after the operation is allocated. The base reads
+without a read or write-back. RELEASES counts each register that last-use bits
+mark in an allocated operation once, up to three in a cycle, two edges after
+the operation is allocated. It counts a marked register that is not live, such
+as one never written since the reset, and the marked registers of an exit
+operation, but not the exit's release of the whole warp. The base reads
 0 at address 0x07 and in STATUS bits 21:16. A write to CTRL applies from the
 second clk cycle after the core performs it. A read of a counter returns its
 value at the clk edge at which the core performs the access.

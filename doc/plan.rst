@@ -224,8 +224,10 @@ The scheduler applies these rules in every cycle, from registered state.
    blocked until its write-back has been issued. A miss, or a clean partial hit,
    reads the whole word from the bank.
 4. Arbitration. Each bank grants its oldest request in allocation order, and
-   the cache read port grants its oldest request. Only awake banks grant. When a
-   collector's last source is granted, its FIFO entry is completed.
+   the cache read port grants its oldest request. Within one collector the
+   lower-numbered source is the older, and the operation allocated in the cycle
+   is the youngest. Only awake banks grant. When a collector's last source is
+   granted, its FIFO entry is completed.
 
 The fixed priority of the write-back is an open point. The models note that
 writing back the oldest dirty entry first would keep a read that waits for a
@@ -290,8 +292,10 @@ wake commanded in cycle T therefore sets the awake flags at T+2 and T+3, allows
 the first grant in T+4, and reaches the macro at T+6. The four cycles of a wake
 are counted in the scheduler, and the bank wrappers hold no counter. The awake
 flag of a physical bank thus rises four edges before its first macro access in
-slices 0 and 1 and three edges before it in slices 2 and 3. A product macro
-that needs longer to leave its sleep mode needs a larger WAKE_CYCLES. At most
+slices 0 and 1 and three edges before it in slices 2 and 3. In general the
+macros get WAKE_CYCLES clocked edges after the wake in slices 0 and 1 and
+WAKE_CYCLES - 1 in slices 2 and 3, so a product macro that needs four clocked
+edges to leave its sleep mode needs WAKE_CYCLES = 5. At most
 two physical banks start in any cycle, and the scheduler asserts it. This
 follows the staging of array clock enables in *DVFS, Voltage Droop, Adaptive
 Clocking, and Thermal Management*, section 5.5 (Current ramp control). The
@@ -454,21 +458,46 @@ cache alone take about 5,800 of them. Every flip-flop is a DFFHQN, whose inverte
 output costs about one inverter. The scheduler and the top's own logic came out
 smaller than planned.
 
-Utilization is standard-cell area over the core area less the macros' area.
-Only that basis turns the final revision's 4 % more slice cells and 6 % more
-scheduler cells into its starting figures. The final figures are estimates.
+The final revision leaves the slice RTL unchanged, and its slice netlist is the
+base's. It adds cells only in the scheduler, for the slots' release marks, the
+kill register and the output register of the release lanes, and in the top's
+own logic, for the live table's three last-use clear lanes, the boundary
+register of those lanes, RELEASES and the live flags in STATUS. The live bits
+with their set and exit clear are in the base already, and the base's tied-off
+clear lanes are removed by synthesis. The table compares the cells of one synthesis of the current RTL
+of both revisions, so the base's slice and top differ a little from the first
+runs above.
 
-=========  ======  ===========  ==================================================
-Level      Base    Final        Derivation of the base figure (section 9.1)
-=========  ======  ===========  ==================================================
-orf_slice  51.0 %  about 53 %   4,116 um² of cells over 11,446 um² of core less
-                                3,370 um² of macros
-orf_sched  53.5 %  about 57 %   1,610 um² of cells over 3,011 um² of core
-=========  ======  ===========  ==================================================
+==============  =======  =======  ==============
+Level           Base     Final    Change
+==============  =======  =======  ==============
+orf_slice       26,447   26,447   none
+orf_sched       11,087   11,396   +309, 2.8 %
+orf, own logic  5,583    7,867    +2,284, 40.9 %
+Block           122,458  125,051  +2,593, 2.1 %
+==============  =======  =======  ==============
+
+The block grows by 2.1 %, against the estimate of about 8 % that the plan
+started from, most of it in the top's live table. The added cells are mostly
+in the top, as estimated, but the total is about a quarter of the estimate. The
+estimate counted the live table as new, and the slices, which hold 86 % of the
+block's cells, do not change at all.
+
+Utilization is standard-cell area at synthesis over the core area less the
+macros' area. The final figures below come from the final revision's synthesis.
+
+=========  ======  ======  ==================================================
+Level      Base    Final   Derivation (section 9.1)
+=========  ======  ======  ==================================================
+orf_slice  51.0 %  51.0 %  4,116 um² of cells over 11,446 um² of core less
+                           3,370 um² of macros, in both revisions
+orf_sched  55.0 %  56.9 %  1,610 um² and 1,665 um² of cells over 2,928 um² of
+                           core
+=========  ======  ======  ==================================================
 
 The slice's core is sized from its cell area at the base figure. The
-scheduler's core would be 67.7 um wide at the planned 55 %, but its north pins
-need a wider edge (section 9.1), so it starts lower.
+scheduler's core is sized at 55 % with a north edge long enough for its pins
+(section 9.1), and the final revision fills it to 56.9 %.
 
 SLVT cells are at most 35 % of each level's cells. As placed they are 2.1 % of
 the slice's, 4.4 % of the scheduler's and 0.7 % of the top's own cells.
@@ -523,12 +552,12 @@ Die                            470.178 x 150.390 um    70,710 um², the side mar
 
 The scheduler is wide and low. At 96 rows its cells fill 55 % of a core of at
 most 2,930 um², and the north edge of 113 um holds the 652 command pins with room
-for the live table's and result tags' pins. The final revision's scheduler (about
-58 %) and slice (about 53 %) fit the same outlines.
+for the live table's and result tags' pins. The final revision keeps the slice
+as it is and fills 56.9 % of the same scheduler core (section 8).
 
 The south band is no taller than the scheduler and its margin, 34.56 um, and
 about 13,000 um² of it beside the scheduler holds the top's own cells (1,551 um²
-in the base, about 3,000 um² in the final revision). The scheduler's south margin
+placed in the base, about 1,740 um² in the final revision). The scheduler's south margin
 follows its 8.64 um placement grid, the least multiple over 4 um.
 
 The band channel carries the command copies of two slices on each side of the
@@ -765,8 +794,9 @@ rel_last_addr off. The final revision releases each register on its last read,
 as the shader compiler marks it in op_data[25:23], whose encoding is frozen. The
 release has two effects. The register's live bit is cleared, so that a bank
 whose live registers are all released may sleep while its warps still run, and
-the register's cache entry is dropped, so that its write-back is skipped. Exits
-release as in the base.
+the register's cache entry is dropped, which frees the entry and skips its
+write-back if that has not yet gone out. Exits release as in the base and drop
+no cache entry.
 
 14.1 Release on last read
 -------------------------
@@ -827,11 +857,29 @@ data, because the macros keep their contents while asleep.
 -----------------------
 
 The arbiter keeps the release mark of every collector slot from its allocation.
-A cache entry dies when a marked slot whose address the entry holds is granted,
-from the bank or from the cache, and no slot of any collector, including the
-other sources of the same operation, still waits for that address after the
-grants of the cycle. The check uses the registered slot state and the grants of
-the cycle, as the arbiter's pending bits do.
+A cache entry dies when a marked source whose address the entry holds is
+granted, from the bank or from the cache, and no source still waits for that
+address after the grants of the cycle. Two kinds of source count as waiting:
+
+* a registered slot of any collector that is not granted in the cycle;
+* a valid source of the operation allocated in the cycle that is not granted
+  in it.
+
+The second kind is needed because an operation's slots are registered only at
+its allocation edge, while its requests already take part in the arbitration
+of its allocation cycle (section 5.3). For example, an operation r10 = r7 x
+r9 + r7 of warp 3 with last use on source 0 is allocated in cycle 100 while
+entry 2 holds address 103 dirty, its write-back waiting behind lower-numbered
+dirty entries. Source 0 is granted from the cache, and source 2 loses the
+cache port to it, because the lower-numbered source of a collector is the
+older. Without the allocated operation's sources in the check, the kill would
+be loaded at 100, entry 2 would skip its write-back, and source 2, held off
+the cache port in cycle 101 by an older collector, would read the stale row
+of bank 1 in cycle 102. The arbiter already forms the ungranted sources of
+the new collector for its completion, so the check adds one term per source.
+Deciding the kill one cycle later from registered slots alone would also be
+correct, but it would delay every kill, and the sleep that it allows, by a
+cycle.
 
 =====  ===================================================================
 Edge   Step
@@ -852,10 +900,10 @@ no directory update waits on the late grant logic. These rules follow.
   cycle or in the next cycle, keeps its new register, and the kill is dropped.
   A fill commanded at Gr or Gr+1 lands at Gr+2 or Gr+3, no earlier than the
   granted read samples the entry.
-* A dead entry is invalid, so no result ever merges into it. The next result to
-  the register misses, takes a victim by rule 1 of section 5.1, and its lane
-  mask holds only its own lanes. The lanes that it does not write read from the
-  bank and are undefined.
+* An entry killed on a last use is invalid, so no result merges into it. The
+  next result to the register misses, takes a victim by rule 1 of section 5.1,
+  and its lane mask holds only its own lanes. The lanes that it does not write
+  read from the bank and are undefined.
 * A read of a partly valid dirty entry waits for its write-back as in the base,
   so the write-back that a read needs is never skipped.
 * A kill of a clean entry, or of an entry whose read went to the bank, only
@@ -863,9 +911,38 @@ no directory update waits on the late grant logic. These rules follow.
 
 Two facts make the kill safe. The oldest request wins on each bank and on the
 cache port, and two reads of one address always take the same route, so the
-marked read is the last of all outstanding reads of its register. No result to
-the register can be pending at the kill, because the read was not blocked, and
-the interface allows none before the operand set leaves.
+marked read is the last of all outstanding reads of its register once the
+sources still waiting in the cycle are counted. No result to the register can
+be pending at the kill, because the read was not blocked, and the interface
+allows none before the operand set leaves.
+
+An exit kills no cache entry. The entries of an exited warp stay valid, a
+dirty one is written back as in the base, and a result of the slot's next warp
+to the same register merges into its entry. The lanes that such a result does
+not write are undefined for the new warp (Operand Register File Interface,
+section 2), so the only cost is the power of write-backs of dead data, at most
+one per entry. Killing the entries at the exit would need a warp compare on
+every entry and a wait for every slot of the warp.
+
+Write-back stays eager, as in the base (rule 2 of section 5.1), so a kill
+rarely finds a write-back left to skip. A dirty entry is written back in the
+first cycle in which it is the lowest-numbered dirty entry whose bank is
+awake.
+The last read of its register can be granted no earlier than the cycle after
+the result is moved, which is also the first cycle in which the write-back can
+be chosen, and a write-back chosen in the grant cycle goes out. The operation
+cannot be allocated before the bank is awake, so a write-back is skipped only
+while lower-numbered dirty entries hold the write-back port from the move of
+the result to the grant. What a kill saves in most cases is the entry, which
+becomes invalid and is taken before any clean entry, so that the registers
+still live stay in the cache longer. The power saved by dead entries is
+therefore small. A skipped write-back saves one masked macro write, and a
+result to a sleeping bank index still wakes it for its write-back even when the
+register dies before the bank is read. The final revision saves power through
+mid-warp sleep (section 14.4). A lazy write-back, due only when a victim or a
+partly valid read needs the entry or when the bank's idle limit expires, would
+skip more, but it would change the demand rule of section 5.4, the progress of
+the result buffer and both models, and it is not adopted.
 
 14.4 Sleep in mid-warp
 ----------------------
@@ -921,8 +998,10 @@ others      as in the base, with higher counts in WAKES and REPLAYS when
             banks sleep in mid-warp
 ==========  =================================================================
 
-The scheduler's status outputs keep their base meanings, and none of them
-reports a skipped write-back, so no count of skipped write-backs is given.
+RELEASES counts one for each release lane, so it counts a marked register that
+is not live and the marked registers of an exit, as the Operand Register File
+Interface, section 7, states. The scheduler's status outputs keep their base meanings, and none of them reports a
+skipped write-back, so no count of skipped write-backs is given.
 
 14.6 Resets
 -----------
@@ -939,11 +1018,13 @@ unchanged.
 ------------------
 
 Five cases were raised on this section by reading alone. Each is settled below
-with the rule that answers it and the test or model case that covers it.
+with the rule that answers it, the model case that checks the rule and the
+bench run that covers it on the final revision. The final revision keeps the
+twelve runs of section 16, and each check named below is a part of one of them.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 10 40 28
+   :widths: 22 10 38 30
 
    * - Case
      - Verdict
@@ -952,41 +1033,78 @@ with the rule that answers it and the test or model case that covers it.
    * - 1, a result merged into a dead cache entry (r7 = r7 + 1 with last use
        on r7)
      - Right
-     - A dead entry is invalid from Gr+1, so the result misses and takes a
-       victim with only its own lanes valid. No entry is ever dirty and dead.
-     - case final_dead_merge, and a run with last use on a source that the
-       same operation writes, then a read of that register
+     - An entry killed on a last use is invalid from Gr+1, so the result
+       misses and takes a victim with only its own lanes valid. No killed
+       entry is ever dirty. An exit kills no entry (section 14.3).
+     - case final_dead_merge, and partial, with last use on a source that
+       the same operation writes, then a read of that register
    * - 2, the dead mark follows one source bit (r10 = r7 x r9 + r7, last use
        on source 0)
      - Right
-     - The mark is the OR over the sources that name the register, and the
-       entry dies only when no slot of any collector still waits for its
-       address.
-     - case final_shared_source, and a run with one register on two or three
-       sources and the bit on one of them
+     - The mark is the OR over the sources that name the register. The entry
+       dies only when no source waits for its address, the ungranted sources
+       of the operation allocated in the cycle included.
+     - cases final_shared_source and final_kill_allocation, and wb_hazard,
+       with one register on two or three sources and the bit on one of them
+       while its dirty entry waits behind lower-numbered dirty entries
    * - 3, last_use has no lane scope
      - Right
      - The last-use bit may be set only when the register is dead in all 16
        lanes. After a last-use read every lane is undefined until a result
        writes it (Operand Register File Interface, section 2.1).
-     - a run with a last-use read, a partial result and a read, the unwritten
-       lanes undefined in the reference model
+     - partial, with a last-use read, a partial result and a read, the
+       unwritten lanes undefined in the reference model
    * - 4, mid-warp sleep is rare in the workload
      - Right
      - The rule stands (section 14.4). Only a run with few resident warps
        shows a bank sleeping after its last release and waking again.
-     - a directed run with warp 0 alone, comparing STATUS and WAKES with the
-       reference model
+     - case final_release_demand, and sleep_burst, in a directed part with
+       warp 0 alone
    * - 5, wake timing of slices 2 and 3
      - Wrong
      - The four cycles are counted at the scheduler, from the wake command to
-       the first grant, and the wrappers hold no counter. Each bank's clock
-       runs at least three cycles before its first macro access (section
-       5.4), so a check of four cycles in every wrapper fails on slices 2 and
-       3 of both revisions.
-     - an assertion in each slice that no macro access comes fewer than
-       WAKE_CYCLES edges after the awake flag rose in slices 0 and 1, or
-       WAKE_CYCLES - 1 in slices 2 and 3
+       the first grant, and the wrappers hold no counter. The macros of slices
+       2 and 3 get WAKE_CYCLES - 1 edges (section 5.4), so a check of
+       WAKE_CYCLES edges in every wrapper fails on slices 2 and 3 of both
+       revisions.
+     - an assertion in the slice and one at the top, in every run
+
+The directed part of sleep_burst for case 4 starts from a core reset and uses
+warp 0 alone. It writes CTRL with sleep_enable 1 and idle_limit 255 and reads
+WAKES. It sends a result to r1 with all lanes, then an operation that reads r1
+with its last-use bit set, and reads STATUS once that operation's operand set
+has been transferred. It then sends a result to r7 no later than 255 cycles
+after the result to r1, and reads WAKES again. The final revision shows STATUS
+bits 1 and 17 clear and WAKES two above the first reading. The base shows
+STATUS bit 1 set and WAKES one above it, because its bank 1 holds the live r1
+and has not reached its idle limit. The reset value of idle_limit, 16, would
+not tell the revisions apart, since one register port access takes at least
+24 clk cycles and both would sleep bank 1 before the STATUS read. STATUS is
+compared only where no bank changes state, because the edge at which the core
+samples it cannot be seen at the pins.
+
+Case 5 is checked by two assertions on both revisions. The slice is one design
+with no slice number, so its assertion requires only that no macro access of
+a bank comes fewer than WAKE_CYCLES - 1 edges after the bank's awake flag rose.
+The top asserts, on the command copy of each slice instance, that a wake
+command reaches slices 2 and 3 exactly one cycle after slices 0 and 1, and that
+the first read or write-back of the bank is commanded no earlier than
+WAKE_CYCLES cycles after the wake command to slices 0 and 1. Together they give
+WAKE_CYCLES edges in slices 0 and 1 and WAKE_CYCLES - 1 in slices 2 and 3,
+exactly so when the first grant comes at its earliest.
+
+The exit run also checks, on the final revision, that RELEASES counts the
+last-use bits of an exit and of a register that no result has written since
+the reset, and that a partial result of a slot's next warp merges into an
+entry that the exited warp left dirty, its other lanes undefined.
+
+On the final revision the workload run sets last-use bits within the rules of
+the Operand Register File Interface, section 2.1. A valid source carries its
+bit with a probability of one in eight, a rate chosen for the testbench, and
+the warp then reads that register only after a later result to it has been
+accepted. Both revisions get the same operations, and the base ignores the
+bits, so the rate and the activity behind the power figures of the two
+revisions come from one workload.
 
 15 Protocol Models
 ==================
@@ -1056,13 +1174,14 @@ stage less than the block. Progress is not checked while inputs keep arriving.
 The final configurations add last-use bits to the operations, the release of
 the live bit after allocation, the slots' release marks and the death of cache
 entries by the rules of section 14. In the pipeline model the kill is applied
-one cycle after the grant, and another entry may take the write-back port in
-any cycle, which stands in for the lower-numbered dirty entries that delay a
-write-back in the block. The message model applies the kill at the grant. The
-reference holds a released flag per lane, set when a releasing operation
-arrives and cleared by a result's lanes, and the sender holds back a result to
-a register whose releasing operation has not been delivered. Three checks are
-added.
+one cycle after the grant, an operation's requests take part in the arbitration
+of its allocation cycle as in the block, and another entry may take the
+write-back port in any cycle, which stands in for the lower-numbered dirty
+entries that delay a write-back in the block. The message model applies the
+kill at the grant. The reference holds a released flag per lane, set when a
+releasing operation arrives and cleared by a result's lanes, and the sender
+holds back a result to a register whose releasing operation has not been
+delivered. Three checks are added.
 
 * No operand reads stale data of a released register, including the other
   sources of the releasing operation.
@@ -1079,7 +1198,7 @@ table, because its sleep is free.
 -----------------------
 
 Each rule can be replaced by a faulty variant, or a check made stricter, by a
-constant that is false in the models. make model-faults runs all 27 variants,
+constant that is false in the models. make model-faults runs all 28 variants,
 each on one thread so that its counterexample does not depend on thread timing,
 requires each to fail, and writes each counterexample as a directed case in
 tests/cases. The cases and their failures are listed below. The final cases
@@ -1116,6 +1235,7 @@ final_kill_refill             pipeline      FAULT_KILL_REFILL         dead entry
                                                                       read needs it
 final_release_demand          pipeline      FAULT_RELEASE_DEMAND      bank sleeps while a read, replay or write-back
                                                                       waits for it
+final_kill_allocation         pipeline      FAULT_KILL_ALLOC          operand reads stale data of a released register
 final_message_dead_merge      message       FAULT_DEAD_MARK           dead entry's write-back skipped while a later
                                                                       read needs it
 final_message_shared_source   message       FAULT_DEAD_FIRST          operand reads stale data of a released register
@@ -1127,8 +1247,10 @@ intake_depth runs in the resource configuration, the final cases in the final
 configurations and every other pipeline case in the collide configuration.
 FAULT_DEAD_MARK keeps a dead entry valid with a mark and evicts it as clean,
 FAULT_DEAD_FIRST kills the entry at the grant of the source with the bit,
-FAULT_KILL_REFILL applies a kill to an entry that a result has taken, and
-FAULT_RELEASE_DEMAND drops a marked read's demand before its grant. On one
+FAULT_KILL_REFILL applies a kill to an entry that a result has taken,
+FAULT_RELEASE_DEMAND drops a marked read's demand before its grant, and
+FAULT_KILL_ALLOC leaves the sources of the operation allocated in the cycle out
+of the kill check. On one
 thread, FAULT_MERGE_CLEAN first shows as a stale operand, and the bank invariant
 fails on a longer trace. The pipeline model's drain check also fails when the
 replay hint check is taken out of FAULT_REPLAY_DEMAND, and the message model's
@@ -1171,6 +1293,11 @@ points.
     result takes as its victim in the grant cycle or the next.
 11. A marked read is demand for its bank until it is granted, so a bank sleeps
     after a release only once the last read has been granted.
+12. The kill check counts the ungranted sources of the operation allocated in
+    the cycle. Without them, an operation granted one source of a register in
+    its allocation cycle loses its entry while another source of that register
+    still waits, and that source reads the stale row (case
+    final_kill_allocation).
 
 16 Verification and Status
 ==========================

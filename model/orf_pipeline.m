@@ -51,6 +51,7 @@ const
   FAULT_DEAD_FIRST     : false;
   FAULT_KILL_REFILL    : false;
   FAULT_RELEASE_DEMAND : false;
+  FAULT_KILL_ALLOC     : false;
 
   -- property variants
   CHECK_ARRIVAL_ORDER  : false;
@@ -587,6 +588,7 @@ var
   new_pop     : boolean;
   new_rel     : array [addr_t] of boolean;
   killing     : array [entry_t] of boolean;
+  kept_new    : boolean;
 begin
   ClearCommand(c);
   new_exit.valid := false;
@@ -594,6 +596,7 @@ begin
   new_pop := false;
   for x: addr_t do new_rel[x] := false; end;
   for k: entry_t do killing[k] := false; end;
+  kept_new := false;
 
   -- bank state seen this cycle
   Demand(dem, wake);
@@ -885,14 +888,18 @@ begin
   for k: entry_t do
     if killing[k] & !FAULT_DEAD_FIRST then
       for j: coll_t do
-        if coll[j].state = COLLECT then
+        if coll[j].state = COLLECT & !(FAULT_KILL_ALLOC & j = new_coll) then
           for s: src_t do
-            if coll[j].want[s] & op[coll[j].id].addr[s] = dir[k].addr then killing[k] := false; end;
+            if coll[j].want[s] & op[coll[j].id].addr[s] = dir[k].addr then
+              killing[k] := false;
+              if j = new_coll then kept_new := true; end;
+            end;
           end;
         end;
       end;
     end;
   end;
+  cover "entry kept for a source left in its allocation cycle" !FINAL_REVISION | kept_new;
 
   -- directory updates from the result and the write-back
   if wb_go then
