@@ -27,3 +27,15 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 010,orf,sign-off (rail stacks without V6 pitch; abstract cut to outline),120.6,0.0,9.7,0,18150,1525.1
 010,orf,sign-off (abstract 23 nm past north and south),80.4,0.0,6.7,0,6,1522.5
 010,orf,sign-off,104.5,0.0,8.4,0,0,1486.3
+011,orf_sched,route (queue entries 5 to 7 on the north edge),56.1,0.0,8.5,2,0,2111.0
+011,orf_sched,route,69.3,0.0,10.3,0,0,2127.4
+012,orf,global route (band channel 8.64 um; density 0.70; stale scheduler views),-83.4,-322.9,-857.6,353,,1378.4
+012,orf,global route (density 0.50),71.7,0.0,0.2,1054,,1378.4
+012,orf,global route (band channel 10.8 um; queue entries 5 to 7 south),86.2,0.0,1.4,124,,1346.4
+012,orf,global route (band channel blockage 30 %),112.5,0.0,6.0,1,,1357.8
+013,orf_slice,route (plain awake flags),35.2,0.0,11.9,0,0,5160.8
+013,orf_sched,route,69.3,0.0,10.3,0,0,2127.4
+013,orf,route (grid on M7),130.9,0.0,11.3,5,0,1551.3
+013,orf_slice,sign-off without function checks,39.0,0.0,11.5,0,0,5106.2
+013,orf_sched,sign-off without function checks,73.4,0.0,9.5,0,0,2116.1
+013,orf,sign-off without function checks,136.8,0.0,10.0,0,0,1494.8
