@@ -32,19 +32,19 @@ All levels were rebuilt with the outlines of runs 011 and 012 and the plain
 awake flags of run 015, and each was run through sign-off without the function
 checks (``--only logic,timing,layout,decks,goals``).
 
-=====================  ==================  ==================
-Figure                 Run 010 (bumps)     Run 013 (M7 pins)
-=====================  ==================  ==================
-Top supply layers      M7, M8, M9          M7
-Top IR drop, VDD       2.111 %             0.94 %
-Top IR drop, VSS       1.831 %             0.74 %
-Top power (workload)   370.5 mW            371.3 mW
-Top setup / hold       +104.5 / +8.4 ps    +136.8 / +10.0 ps
-Slice setup / hold     +48.0 / +6.0 ps     +39.0 / +11.5 ps
-Scheduler setup / hold +56.4 / +5.0 ps     +73.4 / +9.5 ps
-Slice IR drop          0.357 %             0.36 %
-Scheduler IR drop      0.432 %             0.45 %
-=====================  ==================  ==================
+=======================  ==================  ==================
+Figure                   Run 010 (bumps)     Run 013 (M7 pins)
+=======================  ==================  ==================
+Top supply layers        M7, M8, M9          M7
+Top IR drop, VDD         2.111 %             0.94 %
+Top IR drop, VSS         1.831 %             0.74 %
+Top power (workload)     370.5 mW            371.3 mW
+Top setup / hold         +104.5 / +8.4 ps    +136.8 / +10.0 ps
+Slice setup / hold       +48.0 / +6.0 ps     +39.0 / +11.5 ps
+Scheduler setup / hold   +56.4 / +5.0 ps     +73.4 / +9.5 ps
+Slice IR drop            0.357 %             0.36 %
+Scheduler IR drop        0.432 %             0.45 %
+=======================  ==================  ==================
 
 Grid, routing, DRC, LVS, power and IR passed at every level, the top's DRC
 on its sampled windows. The lower top figure comes from feeding every M7 strap
