@@ -409,7 +409,12 @@ def check_scan(report, layout, settings):
     masters = {name: c["master"] for name, c in layout.components.items()}
     flops = {name for name, master in masters.items() if master.startswith("SDF")}
     plain = [name for name, master in masters.items() if re.match(r"^(DFF|DHL|DLL)", master)]
-    report.check(not plain, f"flops without scan: {len(plain)}")
+    keep_plain = scan.get("keep_plain", "").strip("{}")
+    kept = [name for name in plain if keep_plain and re.search(keep_plain, name)]
+    report.check(len(plain) == len(kept),
+                 f"flops without scan: {len(plain) - len(kept)}, besides {len(kept)} that scan(keep_plain) names")
+    scanned = [name for name in flops if keep_plain and re.search(keep_plain, name)]
+    report.check(not scanned, f"scan flops that scan(keep_plain) names: {len(scanned)}")
 
     loads = defaultdict(list)
     for net, connections in layout.nets.items():
@@ -790,7 +795,12 @@ def check_top_scan(report, layout, settings, classes):
     masters = {name: c["master"] for name, c in layout.components.items()}
     flops = {name for name, master in masters.items() if master.startswith("SDF")}
     plain = [name for name, master in masters.items() if re.match(r"^(DFF|DHL|DLL)", master)]
-    report.check(not plain, f"flops without scan: {len(plain)}")
+    keep_plain = scan.get("keep_plain", "").strip("{}")
+    kept = [name for name in plain if keep_plain and re.search(keep_plain, name)]
+    report.check(len(plain) == len(kept),
+                 f"flops without scan: {len(plain) - len(kept)}, besides {len(kept)} that scan(keep_plain) names")
+    scanned = [name for name in flops if keep_plain and re.search(keep_plain, name)]
+    report.check(not scanned, f"scan flops that scan(keep_plain) names: {len(scanned)}")
 
     loads = defaultdict(list)
     net_of = {}
