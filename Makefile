@@ -29,6 +29,7 @@ include tools/sim.mk
 include scripts/checks.mk
 include scripts/flat_timing.mk
 include flow/handoff.mk
+include flow/final.mk
 -include model/model.mk
 
 # ----------------------------------------------------------------------------

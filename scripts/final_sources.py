@@ -1,0 +1,161 @@
+#!/usr/bin/env python3
+# ============================================================================
+# final_sources.py  Final revision's sources from the base and patches
+# ============================================================================
+
+import argparse
+import json
+import os
+import re
+import shutil
+import subprocess
+import sys
+
+# ----------------------------------------------------------------------------
+# Copy and patches
+# ----------------------------------------------------------------------------
+
+
+def patched_paths(patch):
+    """Files that a patch for -p1 writes, as paths from the root."""
+    paths = []
+    with open(patch) as text:
+        for line in text:
+            found = re.match(r"^\+\+\+ (\S+)", line)
+            if found and found.group(1) != "/dev/null":
+                paths.append(found.group(1).split("/", 1)[1])
+    return paths
+
+
+def copy_sources(out, copied, patches):
+    if os.path.exists(out):
+        shutil.rmtree(out)
+    os.makedirs(out)
+    for path in copied:
+        if os.path.isdir(path):
+            shutil.copytree(path, os.path.join(out, path))
+        else:
+            shutil.copy2(path, os.path.join(out, path))
+
+    # A file outside the copied folders that a patch changes is copied too
+    for patch in patches:
+        for path in patched_paths(patch):
+            target = os.path.join(out, path)
+            if os.path.isfile(path) and not os.path.exists(target):
+                os.makedirs(os.path.dirname(target) or out, exist_ok=True)
+                shutil.copy2(path, target)
+
+    for patch in patches:
+        result = subprocess.run(["patch", "-p1", "--batch", "--forward", "--no-backup-if-mismatch",
+                                 "-d", out, "-i", os.path.abspath(patch)],
+                                capture_output=True, text=True)
+        print(result.stdout.rstrip())
+        if result.returncode != 0:
+            print(result.stderr.rstrip())
+            sys.exit(f"{patch} does not apply")
+    rejects = [os.path.join(root, name) for root, _, names in os.walk(out)
+               for name in names if name.endswith((".rej", ".orig"))]
+    if rejects:
+        sys.exit(f"rejected hunks: {rejects}")
+
+
+# ----------------------------------------------------------------------------
+# Design descriptions
+# ----------------------------------------------------------------------------
+
+
+def relocate(value, out):
+    """Every path in a description that the copy holds now names the copy."""
+    if isinstance(value, str):
+        return os.path.join(out, value) if os.path.isfile(os.path.join(out, value)) else value
+    if isinstance(value, list):
+        return [relocate(item, out) for item in value]
+    if isinstance(value, dict):
+        return {key: relocate(item, out) for key, item in value.items()}
+    return value
+
+
+def descriptions(out):
+    paths = [os.path.join(out, "design.json")]
+    folder = os.path.join(out, "designs")
+    if os.path.isdir(folder):
+        paths += sorted(os.path.join(folder, name) for name in os.listdir(folder) if name.endswith(".json"))
+    return paths
+
+
+def level_files(top, partitions):
+    """Each partition synthesizes its own files, the top those that no
+    partition holds and the packages that every partition shares."""
+    files = {name: design["files"] for name, design in partitions.items()}
+    shared = set.intersection(*(set(names) for names in files.values())) if files else set()
+    held = set().union(*files.values()) if files else set()
+    files[top["top"]] = [name for name in top["files"] if name in shared or name not in held]
+    return files
+
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+
+
+def check_modules(out):
+    faults = []
+    folder = os.path.join(out, "rtl")
+    for name in sorted(os.listdir(folder)):
+        if not name.endswith((".sv", ".v")):
+            continue
+        with open(os.path.join(folder, name)) as text:
+            modules = re.findall(r"^\s*module\s+(\w+)", text.read(), re.MULTILINE)
+        if len(modules) > 1:
+            faults.append(f"{name} holds {len(modules)} modules: {' '.join(modules)}")
+        elif modules and f"{modules[0]}.sv" != name:
+            faults.append(f"{name} holds module {modules[0]}")
+    return faults
+
+
+# ----------------------------------------------------------------------------
+# Main
+# ----------------------------------------------------------------------------
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--out", required=True)
+    parser.add_argument("--copy", required=True, help="folders and files copied from the base")
+    parser.add_argument("patches", nargs="*")
+    args = parser.parse_args()
+
+    copy_sources(args.out, args.copy.split(), args.patches)
+
+    faults = check_modules(args.out)
+    designs = {}
+    for path in descriptions(args.out):
+        with open(path) as text:
+            design = json.load(text)
+        missing = [name for name in design["files"] if not os.path.isfile(os.path.join(args.out, name))]
+        faults += [f"{path}: no file {name}" for name in missing]
+        designs[path] = design
+
+    top = designs.pop(os.path.join(args.out, "design.json"))
+    partitions = {design["top"]: design for design in designs.values()}
+    for level, names in level_files(top, partitions).items():
+        with open(os.path.join(args.out, f"{level}.files"), "w") as listing:
+            listing.write("\n".join(os.path.join(args.out, name) for name in names) + "\n")
+        print(f"{level}: {len(names)} files")
+
+    for path in descriptions(args.out):
+        with open(path) as text:
+            design = json.load(text)
+        with open(path, "w") as text:
+            json.dump(relocate(design, args.out), text, indent=2)
+            text.write("\n")
+
+    if faults:
+        print("\n".join(faults))
+        return 1
+    print(f"sources of the final revision in {args.out}, {len(args.patches)} patches")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
