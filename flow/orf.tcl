@@ -126,8 +126,9 @@ set scan(groups)                    {
 # ----------------------------------------------------------------------------
 
 # The top's own cells cluster west of the scheduler, under its west and
-# north pins: a low density spreads them over the band
-set place(density)                  0.50
+# north pins: a low density spreads them over the band. The final
+# revision's larger live table overflowed global route at 0.50 (run 019).
+set place(density)                  0.40
 # The band channel's blockage steers only the global placement
 set place(release_blockages)        1
 set place(port_buffers)             1
