@@ -39,3 +39,8 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 013,orf_slice,sign-off without function checks,39.0,0.0,11.5,0,0,5106.2
 013,orf_sched,sign-off without function checks,73.4,0.0,9.5,0,0,2116.1
 013,orf,sign-off without function checks,136.8,0.0,10.0,0,0,1494.8
+019,orf (final),route (density 0.50),127.2,0.0,5.7,1104,0,2101.0
+019,orf (final),route (density 0.40),59.9,0.0,7.2,554,0,2037.3
+019,orf (final),route (density 0.40; blockage 20 % under the scheduler),114.7,0.0,3.9,920,0,2096.3
+019,orf (final),global route (region for the live table),29.1,0.0,-8.5,5197,,1806.4
+019,orf,route (density 0.40),94.5,0.0,8.1,1,0,1524.3
