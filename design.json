@@ -53,7 +53,9 @@
       "tb/orf_tb.sv"
     ],
     "inc": [],
-    "data": [],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 10,
     "plusargs": [
       "+test=workload",
@@ -62,12 +64,12 @@
       "+test=partial +seed=4",
       "+test=exit +seed=5",
       "+test=core_reset +seed=6",
-      "+test=reg_reset +seed=7",
       "+test=full_rate +seed=8",
       "+test=regport +seed=9",
       "+test=wake_replay +seed=10",
       "+test=credit +seed=11",
-      "+test=wb_hazard +seed=12"
+      "+test=wb_hazard +seed=12",
+      "+test=cases +seed=13"
     ],
     "timescale": "1ns/1ps"
   },

@@ -394,6 +394,530 @@ package orf_ref_pkg;
   endclass
 
   // --------------------------------------------------------------------------
+  // Bank power states and wake count
+  // --------------------------------------------------------------------------
+
+  localparam longint NEVER = 64'h3FFF_FFFF_FFFF_FFFF;
+
+  // Write-backs do not show at the ports. Once every result has returned
+  // its credit, they are all done within this many cycles: eight dirty
+  // entries and a full wake sequence.
+  localparam int WB_SETTLE = CACHE_ENTRIES + WAKE_CYCLES + 2 * BANKS + 4;
+
+  // A wake starts at most this many cycles after its demand is seen
+  localparam int WAKE_START_MAX = 2 * BANKS + 2;
+
+  typedef enum {BANK_ASLEEP, BANK_BUSY, BANK_SETTLED} bank_phase_t;
+
+  // The scheduler's awake flag of each bank index, as far as the ports
+  // tell it. Times are clk edges of the bench. A demand accepted at edge t
+  // is seen by the scheduler at t + 3, or t + 4 for an intake slot refilled
+  // late. While demand may be open the flag is not known. Once every demand
+  // is served, the sleep edge lies in a window that follows from the last
+  // access, the idle count reference, live registers and CTRL.
+  class orf_bank_model;
+
+    bit     enable_old, enable_new;
+    int     limit_old, limit_new;
+    longint ctrl_lo, ctrl_hi;
+
+    bank_phase_t phase [BANKS];
+    int          busy [BANKS];
+    int          results_open [BANKS];
+    longint      asleep_since [BANKS];
+    longint      quiet_from [BANKS];
+    longint      demand_end_lo [BANKS];
+    longint      demand_end_hi [BANKS];
+    longint      idle_floor [BANKS];
+    longint      sleep_lo [BANKS];
+    longint      sleep_hi [BANKS];
+
+    // live registers, and the window in which the scheduler sees a change
+    bit          live [ADDRESSES];
+    bit          written [ADDRESSES];
+    int          live_count [BANKS];
+    bit          live_old [BANKS];
+    longint      live_lo [BANKS];
+    longint      live_hi [BANKS];
+    int          exits_open [BANKS];
+    int          uncredited [BANKS];
+    int          credit_order [$];
+    longint      exit_last [BANKS];
+    bit          exit_banks [WARPS][BANKS];
+
+    // spans of edges over which the flag is known, for STATUS
+    longint      span_lo [BANKS][$];
+    longint      span_hi [BANKS][$];
+    bit          span_awake [BANKS][$];
+
+    // wakes since the core reset, by the edge their demand is seen
+    longint      wake_edge [$];
+    bit          wake_sure [$];
+
+    bit          known;
+    bit          in_reset;
+    int          status_judged;
+    int          wakes_judged;
+    int          wakes_low;
+    int          wakes_high;
+    string       message;
+
+    function new();
+      known    = 0;
+      in_reset = 0;
+      status_judged = 0;
+      wakes_judged  = 0;
+      for (int b = 0; b < BANKS; b++) begin
+        phase[b] = BANK_BUSY;
+        busy[b]  = 0;
+        results_open[b] = 0;
+      end
+    endfunction
+
+    // First edge that sees rst_n low. The awake flags clear three edges
+    // later, so the fourth edge on is the first without a bank clock.
+    function void core_reset(input longint edge_now);
+      if (in_reset)
+        return;
+      known      = 1;
+      in_reset   = 1;
+      enable_old = CTRL_RESET[0];
+      enable_new = CTRL_RESET[0];
+      limit_old  = int'(CTRL_RESET[15:8]);
+      limit_new  = int'(CTRL_RESET[15:8]);
+      ctrl_lo    = 0;
+      ctrl_hi    = 0;
+      wake_edge.delete();
+      wake_sure.delete();
+      credit_order.delete();
+      for (int a = 0; a < ADDRESSES; a++) begin
+        live[a]    = 0;
+        written[a] = 0;
+      end
+      foreach (exit_banks[w, b])
+        exit_banks[w][b] = 0;
+      for (int b = 0; b < BANKS; b++) begin
+        phase[b]         = BANK_ASLEEP;
+        asleep_since[b]  = edge_now + 3;
+        quiet_from[b]    = edge_now + 4;
+        busy[b]          = 0;
+        results_open[b]  = 0;
+        live_count[b]    = 0;
+        live_old[b]      = 0;
+        live_lo[b]       = 0;
+        live_hi[b]       = 0;
+        exits_open[b]    = 0;
+        exit_last[b]     = 0;
+        uncredited[b]    = 0;
+        span_lo[b].delete();
+        span_hi[b].delete();
+        span_awake[b].delete();
+      end
+    endfunction
+
+    function void core_release();
+      in_reset = 0;
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // Sleep edge
+    // ------------------------------------------------------------------------
+
+    // First edge at which the scheduler may sleep the bank: its demand ends
+    // at demand_end, and its idle count after edge e is e - idle_start.
+    function longint sleep_edge(input int b, input longint demand_end, input longint idle_start,
+                                input longint ctrl_at, input longint live_at);
+      longint candidates [$];
+      longint e;
+      bit     enable;
+      int     limit;
+      bit     is_live;
+      candidates = '{demand_end + 1, idle_start + 1 + limit_old, idle_start + 1 + limit_new};
+      if (ctrl_at < NEVER)
+        candidates.push_back(ctrl_at);
+      if (live_at < NEVER)
+        candidates.push_back(live_at);
+      candidates.sort();
+      foreach (candidates[i]) begin
+        e       = candidates[i];
+        enable  = e >= ctrl_at ? enable_new : enable_old;
+        limit   = e >= ctrl_at ? limit_new : limit_old;
+        is_live = e >= live_at ? live_count[b] != 0 : live_old[b];
+        if (e > demand_end && enable && (!is_live || e > idle_start + limit))
+          return e;
+      end
+      return NEVER;
+    endfunction
+
+    // The earliest case takes the idle count from its floor, the latest
+    // from the last possible access.
+    function void settle(input int b);
+      longint ctrls [2];
+      longint lives [2];
+      longint e;
+      ctrls = '{ctrl_lo, ctrl_hi};
+      lives = '{live_lo[b], live_hi[b]};
+      sleep_lo[b] = NEVER;
+      sleep_hi[b] = 0;
+      foreach (ctrls[j])
+        foreach (lives[k]) begin
+          e = sleep_edge(b, demand_end_lo[b], idle_floor[b], ctrls[j], lives[k]);
+          if (e < sleep_lo[b])
+            sleep_lo[b] = e;
+          e = sleep_edge(b, demand_end_hi[b], demand_end_hi[b], ctrls[j], lives[k]);
+          if (e > sleep_hi[b])
+            sleep_hi[b] = e;
+        end
+    endfunction
+
+    function void resettle();
+      for (int b = 0; b < BANKS; b++)
+        if (phase[b] == BANK_SETTLED)
+          settle(b);
+    endfunction
+
+    // A settled bank whose latest sleep edge has passed is asleep
+    function void advance(input int b, input longint edge_now);
+      if (phase[b] == BANK_SETTLED && sleep_hi[b] <= edge_now) begin
+        add_span(b, demand_end_hi[b] - 1, sleep_lo[b] - 1, 1);
+        phase[b]        = BANK_ASLEEP;
+        asleep_since[b] = sleep_hi[b];
+        quiet_from[b]   = sleep_hi[b] + 3;
+      end
+    endfunction
+
+    function void add_span(input int b, input longint lo, input longint hi, input bit awake);
+      if (lo > hi)
+        return;
+      span_lo[b].push_back(lo);
+      span_hi[b].push_back(hi);
+      span_awake[b].push_back(awake);
+      if (span_lo[b].size() > 16) begin
+        void'(span_lo[b].pop_front());
+        void'(span_hi[b].pop_front());
+        void'(span_awake[b].pop_front());
+      end
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // Demand and service
+    // ------------------------------------------------------------------------
+
+    // A sleep decided at an edge that already sees the demand does not
+    // happen, so a wake is sure only for a sleep before the first edge the
+    // demand may be seen at.
+    function void demand(input int b, input longint accepted);
+      longint seen_lo;
+      longint seen_hi;
+      if (!known)
+        return;
+      seen_lo = accepted + 3;
+      seen_hi = accepted + 4;
+      advance(b, seen_lo - 1);
+      case (phase[b])
+        BANK_ASLEEP: begin
+          add_span(b, asleep_since[b], seen_lo + 2, 0);
+          wake_edge.push_back(seen_lo);
+          wake_sure.push_back(1);
+          idle_floor[b]    = seen_lo + 3;
+          demand_end_lo[b] = seen_lo + WAKE_CYCLES;
+          demand_end_hi[b] = seen_lo;
+        end
+        BANK_SETTLED: begin
+          if (seen_hi <= sleep_lo[b]) begin
+            add_span(b, demand_end_hi[b] - 1, seen_hi - 1, 1);
+          end
+          else begin
+            add_span(b, demand_end_hi[b] - 1, sleep_lo[b] - 1, 1);
+            wake_edge.push_back(seen_lo);
+            wake_sure.push_back(0);
+          end
+        end
+        default: begin
+          // every earlier demand may be served and the bank asleep again,
+          // but not before each result has moved into the cache
+          if (uncredited[b] == 0 && seen_hi > demand_end_lo[b] + 1) begin
+            wake_edge.push_back(seen_lo);
+            wake_sure.push_back(0);
+          end
+        end
+      endcase
+      phase[b]      = BANK_BUSY;
+      quiet_from[b] = NEVER;
+      busy[b]++;
+      if (seen_lo > demand_end_lo[b])
+        demand_end_lo[b] = seen_lo;
+    endfunction
+
+    // The last access for a demand lies between earliest and latest
+    function void served(input int b, input longint earliest, input longint latest);
+      if (!known || busy[b] == 0)
+        return;
+      busy[b]--;
+      if (earliest > demand_end_lo[b])
+        demand_end_lo[b] = earliest;
+      if (latest > demand_end_hi[b])
+        demand_end_hi[b] = latest;
+      if (busy[b] == 0 && results_open[b] == 0) begin
+        phase[b] = BANK_SETTLED;
+        settle(b);
+      end
+    endfunction
+
+    function void op_banks(input orf_operation op, output bit named [BANKS], output bit read [BANKS]);
+      int a;
+      foreach (named[b]) begin
+        named[b] = 0;
+        read[b]  = 0;
+      end
+      for (int s = 0; s < SOURCES; s++) begin
+        if (op.source_valid[s]) begin
+          a = address(op.warp, op.source[s]);
+          named[a % BANKS] = 1;
+          if (!written[a])
+            read[a % BANKS] = 1;
+        end
+      end
+    endfunction
+
+    function void op_accepted(input orf_operation op, input longint accepted);
+      bit named [BANKS];
+      bit read [BANKS];
+      op_banks(op, named, read);
+      foreach (named[b])
+        if (named[b])
+          demand(b, accepted);
+    endfunction
+
+    // Reads are granted three edges after acceptance at the earliest and
+    // five edges before delivery at the latest. A register with no result
+    // since the core reset cannot be in the cache, so its read surely
+    // reaches the bank and restarts the idle count.
+    function void op_delivered(input orf_operation op, input longint delivered);
+      bit named [BANKS];
+      bit read [BANKS];
+      op_banks(op, named, read);
+      foreach (named[b]) begin
+        if (read[b] && op.accept_cycle + 3 > idle_floor[b])
+          idle_floor[b] = op.accept_cycle + 3;
+        if (named[b])
+          served(b, op.accept_cycle + 3, delivered - 4);
+      end
+    endfunction
+
+    // A result makes its register live four edges after acceptance, and its
+    // write-back comes a cycle after its move into the cache at the
+    // earliest. It stays open until every result has returned its credit.
+    function void result_accepted(input int warp, input int number, input longint accepted);
+      int a;
+      int b;
+      if (!known)
+        return;
+      a = address(warp, number);
+      b = a % BANKS;
+      demand(b, accepted);
+      results_open[b]++;
+      uncredited[b]++;
+      credit_order.push_back(b);
+      written[a] = 1;
+      if (accepted + 4 > idle_floor[b])
+        idle_floor[b] = accepted + 4;
+      if (!live[a]) begin
+        live[a] = 1;
+        if (live_count[b] == 0) begin
+          live_old[b] = 0;
+          live_lo[b]  = accepted + 4;
+          live_hi[b]  = accepted + 4;
+        end
+        live_count[b]++;
+      end
+    endfunction
+
+    // Results return their credits in order. A credit on the pin at an edge
+    // was returned at the move two edges before, and the write-back of that
+    // result comes after the move.
+    function void credit_returned(input longint edge_now);
+      int b;
+      if (!known || credit_order.size() == 0)
+        return;
+      b = credit_order.pop_front();
+      uncredited[b]--;
+      if (edge_now - 1 > demand_end_lo[b])
+        demand_end_lo[b] = edge_now - 1;
+    endfunction
+
+    function void results_settled(input longint now);
+      for (int b = 0; b < BANKS; b++) begin
+        if (results_open[b] != 0) begin
+          busy[b]        -= results_open[b];
+          results_open[b] = 0;
+          if (now + WB_SETTLE > demand_end_hi[b])
+            demand_end_hi[b] = now + WB_SETTLE;
+          if (busy[b] == 0) begin
+            phase[b] = BANK_SETTLED;
+            settle(b);
+          end
+        end
+      end
+    endfunction
+
+    // An exit clears its warp's live bits five edges after its allocation,
+    // and is allocated three edges after acceptance at the earliest and
+    // five before delivery at the latest. Exits of several warps may clear
+    // one bank's last live registers, in any allocation order.
+    function void exit_accepted(input int warp, input longint accepted);
+      int b;
+      if (!known)
+        return;
+      for (int k = 0; k < BANKS; k++)
+        exit_banks[warp][k] = 0;
+      for (int number = 0; number < REGS; number++) begin
+        if (live[address(warp, number)]) begin
+          live[address(warp, number)] = 0;
+          b = address(warp, number) % BANKS;
+          if (!exit_banks[warp][b])
+            exits_open[b]++;
+          exit_banks[warp][b] = 1;
+          live_count[b]--;
+          if (live_count[b] == 0) begin
+            live_old[b] = 1;
+            live_lo[b]  = accepted + 8;
+            live_hi[b]  = NEVER;
+          end
+        end
+      end
+      resettle();
+    endfunction
+
+    function void exit_delivered(input int warp, input longint delivered);
+      if (!known)
+        return;
+      for (int b = 0; b < BANKS; b++) begin
+        if (exit_banks[warp][b]) begin
+          exit_banks[warp][b] = 0;
+          exits_open[b]--;
+          if (delivered > exit_last[b])
+            exit_last[b] = delivered;
+          if (exits_open[b] == 0 && live_hi[b] == NEVER)
+            live_hi[b] = exit_last[b];
+        end
+      end
+      resettle();
+    endfunction
+
+    // CTRL applies to decisions from the second edge after the core
+    // performs the write, which lies between request and acknowledge.
+    function void ctrl_begin(input logic [31:0] value, input longint requested);
+      if (!known)
+        return;
+      for (int b = 0; b < BANKS; b++)
+        advance(b, requested);
+      enable_old = enable_new;
+      limit_old  = limit_new;
+      enable_new = value[0];
+      limit_new  = int'(value[15:8]);
+      ctrl_lo    = requested + 3;
+      ctrl_hi    = NEVER;
+      resettle();
+    endfunction
+
+    function void ctrl_end(input longint acknowledged);
+      if (!known)
+        return;
+      ctrl_hi = acknowledged + 2;
+      resettle();
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // Queries
+    // ------------------------------------------------------------------------
+
+    // No gated clock edge and no macro enable may reach the bank at the edge
+    function bit macro_quiet(input int b, input longint edge_now);
+      if (!known)
+        return 0;
+      advance(b, edge_now - 3);
+      return phase[b] == BANK_ASLEEP && edge_now >= quiet_from[b];
+    endfunction
+
+    // Awake flag over the edges lo to hi: 1, 0, or -1 where not known
+    function int awake_over(input int b, input longint lo, input longint hi);
+      if (!known || lo < 0)
+        return -1;
+      advance(b, hi);
+      foreach (span_lo[b][i])
+        if (span_lo[b][i] <= lo && hi <= span_hi[b][i])
+          return span_awake[b][i];
+      if (phase[b] == BANK_ASLEEP && asleep_since[b] <= lo)
+        return 0;
+      if (phase[b] == BANK_SETTLED && demand_end_hi[b] - 1 <= lo && hi < sleep_lo[b])
+        return 1;
+      return -1;
+    endfunction
+
+    // STATUS performed by the core at an edge from first to last shows the
+    // flags of three edges earlier
+    function bit check_status(input logic [5:0] awake, input longint first, input longint last);
+      int expected;
+      message = "";
+      for (int b = 0; b < BANKS; b++) begin
+        expected = awake_over(b, first - 3, last - 3);
+        if (expected >= 0)
+          status_judged++;
+        if (expected >= 0 && awake[b] !== expected[0]) begin
+          message = $sformatf("STATUS awake %06b, but the model has bank %0d %s from edge %0d to %0d",
+                              awake, b, expected == 1 ? "awake" : "asleep", first - 3, last - 3);
+          return 0;
+        end
+      end
+      return 1;
+    endfunction
+
+    // A wake counts in WAKES two edges after it starts, and a read
+    // performed at an edge shows the count of the edge before.
+    function bit check_wakes(input logic [31:0] wakes, input longint first, input longint last);
+      int low;
+      int high;
+      message = "";
+      if (!known)
+        return 1;
+      low  = 0;
+      high = 0;
+      foreach (wake_edge[i]) begin
+        if (wake_sure[i] && wake_edge[i] + WAKE_START_MAX + 3 <= first)
+          low++;
+        if (wake_edge[i] + 3 <= last)
+          high++;
+      end
+      wakes_low  = low;
+      wakes_high = high;
+      if (low == high)
+        wakes_judged++;
+      if (longint'(wakes) < low || longint'(wakes) > high)
+        message = $sformatf("WAKES reads %0d, the model counts %0d to %0d bank wakes", wakes, low, high);
+      return message == "";
+    endfunction
+
+    // Wakes of demand seen from the given entry of the wake list on
+    function void wakes_since(input int first, output int sure, output int possible);
+      sure     = 0;
+      possible = 0;
+      for (int i = first; i < wake_edge.size(); i++) begin
+        sure     += wake_sure[i];
+        possible += !wake_sure[i];
+      end
+    endfunction
+
+    function int wakes_open();
+      int count;
+      count = 0;
+      foreach (wake_sure[i])
+        count += !wake_sure[i];
+      return count;
+    endfunction
+  endclass
+
+  // --------------------------------------------------------------------------
   // Register port register file
   // --------------------------------------------------------------------------
 

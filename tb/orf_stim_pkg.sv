@@ -337,4 +337,217 @@ package orf_stim_pkg;
     endfunction
   endclass
 
+  // --------------------------------------------------------------------------
+  // Directed case written from a model counterexample
+  // --------------------------------------------------------------------------
+
+  typedef enum {CASE_SENDER_HOLD, CASE_SENDER_RELEASE, CASE_OP, CASE_RESULT, CASE_READY_LOW,
+                CASE_DRAIN, CASE_DRAIN_ALL, CASE_END} case_event_t;
+
+  // Events in file order. A pipeline case counts clk cycles from the end
+  // of the core reset, a message case numbers the steps of its arrivals.
+  class orf_case;
+    string       name;
+    string       variant;
+    string       failure;
+    bit          message_model;
+    case_event_t kind [$];
+    int          at [$];
+    int          warp [$];
+    int          source0 [$];
+    int          source1 [$];
+    int          source2 [$];
+    bit          exit_op [$];
+    int          number [$];
+    lanes_t      lanes [$];
+    int          value [$];
+    string       problem;
+
+    local function string trimmed(input string text);
+      int first;
+      int last;
+      first = 0;
+      last  = text.len() - 1;
+      while (first <= last && (text[first] == " " || text[first] == "\t"))
+        first++;
+      while (last >= first && (text[last] == " " || text[last] == "\t" || text[last] == "\n" || text[last] == "\r"))
+        last--;
+      return first > last ? "" : text.substr(first, last);
+    endfunction
+
+    local function bit starts(input string text, input string prefix);
+      return text.len() >= prefix.len() && text.substr(0, prefix.len() - 1) == prefix;
+    endfunction
+
+    // one source, "-" or "wW.rR" of the operation's own warp
+    local function bit source(input string text, input int op_warp, output int picked);
+      int w;
+      int r;
+      picked = -1;
+      if (text == "-")
+        return 1;
+      if ($sscanf(text, "w%d.r%d", w, r) != 2 || w != op_warp || r < 0 || r >= REGS)
+        return 0;
+      picked = r;
+      return 1;
+    endfunction
+
+    local function bit sources(input string text, input int op_warp, output int picked [SOURCES]);
+      string part;
+      int    count;
+      int    start;
+      foreach (picked[s])
+        picked[s] = -1;
+      count = 0;
+      start = 0;
+      for (int i = 0; i <= text.len(); i++) begin
+        if (i == text.len() || text[i] == ",") begin
+          if (count >= SOURCES)
+            return 0;
+          part = i > start ? text.substr(start, i - 1) : "";
+          if (!source(part, op_warp, picked[count]))
+            return 0;
+          count++;
+          start = i + 1;
+        end
+      end
+      return count > 0;
+    endfunction
+
+    local function void add(input case_event_t event_kind, input int cycle);
+      kind.push_back(event_kind);
+      at.push_back(cycle);
+      warp.push_back(0);
+      source0.push_back(-1);
+      source1.push_back(-1);
+      source2.push_back(-1);
+      exit_op.push_back(0);
+      number.push_back(0);
+      lanes.push_back('0);
+      value.push_back(0);
+    endfunction
+
+    local function bit event_line(input string line);
+      int    cycle;
+      int    digits;
+      string rest;
+      int    id;
+      int    w;
+      int    r;
+      int    flag;
+      int    count;
+      int    picked [SOURCES];
+      logic [15:0] mask;
+      string list;
+
+      digits = 0;
+      while (digits < line.len() && line[digits] >= "0" && line[digits] <= "9")
+        digits++;
+      if (digits == 0 || $sscanf(line.substr(0, digits - 1), "%d", cycle) != 1)
+        return 0;
+      rest = trimmed(line.substr(digits, line.len() - 1));
+
+      if (starts(rest, "sender in reset")) begin
+        add(CASE_SENDER_HOLD, cycle);
+      end
+      else if (starts(rest, "sender out of reset")) begin
+        add(CASE_SENDER_RELEASE, cycle);
+      end
+      else if (starts(rest, "op ")) begin
+        if ($sscanf(rest, "op id=%d warp=%d src=%s exit=%d", id, w, list, flag) != 4 || w < 0 || w >= WARPS)
+          return 0;
+        if (!sources(list, w, picked))
+          return 0;
+        add(CASE_OP, cycle);
+        warp[$]    = w;
+        source0[$] = picked[0];
+        source1[$] = picked[1];
+        source2[$] = picked[2];
+        exit_op[$] = flag != 0;
+      end
+      else if (starts(rest, "result ")) begin
+        if ($sscanf(rest, "result w%d.r%d lanes=0x%h value=%d", w, r, mask, count) != 4
+            || w < 0 || w >= WARPS || r < 0 || r >= REGS || mask == '0)
+          return 0;
+        add(CASE_RESULT, cycle);
+        warp[$]   = w;
+        number[$] = r;
+        lanes[$]  = mask;
+        value[$]  = count;
+      end
+      else if (rest == "opd_ready 0") begin
+        add(CASE_READY_LOW, cycle);
+      end
+      else if (starts(rest, "drain until")) begin
+        add(CASE_DRAIN_ALL, cycle);
+      end
+      else if (starts(rest, "drain ")) begin
+        if ($sscanf(rest, "drain %d", count) != 1)
+          return 0;
+        add(CASE_DRAIN, cycle);
+      end
+      else if (rest == "end") begin
+        add(CASE_END, cycle);
+      end
+      else begin
+        return 0;
+      end
+      return 1;
+    endfunction
+
+    // Returns 0 and sets problem for a missing file, an unread line or a
+    // case with no event.
+    function bit read(input string path, input string case_name);
+      int    fd;
+      string line;
+      string text;
+      int    lines;
+      name    = case_name;
+      variant = "";
+      failure = "";
+      problem = "";
+      message_model = 0;
+      fd = $fopen(path, "r");
+      if (fd == 0) begin
+        problem = $sformatf("case %s: cannot open %s", name, path);
+        return 0;
+      end
+      lines = 0;
+      while ($fgets(line, fd) != 0) begin
+        lines++;
+        text = trimmed(line);
+        if (text == "")
+          continue;
+        if (text[0] == "#") begin
+          if (starts(text, "# Found by model/orf_messages.m"))
+            message_model = 1;
+          if (starts(text, "# Found by model/")) begin
+            for (int i = 0; i + 5 < text.len(); i++)
+              if (text.substr(i, i + 4) == "with " && variant == "")
+                variant = text.substr(i + 5, text.len() - 1);
+            for (int i = 0; i + 1 < variant.len(); i++)
+              if (variant.substr(i, i + 1) == ". ") begin
+                variant = variant.substr(0, i - 1);
+                break;
+              end
+          end
+          if (starts(text, "# Model failure: "))
+            failure = text.substr(17, text.len() - 1);
+          continue;
+        end
+        if (!event_line(text)) begin
+          problem = $sformatf("case %s: cannot read line %0d of %s: %s", name, lines, path, text);
+          $fclose(fd);
+          return 0;
+        end
+      end
+      $fclose(fd);
+      if (kind.size() == 0 || failure == "") begin
+        problem = $sformatf("case %s: no events or no model failure in %s", name, path);
+        return 0;
+      end
+      return 1;
+    endfunction
+  endclass
+
 endpackage

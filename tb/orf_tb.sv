@@ -32,6 +32,7 @@ module orf_tb;
   logic           scan_en        = 1'b0;
   logic [8:0]     scan_in        = '0;
   logic           sender_release = 1'b1;
+  bit             sender_withhold = 1'b0;
 
   wire            op_valid;
   wire            op_ready;
@@ -104,19 +105,38 @@ module orf_tb;
   // an operand set four edges after its allocation.
   localparam int  EXIT_GAP       = 4;
 
+  // A result accepted at edge t moves into the cache at t + 3 at the
+  // earliest, and its credit reaches the pin one edge after the move, so
+  // the sender samples it at t + 5 and reuses it at t + 6.
+  localparam int  CREDIT_LOOP    = 6;
+
   real    period_ns = 1.25;
   int     seed      = 1;
   string  test_name = "workload";
   int     run_limit = 40000;
 
+  // Both clocks keep their phase while held low, so a held clock resumes
+  // on its own grid.
+  bit clock_hold = 1'b0;
+  bit clk_phase  = 1'b0;
+  bit reg_phase  = 1'b0;
+
   initial begin
     void'($value$plusargs("period_ns=%f", period_ns));
-    forever #(period_ns / 2.0) clk = ~clk;
+    forever begin
+      #(period_ns / 2.0);
+      clk_phase = ~clk_phase;
+      clk = clk_phase && !clock_hold;
+    end
   end
 
   initial begin
     #(REG_PHASE_NS);
-    forever #(REG_PERIOD_NS / 2.0) reg_clk = ~reg_clk;
+    forever begin
+      #(REG_PERIOD_NS / 2.0);
+      reg_phase = ~reg_phase;
+      reg_clk = reg_phase && !clock_hold;
+    end
   end
 
   // --------------------------------------------------------------------------
@@ -127,6 +147,7 @@ module orf_tb;
   orf_register_file  registers;
   orf_scoreboard     board;
   orf_regport_model  regmodel;
+  orf_bank_model     bank_states;
   orf_warp_scheduler scheduler;
   orf_result_sender  sender;
   orf_operation      op_current;
@@ -146,6 +167,7 @@ module orf_tb;
     registers = new();
     board     = new();
     regmodel  = new();
+    bank_states = new();
     scheduler = new(random);
     sender    = new();
     op_current  = null;
@@ -260,6 +282,7 @@ module orf_tb;
     sender.clear();
     registers.forget_all();
     regmodel.core_reset();
+    bank_states.core_reset(cycle);
     op_current          = null;
     res_current         = null;
     credit_balance      = 0;
@@ -321,6 +344,7 @@ module orf_tb;
       res_valid_q <= 1'b0;
     end
     else begin
+      bank_states.core_release();
 
       // result accepted
       accepted_address = -1;
@@ -335,6 +359,7 @@ module orf_tb;
           accepted_address = address(res_current.warp, res_current.number);
           registers.apply(res_current.warp, res_current.number, res_current.lanes, res_current.data);
           board.result_arrived(res_current.warp, res_current.number, res_current.lanes, res_current.data);
+          bank_states.result_accepted(res_current.warp, res_current.number, cycle);
           scheduler.result_accepted(res_current);
           last_result_cycle[res_current.warp] = cycle;
           results_accepted++;
@@ -354,10 +379,14 @@ module orf_tb;
         else if (credits_since_reset <= RESULT_DEPTH && core_since != last_credit_since + 1)
           credits_in_a_row = 1'b0;
         last_credit_since = core_since;
-        if (credits_since_reset > RESULT_DEPTH)
+        if (credits_since_reset > RESULT_DEPTH) begin
           credit_cycle[(credits_since_reset - RESULT_DEPTH) % CREDIT_HISTORY] = cycle;
+          bank_states.credit_returned(cycle);
+        end
         if (credits_since_reset > RESULT_DEPTH && result_cycles.size() > 0) begin
           latency = cycle - result_cycles.pop_front();
+          if (latency < CREDIT_LOOP - 1)
+            error($sformatf("credit returned %0d edges after its result, before the result can be in the cache", latency));
           credit_loop_sum += latency;
           credit_loop_count++;
           if (latency > credit_loop_max)
@@ -373,6 +402,8 @@ module orf_tb;
           credits_lost++;
         end
       end
+      if (credits_since_reset >= RESULT_DEPTH + results_since_reset)
+        bank_states.results_settled(cycle);
 
       // operation accepted
       if (op_valid && op_ready) begin
@@ -387,6 +418,9 @@ module orf_tb;
           if (accepted_address >= 0 && op.reads(accepted_address))
             same_edge_reads++;
           board.accept(op, registers, cycle);
+          bank_states.op_accepted(op, cycle);
+          if (op.exit_op)
+            bank_states.exit_accepted(op.warp, cycle);
           if (op.exit_op) begin
             registers.release_warp(op.warp);
             exit_freed_index[op.id] = last_result_index[op.warp];
@@ -413,6 +447,9 @@ module orf_tb;
           error(board.message);
         if (op != null) begin
           scheduler.delivered(op);
+          bank_states.op_delivered(op, cycle);
+          if (op.exit_op)
+            bank_states.exit_delivered(op.warp, cycle);
 
           // exit behind the credit of its warp's last result
           if (op.exit_op && exit_freed_index.exists(op.id)) begin
@@ -481,7 +518,7 @@ module orf_tb;
 
       // next result
       result = null;
-      if (sender_rst_n)
+      if (sender_rst_n && !sender_withhold)
         result = sender.pick(cycle, random);
       res_current = result;
       if (result != null) begin
@@ -534,6 +571,100 @@ module orf_tb;
   end
 
   // --------------------------------------------------------------------------
+  // Bank macros against the bank states
+  // --------------------------------------------------------------------------
+
+  localparam int MACROS = orf_macro_watch_pkg::MACROS;
+
+  int unsigned seen_edges [MACROS];
+  int unsigned seen_reads [MACROS];
+  int unsigned seen_writes [MACROS];
+  int unsigned seen_collisions [MACROS];
+  int          run_edges [MACROS];
+  longint      last_edge [MACROS];
+  longint      watch_from   = -1;
+  bit          watch_placed = 1'b0;
+  longint      macro_starts = 0;
+  longint      quiet_checks = 0;
+
+  function automatic string macro_name(input int m);
+    return $sformatf("slice %0d bank %0d %s macro", m / (2 * BANKS), (m / 2) % BANKS, m % 2 == 1 ? "hi" : "lo");
+  endfunction
+
+  // Each macro must be found once. From the first reset on, a bank that
+  // the model has asleep sees no clock edge and no enable, at most two
+  // physical banks start in a cycle, the first access comes at the fourth
+  // edge of a started clock in slices 0 and 1 and the third in slices 2
+  // and 3, and no row is read and written at one edge.
+  always @(negedge clk) begin : macro_watch
+    int  edges;
+    int  accesses;
+    int  bank;
+    int  slice;
+    int  started;
+    bit  physical [SLICES][BANKS];
+
+    if (!watch_placed) begin
+      watch_placed = 1'b1;
+      for (int m = 0; m < MACROS; m++)
+        if (orf_macro_watch_pkg::instances[m] != 1)
+          error($sformatf("%s found %0d times among the macro models", macro_name(m), orf_macro_watch_pkg::instances[m]));
+      if (orf_macro_watch_pkg::unplaced != 0)
+        error($sformatf("%0d macro models with no slice and bank in their instance names", orf_macro_watch_pkg::unplaced));
+    end
+    if (watch_from < 0 && bank_states.known)
+      watch_from = cycle + 6;
+
+    foreach (physical[k, b])
+      physical[k][b] = 1'b0;
+    for (int m = 0; m < MACROS; m++) begin
+      slice    = m / (2 * BANKS);
+      bank     = (m / 2) % BANKS;
+      edges    = int'(orf_macro_watch_pkg::clock_edges[m] - seen_edges[m]);
+      accesses = int'(orf_macro_watch_pkg::read_edges[m] - seen_reads[m])
+               + int'(orf_macro_watch_pkg::write_edges[m] - seen_writes[m]);
+      if (watch_from >= 0 && cycle >= watch_from) begin
+        if (edges > 1)
+          error($sformatf("%s saw %0d clock edges in one clk cycle", macro_name(m), edges));
+        if (edges > 0 && run_edges[m] == 0) begin
+          physical[slice][bank] = 1'b1;
+          macro_starts++;
+        end
+        if (edges > 0 && bank_states.macro_quiet(bank, cycle))
+          error($sformatf("%s clocked at edge %0d with bank %0d asleep", macro_name(m), cycle, bank));
+        if (accesses > 0 && run_edges[m] + edges < (slice < SLICES / 2 ? 4 : 3))
+          error($sformatf("%s accessed at edge %0d, the %0d. edge of its clock since it started",
+                          macro_name(m), cycle, run_edges[m] + edges));
+        if (orf_macro_watch_pkg::collisions[m] != seen_collisions[m])
+          error($sformatf("%s read and written at one row at edge %0d", macro_name(m), cycle));
+        if ((orf_macro_watch_pkg::read_pin[m] || orf_macro_watch_pkg::write_pin[m])
+            && bank_states.macro_quiet(bank, cycle + 1))
+          error($sformatf("%s enabled (read %b, write %b) before edge %0d with bank %0d asleep", macro_name(m),
+                          orf_macro_watch_pkg::read_pin[m], orf_macro_watch_pkg::write_pin[m], cycle + 1, bank));
+        if (bank_states.macro_quiet(bank, cycle))
+          quiet_checks++;
+      end
+      if (edges > 0) begin
+        last_edge[m] = cycle;
+        if (run_edges[m] < 1000)
+          run_edges[m] += edges;
+      end
+      else begin
+        run_edges[m] = 0;
+      end
+      seen_edges[m]      = orf_macro_watch_pkg::clock_edges[m];
+      seen_reads[m]      = orf_macro_watch_pkg::read_edges[m];
+      seen_writes[m]     = orf_macro_watch_pkg::write_edges[m];
+      seen_collisions[m] = orf_macro_watch_pkg::collisions[m];
+    end
+    started = 0;
+    foreach (physical[k, b])
+      started += physical[k][b];
+    if (started > 2)
+      error($sformatf("%0d physical banks started at edge %0d, at most 2 may", started, cycle));
+  end
+
+  // --------------------------------------------------------------------------
   // Register port monitor
   // --------------------------------------------------------------------------
 
@@ -574,8 +705,8 @@ module orf_tb;
   // A register port reset abandons the access and drops rp_req. With
   // immediate set, the request rises at once rather than at the next falling
   // reg_clk edge.
-  task automatic rp_access(input bit write, input logic [7:0] word_address, input logic [31:0] wdata,
-                           input bit immediate, output logic [31:0] rdata, output bit done);
+  task automatic rp_serve(input bit write, input logic [7:0] word_address, input logic [31:0] wdata,
+                          input bit immediate, output logic [31:0] rdata, output bit done);
     int waited;
     done  = 1'b0;
     rdata = '0;
@@ -588,6 +719,8 @@ module orf_tb;
     rp_wdata = wdata;
     rp_req   = 1'b1;
     access_start = cycle;
+    if (write && word_address == RP_CTRL)
+      bank_states.ctrl_begin(wdata, cycle);
 
     waited = 0;
     forever begin
@@ -608,6 +741,8 @@ module orf_tb;
     rdata = rp_rdata;
     done  = 1'b1;
     access_end = cycle;
+    if (write && word_address == RP_CTRL)
+      bank_states.ctrl_end(cycle);
 
     @(negedge reg_clk);
     rp_req = 1'b0;
@@ -623,6 +758,38 @@ module orf_tb;
       end
     end
   endtask
+
+  // Accesses are served by one process, so that the sequence above is
+  // compiled once instead of at every call of the tasks below.
+  bit          request_pending;
+  bit          request_write;
+  bit          request_immediate;
+  bit          request_done;
+  logic [7:0]  request_address;
+  logic [31:0] request_wdata;
+  logic [31:0] request_rdata;
+
+  task automatic rp_access(input bit write, input logic [7:0] word_address, input logic [31:0] wdata,
+                           input bit immediate, output logic [31:0] rdata, output bit done);
+    if (request_pending)
+      error("register port access while another is in progress");
+    request_write     = write;
+    request_address   = word_address;
+    request_wdata     = wdata;
+    request_immediate = immediate;
+    request_pending   = 1'b1;
+    wait (!request_pending);
+    rdata = request_rdata;
+    done  = request_done;
+  endtask
+
+  initial begin : register_port_server
+    forever begin
+      wait (request_pending);
+      rp_serve(request_write, request_address, request_wdata, request_immediate, request_rdata, request_done);
+      request_pending = 1'b0;
+    end
+  end
 
   task automatic read_register(input logic [7:0] word_address, output logic [31:0] data);
     bit done;
@@ -654,6 +821,14 @@ module orf_tb;
       error(regmodel.message);
     awake        = data[5:0];
     intake_empty = data[8];
+    if (!bank_states.check_status(awake, access_start + 1, access_end))
+      error(bank_states.message);
+  endtask
+
+  task automatic read_wakes(output logic [31:0] data);
+    read_register(RP_WAKES, data);
+    if (!bank_states.check_wakes(data, access_start + 1, access_end))
+      error(bank_states.message);
   endtask
 
   // --------------------------------------------------------------------------
@@ -818,8 +993,13 @@ module orf_tb;
   endtask
 
   task automatic finish_run();
+    logic [5:0]  awake;
+    bit          intake_empty;
+    logic [31:0] wakes;
     drain(4000);
     cycles(40);
+    read_status(awake, intake_empty);
+    read_wakes(wakes);
     if (sender.credits != RESULT_DEPTH)
       error($sformatf("sender holds %0d credits with the block idle, expected %0d", sender.credits, RESULT_DEPTH));
     if (board.waiting.size() != 0)
@@ -827,6 +1007,8 @@ module orf_tb;
     note($sformatf("accepted %0d, delivered %0d, results %0d, hints %0d (largest delay %0d, slack %0d), passes %0d, late-result lanes %0d, same-edge reads %0d, longest latency %0d",
                    board.accepted, board.delivered, results_accepted, board.hints, board.hint_delay_max, board.wake_slack_max,
                    board.passes, board.later_matches, same_edge_reads, latency_max));
+    note($sformatf("bank states: %0d STATUS bits and %0d exact WAKES reads judged, %0d macro cycles held quiet, %0d macro clock starts",
+                   bank_states.status_judged, bank_states.wakes_judged, quiet_checks, macro_starts));
     $display("FIGURE cycles %0d", cycle);
     if (errors == 0)
       $display("BENCH PASS");
@@ -1076,7 +1258,7 @@ module orf_tb;
     wait_asleep(800);
     note("all banks asleep, live registers in every bank");
     read_register(RP_REPLAYS, replays_before);
-    read_register(RP_WAKES, wakes_before);
+    read_wakes(wakes_before);
     hints_before = board.hints;
 
     latency_limit       = 200;
@@ -1086,7 +1268,7 @@ module orf_tb;
       error("burst on sleeping banks gave no replay hint");
     cycles(8);
     read_register(RP_REPLAYS, replays_after);
-    read_register(RP_WAKES, wakes_after);
+    read_wakes(wakes_after);
     if (longint'(replays_after - replays_before) < board.hints - hints_before)
       error($sformatf("REPLAYS rose by %0d, fewer than the %0d hints", replays_after - replays_before, board.hints - hints_before));
     if (wakes_after == wakes_before)
@@ -1108,6 +1290,143 @@ module orf_tb;
     if (board.hints == hints_before)
       error("second burst on sleeping banks gave no replay hint");
     latency_limit = 0;
+
+    wait_asleep(200);
+    check_idle_saturation();
+    scan_pulses();
+    read_wakes(wakes_after);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Idle count held at its top value
+  // --------------------------------------------------------------------------
+
+  // With sleep disabled, every bank holds a live register of warp 0 and
+  // idles until its count has stood at 255 for a few cycles. Enabling
+  // sleep with an idle limit of 252 to 255 must then sleep every bank at
+  // one edge in all four slices. The wake op is placed 0 to 4 clk cycles
+  // after a reg_clk edge, so the CTRL write meets each count phase of the
+  // last five cycles.
+  task automatic check_idle_saturation();
+    longint stop_edge;
+    longint requested;
+    int     first;
+
+    write_register(RP_CTRL, 32'h0000_FF00);
+    for (int b = 0; b < BANKS; b++)
+      send_result(0, b, '1);
+    wait_delivered(300);
+    for (int limit = 252; limit <= 255; limit++) begin
+      for (int offset = 0; offset < 5; offset++) begin
+        @(negedge reg_clk);
+        repeat (offset) @(negedge clk);
+        send_op(0, 0, 1, 2);
+        send_op(0, 3, 4, 5);
+        wait_delivered(100);
+        repeat (36) @(negedge reg_clk);
+        requested = cycle;
+        write_register(RP_CTRL, 32'(limit) << 8 | 32'h1);
+        cycles(20);
+        first = -1;
+        for (int m = 0; m < MACROS; m++) begin
+          if (last_edge[m] < requested)
+            error($sformatf("idle limit %0d: %s had stopped before sleep was enabled", limit, macro_name(m)));
+          else if (first < 0)
+            first = m;
+          else if (last_edge[m] != last_edge[first])
+            error($sformatf("idle limit %0d, wake %0d cycles after reg_clk: %s stopped at edge %0d, %s at edge %0d",
+                            limit, offset, macro_name(m), last_edge[m], macro_name(first), last_edge[first]));
+        end
+        stop_edge = first >= 0 ? last_edge[first] : 0;
+        expect_awake('0, $sformatf("idle limit %0d, saturated counts", limit));
+        write_register(RP_CTRL, 32'h0000_FF00);
+      end
+    end
+    note($sformatf("saturated idle counts: every bank slept at one edge at idle limits 252 to 255, last at edge %0d", stop_edge));
+    write_register(RP_CTRL, 32'h0000_FF01);
+    send_exit(0);
+    wait_delivered(100);
+    wait_asleep(100);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // scan_en pulses with the clocks held
+  // --------------------------------------------------------------------------
+
+  // Waits for a clk low phase in which every macro of the bank has its
+  // read or write enable high, holds both clocks low, and raises scan_en.
+  // Every macro enable must fall while scan_en is high, and return after.
+  task automatic wait_macro_enables(input int bank, input bit write, input int limit);
+    int  waited;
+    bit  all_on;
+    waited = 0;
+    forever begin
+      @(negedge clk);
+      all_on = 1'b1;
+      for (int m = 0; m < MACROS; m++)
+        if ((m / 2) % BANKS == bank)
+          all_on &= write ? orf_macro_watch_pkg::write_pin[m] : orf_macro_watch_pkg::read_pin[m];
+      if (all_on)
+        return;
+      waited++;
+      if (waited > limit) begin
+        error($sformatf("no cycle with every bank %0d macro %s enabled within %0d cycles", bank, write ? "write" : "read", limit));
+        return;
+      end
+    end
+  endtask
+
+  task automatic scan_pulse(input int bank, input bit write);
+    bit          read_before [MACROS];
+    bit          write_before [MACROS];
+    int unsigned edges_before [MACROS];
+    int          enabled;
+
+    clock_hold = 1'b1;
+    #(REG_PERIOD_NS / 2.0 + 0.1);
+    for (int m = 0; m < MACROS; m++) begin
+      read_before[m]  = orf_macro_watch_pkg::read_pin[m];
+      write_before[m] = orf_macro_watch_pkg::write_pin[m];
+      edges_before[m] = orf_macro_watch_pkg::clock_edges[m];
+    end
+    scan_en = 1'b1;
+    #1;
+    enabled = 0;
+    for (int m = 0; m < MACROS; m++)
+      if (orf_macro_watch_pkg::read_pin[m] || orf_macro_watch_pkg::write_pin[m]) begin
+        if (enabled == 0)
+          error($sformatf("%s enabled (read %b, write %b) with scan_en high", macro_name(m),
+                          orf_macro_watch_pkg::read_pin[m], orf_macro_watch_pkg::write_pin[m]));
+        enabled++;
+      end
+    #1;
+    scan_en = 1'b0;
+    #1;
+    for (int m = 0; m < MACROS; m++) begin
+      if (orf_macro_watch_pkg::clock_edges[m] != edges_before[m])
+        error($sformatf("%s clocked while scan_en was high", macro_name(m)));
+      if (orf_macro_watch_pkg::read_pin[m] != read_before[m] || orf_macro_watch_pkg::write_pin[m] != write_before[m])
+        error($sformatf("%s enables did not return after scan_en fell", macro_name(m)));
+    end
+    clock_hold = 1'b0;
+    if (enabled > 0)
+      note($sformatf("scan_en high at a bank %0d %s: %0d macros stayed enabled", bank, write ? "write-back" : "read", enabled));
+  endtask
+
+  // Each bank once at a write-back and once at a read. Warp 7 registers
+  // take the write-backs, and warp 8 registers, unwritten since the reset,
+  // surely read their banks.
+  task automatic scan_pulses();
+    for (int b = 0; b < BANKS; b++) begin
+      send_result(7, number_in_bank(7, b), '1);
+      wait_macro_enables(b, 1'b1, 200);
+      scan_pulse(b, 1'b1);
+      wait_delivered(200);
+      send_op(8, number_in_bank(8, b), -1, -1);
+      wait_macro_enables(b, 1'b0, 200);
+      scan_pulse(b, 1'b0);
+      wait_delivered(200);
+    end
   endtask
 
   // --------------------------------------------------------------------------
@@ -1354,7 +1673,7 @@ module orf_tb;
   // Register port reset alone, core traffic running
   // --------------------------------------------------------------------------
 
-  task automatic test_reg_reset();
+  task automatic reg_reset_alone();
     logic [31:0] old_value;
     logic [31:0] new_value;
     logic [31:0] data;
@@ -1362,8 +1681,8 @@ module orf_tb;
     bit          done;
     bit          finished;
 
-    start_up();
     warm_up(0, 6);
+    scheduler.results_on      = 1'b1;
     scheduler.warp_mask       = 24'h00003F;
     scheduler.partial_percent = 20;
     scheduler.enabled         = 1'b1;
@@ -1538,7 +1857,7 @@ module orf_tb;
     read_register(RP_REPLAYS, data);
     if (longint'(data) < hints_since_reset)
       error($sformatf("REPLAYS reads %0d, fewer than the %0d hints seen", data, hints_since_reset));
-    read_register(RP_WAKES, data);
+    read_wakes(data);
     if (data == '0)
       error("WAKES reads 0 after operations on banks asleep since reset");
 
@@ -1581,6 +1900,8 @@ module orf_tb;
     write_register(RP_CTRL, 32'h0000_0401);
     wait_asleep(200);
     check_counters();
+
+    reg_reset_alone();
   endtask
 
   // --------------------------------------------------------------------------
@@ -1812,7 +2133,7 @@ module orf_tb;
     read_register(RP_REPLAYS, data);
     if (longint'(data) < board.hints)
       error($sformatf("REPLAYS reads %0d, fewer than the %0d hints seen", data, board.hints));
-    read_register(RP_WAKES, data);
+    read_wakes(data);
     if (data == '0)
       error("WAKES reads 0 after wakes from sleep");
     check_counters();
@@ -2077,6 +2398,306 @@ module orf_tb;
 
 
   // --------------------------------------------------------------------------
+  // Directed cases of the protocol models
+  // --------------------------------------------------------------------------
+
+  localparam int CASE_COUNT = 20;
+  localparam string CASE_NAMES [CASE_COUNT] = '{
+    "arrival_order", "replay_bank_sleep", "partial_read_writeback", "credit_in_reset",
+    "merge_during_writeback", "exit_behind_result", "read_behind_result", "partial_lanes",
+    "intake_double_dispatch", "wake_staging", "wake_four_cycles", "operand_landing",
+    "intake_depth", "message_replay_sleep", "message_writeback_mask", "message_lane_mask",
+    "message_exit", "message_collector_reuse", "message_dirty_read", "message_credit"};
+
+  // The block returns its first credit 20 edges after the reset pin rises,
+  // against two cycles in the pipeline model, so a pipeline case's cycle 0
+  // is placed 16 edges after the rise and its sender leaves reset before
+  // that credit. The model's idle limit of one cycle is written across the
+  // core reset, which performs the write once the reset ends.
+  localparam int CASE_START = 16;
+  localparam logic [31:0] CASE_CTRL = 32'h0000_0101;
+
+  int          case_results [$];
+  int          case_wake_mark;
+  bit          fill_due;
+  logic [31:0] case_wakes_before;
+
+  function automatic bit case_exit_waiting(input int warp);
+    if (op_current != null && op_current.exit_op && op_current.warp == warp)
+      return 1'b1;
+    foreach (scheduler.directed[k])
+      if (scheduler.directed[k].exit_op && scheduler.directed[k].warp == warp)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  task automatic case_event(input orf_case c, input int i);
+    orf_result result;
+    case (c.kind[i])
+      CASE_SENDER_RELEASE: begin
+        sender_release  = 1'b1;
+        sender_withhold = 1'b0;
+      end
+      CASE_OP: scheduler.directed.push_back(scheduler.direct_op(c.warp[i], c.source0[i], c.source1[i],
+                                                                c.source2[i], c.exit_op[i]));
+      CASE_RESULT: begin
+        // a result after an exit of its warp belongs to the slot's next
+        // warp, so the exit must be taken first
+        while (case_exit_waiting(c.warp[i]))
+          @(negedge clk);
+        result = scheduler.direct_result(c.warp[i], c.number[i], c.lanes[i]);
+        for (int lane = 0; lane < LANES; lane++)
+          result.data[32*lane +: 32] = 32'(c.value[i]);
+        sender.directed.push_back(result);
+        case_results.push_back(address(c.warp[i], c.number[i]));
+      end
+      CASE_READY_LOW: begin
+        ready_forced_low = 1'b1;
+        @(negedge clk);
+        ready_forced_low = 1'b0;
+      end
+      CASE_DRAIN_ALL: begin
+        sender_release  = 1'b1;
+        sender_withhold = 1'b0;
+        wait_delivered(500);
+      end
+      default: ;
+    endcase
+  endtask
+
+  // From the core reset, as the case is written
+  task automatic replay_pipeline(input orf_case c);
+    logic [31:0] unused;
+    bit          done;
+    bit          finished;
+
+    sender_release = 1'b0;
+    finished       = 1'b0;
+    fork
+      begin
+        rp_access(1'b1, RP_CTRL, CASE_CTRL, 1'b0, unused, done);
+        finished = 1'b1;
+      end
+    join_none
+    wait_rp_req();
+    cycles(2);
+    ack_forbidden = 1'b1;
+    core_reset(40);
+    bank_states.ctrl_begin(CASE_CTRL, cycle);
+    credits_lost = 0;
+    wait_core_open();
+    ack_forbidden = 1'b0;
+
+    foreach (c.kind[i]) begin
+      while (core_since < CASE_START + c.at[i])
+        @(negedge clk);
+      case_event(c, i);
+    end
+    sender_release = 1'b1;
+    while (!finished)
+      @(negedge clk);
+    if (!done)
+      error($sformatf("case %s: CTRL write across the core reset did not complete", c.name));
+    regmodel.write(RP_CTRL, CASE_CTRL);
+    if (credits_lost != 0)
+      error($sformatf("case %s: %0d credits came while the sender was in reset", c.name, credits_lost));
+    if (first_credit_since < CREDIT_DELAY)
+      error($sformatf("case %s: first credit %0d edges after the reset, before CREDIT_DELAY", c.name, first_credit_since));
+  endtask
+
+  // A quiet block whose registers named by the case hold known values
+  // outside the cache, with every bank asleep. The sender keeps its credits
+  // but sends nothing until the case releases it.
+  task automatic replay_defined(input orf_case c, input bit behind_cache);
+    int     named [$];
+    longint start;
+    write_register(RP_CTRL, CASE_CTRL);
+    foreach (c.kind[i]) begin
+      if (c.kind[i] == CASE_RESULT)
+        named.push_back(address(c.warp[i], c.number[i]));
+      if (c.kind[i] == CASE_OP) begin
+        if (c.source0[i] >= 0)
+          named.push_back(address(c.warp[i], c.source0[i]));
+        if (c.source1[i] >= 0)
+          named.push_back(address(c.warp[i], c.source1[i]));
+        if (c.source2[i] >= 0)
+          named.push_back(address(c.warp[i], c.source2[i]));
+      end
+    end
+    named = named.unique();
+    foreach (named[k])
+      send_result(named[k] / REGS, named[k] % REGS, '1);
+    for (int k = 0; k < CACHE_ENTRIES + 2; k++)
+      send_result(22, k, '1);
+    wait_delivered(300);
+    wait_asleep(300);
+    read_wakes(case_wakes_before);
+    case_wake_mark = bank_states.wake_edge.size();
+    fill_due = behind_cache;
+    if (fill_due && !c.kind.find_first_index(k) with (k == CASE_RESULT).size()) begin
+      fill_cache_dirty();
+      fill_due = 1'b0;
+    end
+    foreach (c.kind[i])
+      if (c.kind[i] == CASE_SENDER_HOLD)
+        sender_withhold = 1'b1;
+    start = cycle;
+    foreach (c.kind[i]) begin
+      while (cycle < start + c.at[i])
+        @(negedge clk);
+      if (fill_due && c.kind[i] == CASE_RESULT) begin
+        fill_cache_dirty();
+        fill_due = 1'b0;
+      end
+      case_event(c, i);
+    end
+    sender_withhold = 1'b0;
+  endtask
+
+  // Operations two cycles ahead queue the wakes of banks 0 to 4, so that
+  // bank 5 starts last while eight results fill the cache with its dirty
+  // entries. Results that follow within about ten cycles wait in the result
+  // buffer, so the fill goes just before the case's first result.
+  task automatic fill_cache_dirty();
+    int bank_five [$];
+    for (int a = 20 * REGS; a < 22 * REGS; a++)
+      if (a % BANKS == BANKS - 1)
+        bank_five.push_back(a);
+    send_op(19, number_in_bank(19, 0), number_in_bank(19, 1), number_in_bank(19, 2));
+    send_op(19, number_in_bank(19, 3), number_in_bank(19, 4), -1);
+    cycles(2);
+    for (int k = 0; k < CACHE_ENTRIES; k++)
+      send_result(bank_five[k] / REGS, bank_five[k] % REGS, '1);
+    while (sender.directed.size() != 0)
+      @(negedge clk);
+  endtask
+
+  // The message model has no clock and no reset. Its registers, warp 0
+  // r0 and r1, get known values and leave the cache, every bank sleeps,
+  // and the arrivals follow one per cycle in step order.
+  task automatic replay_message(input orf_case c, input bit behind_cache);
+    longint start;
+    write_register(RP_CTRL, CASE_CTRL);
+    send_result(0, 0, '1);
+    send_result(0, 1, '1);
+    for (int k = 0; k < CACHE_ENTRIES + 2; k++)
+      send_result(22, k, '1);
+    wait_delivered(300);
+    wait_asleep(300);
+    read_wakes(case_wakes_before);
+    case_wake_mark = bank_states.wake_edge.size();
+    fill_due = behind_cache;
+    if (fill_due && !c.kind.find_first_index(k) with (k == CASE_RESULT).size()) begin
+      fill_cache_dirty();
+      fill_due = 1'b0;
+    end
+    start = cycle;
+    foreach (c.kind[i]) begin
+      while (cycle < start + c.at[i])
+        @(negedge clk);
+      if (fill_due && c.kind[i] == CASE_RESULT) begin
+        fill_cache_dirty();
+        fill_due = 1'b0;
+      end
+      case_event(c, i);
+    end
+  endtask
+
+  // After the case, the wake count is judged, and every register the case
+  // wrote is read back from the cache where it still is and from its bank
+  // once the cache has been refilled.
+  task automatic replay_pass(input orf_case c, input int pass);
+    longint      passes_before;
+    longint      delivered_before;
+    int          hints_before;
+    logic [31:0] wakes;
+    int          written [$];
+    string       start;
+    int          sure;
+    int          possible;
+
+    case_results.delete();
+    passes_before    = board.passes;
+    delivered_before = board.delivered;
+    hints_before     = hint_warps.size();
+    if (pass == 2)
+      start = "behind a cache of dirty entries";
+    else if (c.message_model)
+      start = "from a quiet block";
+    else if (pass == 0)
+      start = "from the core reset";
+    else
+      start = "from known registers";
+
+    // one call site each, so that every replay is compiled once
+    if (c.message_model)
+      replay_message(c, pass == 2);
+    else if (pass == 0)
+      replay_pipeline(c);
+    else
+      replay_defined(c, pass == 2);
+    wait_delivered(500);
+    wait_asleep(300);
+    read_wakes(wakes);
+    if (c.message_model || pass != 0) begin
+      wakes = wakes - case_wakes_before;
+      bank_states.wakes_since(case_wake_mark, sure, possible);
+      if (wakes < sure || wakes > sure + possible)
+        error($sformatf("case %s: WAKES rose by %0d, the model counts %0d to %0d bank wakes",
+                        c.name, wakes, sure, sure + possible));
+    end
+    else begin
+      sure     = bank_states.wakes_low;
+      possible = bank_states.wakes_high - bank_states.wakes_low;
+    end
+
+    if (c.name == "arrival_order" && board.passes == passes_before)
+      error("case arrival_order: no operation passed the replayed one");
+
+    written = case_results.unique();
+    foreach (written[i])
+      send_op(written[i] / REGS, written[i] % REGS, -1, -1);
+    wait_delivered(300);
+    for (int k = 0; k < CACHE_ENTRIES + 2; k++)
+      send_result(23, k, '1);
+    wait_delivered(300);
+    foreach (written[i])
+      send_op(written[i] / REGS, written[i] % REGS, -1, -1);
+    wait_delivered(300);
+    note($sformatf("case %s %s: %0d operand sets, %0d hints, %0d registers read back, %0d wakes against %0d to %0d",
+                   c.name, start, board.delivered - delivered_before, hint_warps.size() - hints_before,
+                   written.size(), wakes, sure, sure + possible));
+  endtask
+
+  task automatic replay_case(input string name);
+    orf_case c;
+    c = new();
+    if (!c.read({"tests/cases/", name, ".txt"}, name)) begin
+      error(c.problem);
+      return;
+    end
+    note($sformatf("case %s, %s, model failure: %s", name, c.variant, c.failure));
+    // one call site, so that the pass is compiled once
+    for (int pass = 0; pass < 3; pass++)
+      if (pass != 1 || !c.message_model)
+        replay_pass(c, pass);
+  endtask
+
+  task automatic test_cases();
+    string only;
+    only = "";
+    void'($value$plusargs("case=%s", only));
+    start_up();
+    latency_limit          = 200;
+    board.wake_slack_limit = 12;
+    foreach (CASE_NAMES[k])
+      if (only == "" || only == CASE_NAMES[k])
+        replay_case(CASE_NAMES[k]);
+    latency_limit          = 0;
+    board.wake_slack_limit = 0;
+  endtask
+
+  // --------------------------------------------------------------------------
   // Run selection and watchdog
   // --------------------------------------------------------------------------
 
@@ -2097,12 +2718,12 @@ module orf_tb;
       "partial":     test_partial();
       "exit":        test_exit();
       "core_reset":  test_core_reset();
-      "reg_reset":   test_reg_reset();
       "full_rate":   test_full_rate();
       "regport":     test_regport();
       "wake_replay": test_wake_replay();
       "credit":      test_credit();
       "wb_hazard":   test_wb_hazard();
+      "cases":       test_cases();
       default: begin
         $display("BENCH FAIL: unknown run %s", test_name);
         $finish;
