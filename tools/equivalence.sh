@@ -12,6 +12,8 @@ libs=$4
 
 threads=${EQUIV_THREADS:-8}
 budget=${EQUIV_BUDGET_S:-1800}
+boxes=${EQUIV_BOXES:-}
+clocks=${EQUIV_CLOCKS:-clk}
 
 # eqcheck refuses a path through a symbolic link and inputs in its working
 # folder, so it runs in the real folder with its inputs one folder below.
@@ -24,6 +26,9 @@ lib_flags=""
 for lib in $libs; do
     lib_flags="$lib_flags --lib $lib"
 done
+for box in $boxes; do
+    lib_flags="$lib_flags --blackbox $box"
+done
 # shellcheck disable=SC2086
 gatesyn ref --top "$level" $lib_flags --remove-port scan_out \
     --findings "$work/out/ref.findings" -o "$work/in/ref.v" $rtl \
@@ -32,6 +37,11 @@ gatesyn ref --top "$level" $lib_flags --remove-port scan_out \
 # The layout's netlist, written with the scan outputs taken off
 cp "$build/5_place.func.v" "$work/in/net.v"
 cp -r "$build/synth/stages" "$work/in/stages"
+
+clock_list=""
+for clock in $clocks; do
+    clock_list="$clock_list${clock_list:+, }'$clock'"
+done
 
 lib_list=""
 for lib in $libs; do
@@ -48,7 +58,7 @@ liberty_files: [$lib_list]
 mode: replace
 golden_x: free
 coarse_cells: true
-clock: ['clk']
+clock: [$clock_list]
 control_rule: off
 constants: {scan_en: 0}
 hints: ['in/stages']

@@ -45,10 +45,24 @@ EQUIV          := EQUIV_THREADS=$(TOOL_THREADS) EQUIV_BUDGET_S=$(EQUIV_BUDGET_S)
 
 # The placed netlist of a level against its RTL, and the CI's level
 equivalence-%: $(or $(BUILD),build)/%/5_place.odb
-	@$(EQUIV) $* $(or $(BUILD),build)/$* "$(RTL_$*)" "$(KIT_LIBS) $(KIT_MACRO_LIBS)"
+	@$(EQUIV_ENV) $(EQUIV) $* $(or $(BUILD),build)/$* "$(RTL_$*)" "$(KIT_LIBS) $(KIT_MACRO_LIBS)"
 
 .PHONY: ci-equivalence
 ci-equivalence: equivalence-orf_slice
+
+# The final revision's placed netlists against the patched sources
+.PHONY: equivalence-final
+equivalence-final: $(addprefix equivalence-final-,orf_slice orf_sched orf)
+
+# The top holds the partitions as boxes and both clocks
+# The top holds the partitions as boxes, read from their sources, and both
+# clocks
+equivalence-orf equivalence-final-orf: EQUIV_ENV := EQUIV_BOXES="orf_slice orf_sched" EQUIV_CLOCKS="clk reg_clk"
+equivalence-orf: RTL_orf := $(RTL_FILES)
+equivalence-final-orf: FINAL_LISTS := orf orf_slice orf_sched
+
+equivalence-final-%: $(or $(BUILD),build)/final/%/5_place.odb
+	@$(EQUIV_ENV) $(EQUIV) $* $(or $(BUILD),build)/final/$* "$$(cat $(foreach list,$(or $(FINAL_LISTS),$*),$(or $(BUILD),build)/final/src/$(list).files) | awk '!seen[$$0]++')" "$(KIT_LIBS) $(KIT_MACRO_LIBS)"
 
 # ----------------------------------------------------------------------------
 # Version check
