@@ -43,8 +43,10 @@ PNR_HOOKS      := tools/hooks
 EQUIV_BUDGET_S := 1800
 EQUIV          := EQUIV_THREADS=$(TOOL_THREADS) EQUIV_BUDGET_S=$(EQUIV_BUDGET_S) sh tools/equivalence.sh
 
-# The placed netlist of a level against its RTL, and the CI's level
-equivalence-%: $(or $(BUILD),build)/%/5_place.odb
+# The placed netlist of a level against its RTL, and the CI's level. The
+# layout is read, never rebuilt here, since the top's placement needs the
+# routed partitions' views: a missing netlist fails the check.
+equivalence-%:
 	@$(EQUIV_ENV) $(EQUIV) $* $(or $(BUILD),build)/$* "$(RTL_$*)" "$(KIT_LIBS) $(KIT_MACRO_LIBS)"
 
 .PHONY: ci-equivalence
@@ -61,7 +63,7 @@ equivalence-orf equivalence-final-orf: EQUIV_ENV := EQUIV_BOXES="orf_slice orf_s
 equivalence-orf: RTL_orf := $(RTL_FILES)
 equivalence-final-orf: FINAL_LISTS := orf orf_slice orf_sched
 
-equivalence-final-%: $(or $(BUILD),build)/final/%/5_place.odb
+equivalence-final-%:
 	@$(EQUIV_ENV) $(EQUIV) $* $(or $(BUILD),build)/final/$* "$$(cat $(foreach list,$(or $(FINAL_LISTS),$*),$(or $(BUILD),build)/final/src/$(list).files) | awk '!seen[$$0]++')" "$(KIT_LIBS) $(KIT_MACRO_LIBS)"
 
 # ----------------------------------------------------------------------------
