@@ -351,6 +351,38 @@ runs are named by their plusarg.
        macros of slices 2 and 3 get three edges by design (Operand Register
        File Specification, section 5.4). The check is split as F8 states.
      - the assertions of F8
+   * - T1
+     - The reference model had no bank states, so no run compared STATUS or
+       WAKES and nothing watched the macros. A bank clock enable stuck high
+       clocked every sleeping macro, and an idle counter stuck one bit low
+       once saturated slept banks late at idle limits of 252 to 255, yet both
+       mutants survived as differing only in power.
+     - Moderate
+     - The reference model follows each bank index's awake state and the wake
+       count, STATUS and WAKES are compared, sleep_burst sleeps every bank at
+       one edge at idle limits 252 to 255, and a watch fails any macro clock
+       edge or enable of a bank that the model has asleep, at the top and in
+       a slice.
+     - sleep_burst and cases, which fail on the four sleep faults of make
+       case-faults (run 016)
+   * - T2
+     - No run replayed the directed cases of tests/cases. Once replayed, two
+       still passed on their faults. In exit_behind_result the result listed
+       in the cycle of its warp's exit went out after the exit, as a result
+       of the slot's next warp, and even at the exit's edge the exit's own
+       read of that result would hold it as long as the exit rule. In
+       message_collector_reuse every read was granted in its allocation
+       cycle, so a collector freed at its last grant was never taken again
+       too early.
+     - Moderate
+     - The cases run replays the 20 base cases from the core reset or a quiet
+       block and again behind a cache of dirty entries. A result listed in
+       its warp's exit cycle goes out at the exit's edge, an exit behind the
+       dirty cache has no sources, and each register that a case wrote is read
+       twice in a row, first on two sources. Each case's fault is a
+       patch in tests/faults, and make case-faults requires the case to fail
+       on it and pass on the RTL.
+     - cases, and make case-faults (run 016)
 
 The models' counterexamples became directed cases in tests/cases. The testbench
 does not yet replay them, so the table gives the bench run that covers the rule

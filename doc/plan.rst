@@ -1306,6 +1306,12 @@ The top-level testbench is written from this specification and the Operand
 Register File Interface, apart from the RTL. Each run below is selected by the
 plusarg ``+test=NAME``. Every run checks each operand set against a reference
 model, and delivery exactly once in allocation order and in each warp's order.
+The reference model also follows the awake state of each bank index and the
+wake count, so STATUS and WAKES are compared wherever the ports determine them.
+A watch on the macro models fails any clock edge or enable of a bank that the
+model has asleep, more than two physical bank starts in a cycle, and an access
+before the fourth edge of a started clock (the third in slices 2 and 3). It
+finds the macros by their instance names, which the slice netlists keep.
 
 ===========  =====================================================================
 Run          Content
@@ -1314,49 +1320,129 @@ workload     all 24 warps resident, three uniform sources, results 8 to 24 cycle
              after the operands, opd_ready high, prints FIGURE ops_per_cycle and
              FIGURE collectors
 stalls       random opd_ready stalls, every operand set delivered once and in order
-sleep_burst  a burst that finds every bank asleep
+sleep_burst  bursts that find every bank asleep, live registers against idle
+             limits of 8, 96 and 255, every bank sleeping at one edge at idle
+             limits 252 to 255 once its count has saturated, and scan_en pulses
+             at macro accesses
 partial      random partial lane masks against the reference model
-exit         exits right after a warp's last result, and slot reuse
+exit         exits at or right after the edge of a warp's last result, and slot
+             reuse
 core_reset   rst_n alone in mid-traffic, and an access in the first cycle after it
-reg_reset    reg_rst_n alone in mid-traffic, and an access in the first cycle after it
 full_rate    one operation per cycle, no operation delivered twice
-regport      every register, and unmapped addresses
+regport      every register and unmapped addresses, then reg_rst_n alone in
+             mid-traffic and an access in the first cycle after it
 wake_replay  replayed operations whose banks were woken for them
 credit       initial credits after reset, with the sender counting from zero
 wb_hazard    reads of partial dirty entries meeting their write-back
+cases        the 20 base cases of section 15.2, replayed
 ===========  =====================================================================
 
-All twelve runs pass on the base RTL with three collectors. The exit run also
-requires an exit's operand set to leave at least four edges after the credit
-of its warp's last result, which section 5 gives as the shortest path. The
-testbench does not yet replay the directed cases of tests/cases, and the
-Operand Register File Design Review names the run that covers the rule of each
-case.
+All twelve runs pass on the base RTL with three collectors (run 016). The exit
+run also requires an exit's operand set to leave at least four edges after the
+credit of its warp's last result, which section 5 gives as the shortest path.
 
-Mutants that the bench does not catch are listed below with the reason that no
-legal input shows them at the ports. Each level meets its mutant limits with
-them.
+The cases run replays a pipeline case from the core reset as written, and then
+from registers that hold known values outside the cache with every bank
+asleep. A message case starts from such a quiet block, with one arrival per
+cycle in step order. The last replay of each case puts eight dirty entries of
+the bank that wakes last into the cache just before the case's first result.
+They stand in for the models' single cache entry, so the case's results wait in
+the result buffer. An exit goes without sources in that replay, because a read
+of the result that it waits for would hold it just as long. A result that a
+case lists in the cycle of its warp's exit is accepted at the exit's edge.
+After each replay the WAKES count is compared with the model, and every
+register that the case wrote is read from the cache and then from its bank.
+The cache is read twice in a row, first on two sources, so that the first
+read's last grant falls in the cycle of the second read's allocation. The
+final cases belong to the final revision.
 
-=======  ==========================================  ===========================================
-Level    Mutant                                      Reason
-=======  ==========================================  ===========================================
-sched    bank idle counter stuck one bit low once    a bank may sleep up to four cycles late,
-         saturated                                   only with an idle limit of 252 to 255
-sched    tag match not set on a push after           results accepted after the operation may
-         allocation                                  or may not be seen (Operand Register File
-                                                     Interface, section 9)
-orf      wake base bit 3 stuck high                  needs five wake requests while two banks
-                                                     still wake, which cannot occur
-orf      slice 2 result valid not reset              differs only in the first reset cycle,
-                                                     into a cache entry that is never read
-orf      collector 1 hit without alloc_valid         alloc_coll is zero whenever no allocation
-orf      collector 2 chosen with 0 and 1 busy        every use of the choice also needs
-                                                     alloc_valid
-orf,     bank active, or awake before scan_en,       accesses go to awake banks only, and
-slice    stuck high (two draws at each level)        scan_en is low in function, so only
-                                                     power differs
-orf      OPS counter bit 28                          needs 2\ :sup:`28` operand sets
-=======  ==========================================  ===========================================
+Each case is also seen to fail on the fault that it describes. The patches in
+tests/faults put each model variant of section 15.2 into the RTL, and four
+more break the bank sleep checks above. ``make case-faults`` applies each patch
+to a copy of rtl/, tb/ and macros/ under build/case_faults, and requires the
+patch's run to fail on the copy and to pass on the RTL as it stands. A patch
+that does not apply, a compile error, a missing verdict or a time-out fails the
+target. Four simulations run at a time, about 10 s for all 24 patches, and the
+target is not part of CI. The faults and the first failure of each are listed
+below. A case run takes only its own case (``+case=NAME``).
+
+=========================  ===========================================  ===========  ==========================================
+Patch                      Fault in the RTL                             Run          First failure
+=========================  ===========================================  ===========  ==========================================
+arrival_order              an intake head waits behind a replayed       cases        hint of delay 0 for a warp with no
+                           operation of any warp                                     replay entry
+replay_bank_sleep          replay entries wake their banks but do not   cases        replayed operation never delivered
+                           hold them awake
+partial_read_writeback     a read of a partly valid dirty entry takes   cases        macro row read and written at one edge
+                           the bank in the cycle of its write-back
+credit_in_reset            initial credits without CREDIT_DELAY         cases        6 credits while the sender is in reset
+merge_during_writeback     a result merged in the cycle of its          cases        stale operand from the bank
+                           entry's write-back leaves the entry clean
+exit_behind_result         an exit is allocated while a result of its   cases        exit before its warp's last credit
+                           warp waits in the result buffer
+read_behind_result         a read is granted while a result to its      cases        stale operand from the bank
+                           register waits in the result buffer
+partial_lanes              an entry with any lane valid serves a read   cases        stale lanes from the cache
+intake_double_dispatch     the intake head follows the top's            cases        macros clocked with their bank asleep,
+                           registered head pointer                                   by a popped entry dispatched again
+wake_staging               bank index starts one cycle apart            cases        4 physical banks started at one edge
+wake_four_cycles           a bank is awake one cycle before its         cases        macro accessed at the third edge of its
+                           countdown ends                                            clock
+operand_landing            the output entry is written one edge         cases        operation never delivered
+                           before the last operand lands
+intake_depth               three intake slots                           cases        operand set matching no waiting
+                                                                                     operation
+message_replay_sleep       as replay_bank_sleep                         cases        replayed operations never delivered
+message_writeback_mask     a write-back writes every lane               cases        stale lanes from the bank
+message_lane_mask          every entry counts as holding 16 lanes       cases        stale lanes from the cache
+message_exit               as exit_behind_result                        cases        exit before its warp's last credit
+message_collector_reuse    a collector is free in the cycle of its      cases        operations never delivered
+                           last grant
+message_dirty_read         a read of a partly valid dirty entry takes   cases        macro row read and written at one edge
+                           the bank before its write-back
+message_credit             a credit is returned when the result's tag   cases        credit 4 edges after its result
+                           reaches the scheduler
+sleep_status_awake         STATUS shows bank 3 awake                    sleep_burst  STATUS against the model's states
+sleep_wakes_stages         WAKES counts both stages of each wake        cases        WAKES 2 where the model counts 1
+sleep_idle_saturation      a saturated idle count drops back to 251     sleep_burst  banks stop at different edges at idle
+                                                                                     limit 252
+sleep_clock_gate           the bank clock gate ignores the awake flag   sleep_burst  macro clocked with its bank asleep
+=========================  ===========================================  ===========  ==========================================
+
+Two variants need a choice in the RTL. CHECK_ARRIVAL_ORDER is a stricter check
+rather than a fault, so its patch keeps arrival order across warps, and the
+case run requires an operation to pass the replayed one. A collector freed one
+cycle after its last grant passes every run, as the models found (section
+15.3, point 5), so the patch of FAULT_FREE_EARLY frees it in the cycle of the
+grant itself.
+
+Mutants that the bench does not catch are listed below, by the number of their
+draw, with the reason that no legal input shows them at the ports or
+registers. Each level meets its mutant limits with them (run 016). The slice
+catches 30 of 30 mutants of its whole draw and 20 of 20 of its control draw,
+the scheduler 30 of 30 and 19 of 20, and the top 28 of 30 and 17 of 20.
+
+=====  ==========================================  ================================================
+Level  Mutant                                      Reason
+=====  ==========================================  ================================================
+sched  109: tag match not set on a push in the     the pushed result was accepted after the
+       allocation cycle                            operation, whose read may or may not see it
+                                                   (Operand Register File Interface, section 9),
+                                                   and a stale match only delays the read
+orf    5: wake base bit 3 stuck high for five      five requests need five banks asleep, while a
+       requests in one cycle                       base of 7 or more needs two of the six still
+                                                   waking
+orf    32: slice 2 result command valid not reset  it differs only at the first edge of a core
+                                                   reset, where it writes a cache entry that the
+                                                   reset invalidates and pops a buffer held in reset
+orf    91: slice 0 collector 1 hit without         the scheduler sends alloc_coll as zero in every
+       alloc_valid                                 cycle without an allocation
+orf    92: OPS counter bit 28 stuck low            it shows after 2\ :sup:`28` operand sets, and
+                                                   OPS cannot be written
+orf    95: collector 2 chosen while collectors 0   every unit that acts on the choice also needs
+       and 1 are busy                              alloc_valid, and with it the choice is
+                                                   collector 2 anyway
+=====  ==========================================  ================================================
 
 Sign-off uses the installed command with one configuration per level and
 revision. The project's own scripts cover flat timing across the hierarchy,
@@ -1379,6 +1465,14 @@ Run    Content
 008    scan shift, reset from X and SLVT share on the placed netlists
 009    clock trees, routing, fill and GDS of every level
 010    the first whole sign-off runs of every level, with the own checks
+011    the scheduler at 55 % in a wide, low outline
+012    the top's outline from the data flow, judged at global route
+013    the top's grid ending on M7, with its supply pins there
+014    no rows in the slice channels and side margins
+015    scan capture no longer starts every bank
+016    directed cases replayed and seen to fail on their faults, bank sleep
+       checks seen to fail, and the surviving mutants
+019    the final revision's top in the frozen outline
 =====  ====================================================================
 
 The base revision's RTL is frozen at commit a59a975. Run 010 called for no

@@ -97,13 +97,15 @@ package orf_stim_pkg;
 
   // Never issues a read of a register whose result has not been offered at
   // res_ (a result offered in the same cycle is accepted at the same edge,
-  // which the block must honour), and issues a warp's exit only after all of
-  // that warp's results have been accepted. Issue stops while held, which
-  // the bench sets when too many results wait for credits.
+  // which the block must honour), and issues a directed exit only once all
+  // of that warp's results have been accepted or are offered in the same
+  // cycle. Issue stops while held, which the bench sets when too many
+  // results wait for credits.
   class orf_warp_scheduler;
     orf_random      random;
     int             unsent [ADDRESSES];
     int             owed [WARPS];
+    int             offered [WARPS];
     int             open_ops [WARPS];
     bit             retiring [WARPS];
     bit             exiting [WARPS];
@@ -147,6 +149,7 @@ package orf_stim_pkg;
         unsent[a] = 0;
       for (int w = 0; w < WARPS; w++) begin
         owed[w] = 0;
+        offered[w] = 0;
         open_ops[w] = 0;
         retiring[w] = 0;
         exiting[w] = 0;
@@ -224,7 +227,7 @@ package orf_stim_pkg;
         for (int s = 0; s < SOURCES; s++)
           if (op.source_valid[s] && !readable(op.warp, op.source[s]))
             return null;
-        if (op.exit_op && owed[op.warp] != 0)
+        if (op.exit_op && owed[op.warp] != offered[op.warp])
           return null;
         void'(directed.pop_front());
         issue(op);
@@ -258,10 +261,12 @@ package orf_stim_pkg;
 
     function void result_offered(input orf_result result);
       unsent[address(result.warp, result.number)]--;
+      offered[result.warp]++;
     endfunction
 
     function void result_accepted(input orf_result result);
       owed[result.warp]--;
+      offered[result.warp]--;
     endfunction
 
     // A warp slot takes a new occupant once its exit has left.

@@ -1552,7 +1552,7 @@ module orf_tb;
   // bank 5 starts last while eight results fill the cache with its dirty
   // entries. Five more results then wait in the result buffer for one
   // write-back each, the only result of warp 9 among them, and the exit of
-  // warp 9, accepted at the next edge, must wait behind that result. Each
+  // warp 9, accepted at the same edge, must wait behind that result. Each
   // round sends thirteen results, which moves it on by one buffer entry, so
   // six rounds take it through every entry. In the second pass an operation
   // of warp 9 waits for bank 5 in the replay queue, and the exit follows it
@@ -2420,6 +2420,7 @@ module orf_tb;
   int          case_results [$];
   int          case_wake_mark;
   bit          fill_due;
+  bit          case_behind_cache;
   logic [31:0] case_wakes_before;
 
   function automatic bit case_exit_waiting(input int warp);
@@ -2431,19 +2432,33 @@ module orf_tb;
     return 1'b0;
   endfunction
 
+  function automatic bit case_exit_beside(input orf_case c, input int i);
+    for (int k = 0; k < i; k++)
+      if (c.kind[k] == CASE_OP && c.exit_op[k] && c.warp[k] == c.warp[i] && c.at[k] == c.at[i])
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
   task automatic case_event(input orf_case c, input int i);
     orf_result result;
+    bit        bare;
     case (c.kind[i])
       CASE_SENDER_RELEASE: begin
         sender_release  = 1'b1;
         sender_withhold = 1'b0;
       end
-      CASE_OP: scheduler.directed.push_back(scheduler.direct_op(c.warp[i], c.source0[i], c.source1[i],
-                                                                c.source2[i], c.exit_op[i]));
+      CASE_OP: begin
+        // Behind the dirty cache an exit goes without sources, because a
+        // read of the result that it waits for would hold it just as long.
+        bare = case_behind_cache && c.exit_op[i];
+        scheduler.directed.push_back(scheduler.direct_op(c.warp[i], bare ? -1 : c.source0[i], bare ? -1 : c.source1[i],
+                                                         bare ? -1 : c.source2[i], c.exit_op[i]));
+      end
       CASE_RESULT: begin
-        // a result after an exit of its warp belongs to the slot's next
-        // warp, so the exit must be taken first
-        while (case_exit_waiting(c.warp[i]))
+        // A result after an exit of its warp belongs to the slot's next
+        // warp, so the exit must be taken first. A result listed in the
+        // exit's own cycle goes out with it and belongs to the old warp.
+        while (!case_exit_beside(c, i) && case_exit_waiting(c.warp[i]))
           @(negedge clk);
         result = scheduler.direct_result(c.warp[i], c.number[i], c.lanes[i]);
         for (int lane = 0; lane < LANES; lane++)
@@ -2630,6 +2645,7 @@ module orf_tb;
       start = "from known registers";
 
     // one call site each, so that every replay is compiled once
+    case_behind_cache = pass == 2;
     if (c.message_model)
       replay_message(c, pass == 2);
     else if (pass == 0)
@@ -2654,9 +2670,14 @@ module orf_tb;
     if (c.name == "arrival_order" && board.passes == passes_before)
       error("case arrival_order: no operation passed the replayed one");
 
+    // Each register is read twice in a row, first on two sources, so that
+    // the first read's last grant falls in the cycle of the second's
+    // allocation.
     written = case_results.unique();
-    foreach (written[i])
+    foreach (written[i]) begin
+      send_op(written[i] / REGS, written[i] % REGS, -1, written[i] % REGS);
       send_op(written[i] / REGS, written[i] % REGS, -1, -1);
+    end
     wait_delivered(300);
     for (int k = 0; k < CACHE_ENTRIES + 2; k++)
       send_result(23, k, '1);
