@@ -576,6 +576,14 @@ module orf_tb;
 
   localparam int MACROS = orf_macro_watch_pkg::MACROS;
 
+  function automatic longint macro_edge_total();
+    longint total;
+    total = 0;
+    for (int m = 0; m < MACROS; m++)
+      total += orf_macro_watch_pkg::clock_edges[m];
+    return total;
+  endfunction
+
   int unsigned seen_edges [MACROS];
   int unsigned seen_reads [MACROS];
   int unsigned seen_writes [MACROS];
@@ -1051,8 +1059,12 @@ module orf_tb;
   // --------------------------------------------------------------------------
 
   task automatic test_workload();
-    real rate;
-    real floor;
+    real         rate;
+    real         floor;
+    real         awake_banks;
+    longint      edges_open;
+    longint      edges_closed;
+    longint      writes;
     start_up();
     warm_up(0, WARPS);
     scheduler.enabled = 1'b1;
@@ -1065,10 +1077,15 @@ module orf_tb;
     cycles(150);
 
     op_refused = 0;
+    edges_open = macro_edge_total();
     window_open = 1'b1;
     cycles(2000);
     window_open = 1'b0;
+    edges_closed = macro_edge_total();
     rate = real'(window_ops) / real'(window_cycles);
+
+    // eight macros a bank index, two in each slice, all clocked while awake
+    awake_banks = real'(edges_closed - edges_open) / real'(8 * window_cycles);
     note($sformatf("window of %0d cycles: %0d operand sets, %0d results, opd_ready high throughout, op_ready low on %0d cycles, results at most %0d cycles late",
                    window_cycles, window_ops, window_results, op_refused, result_lateness_max));
     note($sformatf("result to credit: mean %0.2f, longest %0d cycles", real'(credit_loop_sum) / real'(credit_loop_count), credit_loop_max));
@@ -1091,9 +1108,15 @@ module orf_tb;
     if (exits_accepted < 4)
       error($sformatf("only %0d of the 5 warp exits were issued", exits_accepted));
 
+    writes = 0;
+    for (int m = 0; m < MACROS; m++)
+      writes += orf_macro_watch_pkg::write_edges[m];
+
     floor = NUM_COLLECTORS == 3 ? 0.7 : 0.8;
     $display("FIGURE ops_per_cycle %0.3f", rate);
     $display("FIGURE collectors %0d", NUM_COLLECTORS);
+    $display("FIGURE awake_banks %0.2f", awake_banks);
+    $display("FIGURE macro_writes %0d", writes);
     if (rate < floor)
       error($sformatf("ops_per_cycle %0.3f below %0.1f at %0d collectors", rate, floor, NUM_COLLECTORS));
   endtask
