@@ -8,3 +8,12 @@ folder applied in name order (``patch -p1``). ``make final-sources`` applies
 them to a copy under ``build/final/src`` and leaves the base sources as they
 are, and ``make layout-final`` lays the result out in the base revision's
 floorplan.
+
+``0001-final-rtl.patch`` holds the final RTL, which releases each register on
+its last read. ``0002-final-bench.patch`` holds the final revision's
+testbench: a reference model that releases a register on its last read and
+follows the live flags, RELEASES and the mid-warp sleep of the banks, and runs
+that add last-use bits to the traffic, a bank that sleeps in mid-warp and
+wakes again, a dead cache entry that skips its write-back, last uses on
+replayed and exit operations and across either reset, and the final directed
+cases.
