@@ -44,9 +44,12 @@ lint:
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-# Each level's function checks run side by side, five cores each.
+# Each level's function checks of both revisions run side by side, two
+# cores each and four for the tops, whose mutants take the longest.
 FUNCTION_CHECKS := lock,design,bench,mutants,coverage
-FUNCTION_CORES  := 5
+FUNCTION_CORES  := 2
+
+ci-function-orf ci-function-final-orf: FUNCTION_CORES := 4
 
 ci-function: $(addprefix ci-function-,$(LEVELS))
 
@@ -69,7 +72,7 @@ ci-early: place-orf_slice views-orf_slice views-orf_sched synth-orf
 
 ci:
 	mkdir -p $(BUILD)
-	$(MAKE) -j 3 ci-function
+	$(MAKE) -j 6 ci-function ci-function-final
 	$(MAKE) ci-flow ci-equivalence check-floorplan
 	$(MAKE) ci-early
 
