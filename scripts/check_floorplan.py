@@ -334,8 +334,8 @@ def check_keepouts(report, layout, settings, sizes, classes):
 def check_pins(report, layout, settings, supplies):
     lx, ly, ux, uy = layout.die
     seen = set()
-    for edge in ("north", "south", "west", "east"):
-        key = f"pins,{edge}"
+    groups = [(edge, f"pins,{edge}{end}") for edge in ("north", "south", "west", "east") for end in ("", ",start")]
+    for edge, key in groups:
         if key not in settings["floorplan"]:
             continue
         layers_text, groups_text = tcl_list(settings["floorplan"][key])
@@ -375,8 +375,9 @@ def check_pins(report, layout, settings, supplies):
             closest = min((b - a for a, b in zip(values, values[1:])), default=pitch[layer])
             report.check(closest >= pitch[layer] - 0.0005,
                          f"{edge} edge {layer}: closest pins {closest:.3f} um apart, pitch {pitch[layer]}")
+        # a group packed from the edge's start is not centred
         every = sorted(v for values in positions.values() for v in values)
-        if every:
+        if every and not key.endswith(",start"):
             middle = (every[0] + every[-1]) / 2
             centre = (lx + ux) / 2 if edge in ("north", "south") else (ly + uy) / 2
             report.check(abs(middle - centre) <= 2.0,
