@@ -4,9 +4,11 @@ Operand Register File Design Review
 
 The architecture plan was reviewed against the requirements before design work
 began, three later cases were worked through the specification, and the
-testbench found one more on the RTL. The final revision's specification was
-reviewed the same way, and its findings (F1 to F9) and the five cases raised on
-its section 14 (L1 to L5) close the table. Each finding is listed below with its
+testbench found one more on the RTL. The base's closure added five findings on
+its outlines, grid, scan capture and tests (C1 to C3, T1 and T2). The final
+revision's specification was reviewed the same way as the plan, and its
+findings (F1 to F9) and the five cases raised on its section 14 (L1 to L5)
+close the table. Each finding is listed below with its
 failing case, its severity, the fix or the reason for none, and the test or run
 that covers it. Severity is serious for wrong data, a lost or repeated transfer,
 a hang or a missed target, moderate for a broken rule or budget that a check
@@ -315,8 +317,11 @@ runs are named by their plusarg.
      - An entry killed on a last use is invalid from the edge after the kill
        is loaded, so the next result misses and takes a victim with only its
        own lanes valid.
-     - cases final_dead_merge and final_message_dead_merge, and partial on the
-       final revision
+     - cases final_dead_merge and final_message_dead_merge in the cases run,
+       partial on the final revision, whose last-use reads by an operation
+       that writes the register are followed by a partial result and reads
+       from the cache and the bank, and wb_hazard, where the result after a
+       kill misses and the bank row shows in the lanes it leaves out
    * - L2
      - r10 = r7 x r9 + r7 with last use on source 0 only and r7 dirty. A kill
        at the grant of source 0 dropped the entry, and source 2 read the stale
@@ -325,8 +330,11 @@ runs are named by their plusarg.
      - The mark is the OR over the sources that name the register, and the
        entry dies only when no source waits for its address, the ungranted
        sources of the operation allocated in the cycle included (F1).
-     - cases final_shared_source, final_message_shared_source and
-       final_kill_allocation, and wb_hazard on the final revision
+     - wb_hazard on the final revision, with r11 on sources 0 and 2, the bit
+       on one of them and its dirty entry behind lower-numbered dirty
+       entries, seen to fail on FAULT_KILL_ALLOC and FAULT_DEAD_FIRST put
+       into the RTL, and cases final_shared_source, final_message_shared_source
+       and final_kill_allocation in the cases run
    * - L3
      - A warp read r7 for the last time on an if-path in lanes 0 to 7 while
        the else-path still read it in lanes 8 to 15. A release of the whole
@@ -335,14 +343,18 @@ runs are named by their plusarg.
      - The last-use bit is allowed only when the register is dead in all 16
        lanes, and after a last-use read every lane is undefined until a
        result writes it (Operand Register File Interface, section 2.1).
-     - partial on the final revision
+     - partial on the final revision, with a last-use read, a partial result
+       and reads whose unwritten lanes the reference model leaves unchecked
    * - L4
      - With 24 warps resident each bank index holds about five registers of
        every warp, so the workload rarely shows a bank sleeping after its
        last release.
      - Moderate
      - A directed part of sleep_burst runs warp 0 alone (F7).
-     - sleep_burst, and case final_release_demand
+     - sleep_burst on the final revision, with warp 0 alone, STATUS and WAKES
+       against the model and against the values of section 14.7,
+       wake_replay's replayed last reads, and case final_release_demand in
+       the cases run
    * - L5
      - A proposed assertion required each slice's wrapper to count four
        cycles before any macro access.
@@ -350,7 +362,7 @@ runs are named by their plusarg.
      - Not adopted. The four cycles are counted at the scheduler, and the
        macros of slices 2 and 3 get three edges by design (Operand Register
        File Specification, section 5.4). The check is split as F8 states.
-     - the assertions of F8
+     - the assertions of F8, in every run of both revisions
    * - T1
      - The reference model had no bank states, so no run compared STATUS or
        WAKES and nothing watched the macros. A bank clock enable stuck high
@@ -384,9 +396,9 @@ runs are named by their plusarg.
        on it and pass on the RTL.
      - cases, and make case-faults (run 016)
 
-The models' counterexamples became directed cases in tests/cases. The testbench
-does not yet replay them, so the table gives the bench run that covers the rule
-of each case.
+The models' counterexamples became directed cases in tests/cases, and the cases
+run replays each of them (T2). The table gives, beside it, the run that covers
+the rule of each case in random traffic.
 
 =============================  ================================================
 Case                           Covered by
@@ -412,12 +424,12 @@ message_exit                   exit
 message_collector_reuse        full_rate
 message_dirty_read             wb_hazard
 message_credit                 workload and credit
-final_dead_merge               partial on the final revision
-final_shared_source            wb_hazard on the final revision
-final_kill_refill              wb_hazard on the final revision
-final_release_demand           sleep_burst on the final revision
-final_kill_allocation          wb_hazard on the final revision
-final_message_dead_merge       partial on the final revision
-final_message_shared_source    wb_hazard on the final revision
-final_message_release_demand   sleep_burst on the final revision
+final_dead_merge               cases, and partial on the final revision
+final_shared_source            cases, and wb_hazard on the final revision
+final_kill_refill              cases
+final_release_demand           cases, and sleep_burst on the final revision
+final_kill_allocation          cases, and wb_hazard on the final revision
+final_message_dead_merge       cases, and partial on the final revision
+final_message_shared_source    cases, and wb_hazard on the final revision
+final_message_release_demand   cases, and sleep_burst on the final revision
 =============================  ================================================

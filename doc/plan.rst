@@ -1099,12 +1099,15 @@ the reset, and that a partial result of a slot's next warp merges into an
 entry that the exited warp left dirty, its other lanes undefined.
 
 On the final revision the workload run sets last-use bits within the rules of
-the Operand Register File Interface, section 2.1. A valid source carries its
-bit with a probability of one in eight, a rate chosen for the testbench, and
-the warp then reads that register only after a later result to it has been
-accepted. Both revisions get the same operations, and the base ignores the
-bits, so the rate and the activity behind the power figures of the two
-revisions come from one workload.
+the Operand Register File Interface, section 2.1, as a compiler would. Each
+warp's operations are built four ahead, and the newest read of every value
+that a later result overwrites carries the bit, so that every register's last
+read in a warp's stream is marked. The warp then reads that register only after
+the later result has been accepted. The other runs mark one valid source in
+eight. The base bench builds its operations without the look-ahead, so the two
+revisions run workloads of the same shape (24 resident warps, three sources,
+results 8 to 24 cycles after the operands) but not the same operations, and the
+comparison of section 14.8 reads each revision's own workload.
 
 15 Protocol Models
 ==================
@@ -1302,6 +1305,9 @@ points.
 16 Verification and Status
 ==========================
 
+16.1 Base revision
+------------------
+
 The top-level testbench is written from this specification and the Operand
 Register File Interface, apart from the RTL. Each run below is selected by the
 plusarg ``+test=NAME``. Every run checks each operand set against a reference
@@ -1443,6 +1449,251 @@ orf    95: collector 2 chosen while collectors 0   every unit that acts on the c
        and 1 are busy                              alloc_valid, and with it the choice is
                                                    collector 2 anyway
 =====  ==========================================  ================================================
+
+16.2 Final revision
+-------------------
+
+
+The final revision runs the same twelve runs as the base, from the testbench
+patch eco/0002-final-bench.patch, which ``make final-sources`` applies after
+the RTL patch. The bench is written from sections 14 and 15 of this
+specification and from the Operand Register File Interface, section 2.1,
+apart from the final RTL.
+
+The reference model releases a register when an operation that marks it is
+accepted. A valid source is marked when any valid source of the operation
+that names the same register has its last-use bit set. The releasing
+operation's own sources still read the old value, and from then on every lane
+of the register is undefined until a result writes it. A partial result
+defines only its own lanes, so the model checks the written lanes and never
+the others. The model's bank states clear the live bit of a released register
+on the path of an exit, from five edges after acceptance up to the delivery,
+so a bank index whose live registers are all released sleeps without waiting
+for idle_limit. The model also counts the release lanes of each operation,
+one per marked register, between five edges after acceptance and three edges
+before delivery, and it follows the live flag of each bank index.
+
+Every run of the final revision compares these registers with the model.
+
+==========  =====================================================================
+Register    Check
+==========  =====================================================================
+ID          reads 0x0F0A0101
+STATUS      bits 21:16 equal the model's live flags once the last change of a
+            flag reached the scheduler two edges before the access, and read 0
+            after a core reset
+RELEASES    lies between the release lanes surely counted and those possibly
+            counted at the access, reads 0 after a core reset and ignores
+            writes, compared at the end of every run
+others      as in the base, with the awake flags and WAKES of the mid-warp
+            sleep in the model
+==========  =====================================================================
+
+The warp scheduler of the bench keeps the rules of the Operand Register File
+Interface, section 2.1. A register that it releases is read again only after
+a result to it has been accepted, and a result to a register is held back
+until the releasing operation's operand set has been transferred. Directed
+parts may still read a released register, which the model then leaves
+unchecked.
+
+The runs add the following on the final revision.
+
+===========  =====================================================================
+Run          Content on the final revision
+===========  =====================================================================
+workload     each warp's operations are built four ahead, and a destination is a
+             register that a waiting operation of the warp reads or the new
+             operation reads itself, so that the newest read of every value that
+             is overwritten carries the last-use bit, with the FIGURE lines of
+             the base
+stalls       last-use bits on one valid source in eight
+sleep_burst  mid-warp sleep with warp 0 alone after a core reset and an idle_limit
+             of 255, in three rounds (a last use of r1, r1 on two sources with
+             the bit on the second, and r1 and r7 released together beside an
+             unwritten register of a sleeping bank), in which STATUS shows bank 1
+             asleep with its live flag clear, a result to r7 wakes it again, and
+             WAKES rises by two, or by three in the round that also wakes the
+             sleeping bank
+partial      last-use bits on one valid source in six, then sixteen last-use
+             reads of a register, every second one by an operation whose result
+             writes it, each followed by a partial result and reads from the
+             cache and from the bank
+exit         last-use bits in the traffic, a last use of registers that no result
+             has written since the reset, exits with last-use bits on two
+             registers, and a partial result of the slot's next warp merged into
+             the entry that the exit left dirty
+core_reset   rst_n alone in traffic with last-use bits, then a last use of an
+             unwritten register as the first operation after the reset, and
+             RELEASES and STATUS read at once after the first access
+full_rate    last-use bits on one valid source in eight
+regport      ID and RELEASES, every register address in groups of six, one in
+             each bank, made live and released again with STATUS showing six
+             live flags and then none, and reg_rst_n alone in traffic with
+             last-use bits, with RELEASES read in the first reg_clk cycle after
+             it
+wake_replay  in each bank, the last read of its only live register together with
+             an unwritten register of the next bank, which is asleep, so the
+             operation is replayed with a hint of one wake, both banks are asleep
+             after it, and a partial result wakes the bank again
+credit       as in the base
+wb_hazard    a dead entry that skips its write-back (below), in four rounds with
+             the entry at positions 7 to 4 and the bit on source 0 or source 2
+             of two sources that name the register
+cases        the 28 cases of section 15.2, the eight final cases included
+===========  =====================================================================
+
+The dead entry is arranged after a core reset, which leaves every cache entry
+invalid. Operations two cycles ahead queue the wakes of banks 0 to 4, so bank
+5 wakes last while eight of its registers fill the cache dirty. The register
+under test (warp 21 r11) takes entry 7, 6, 5 or 4, and warp 21 r5 takes entry
+0. An operation reads r11 on sources 0 and 2 and r5 on source 1, with the
+last-use bit on source 0 or source 2. It is replayed until bank 5 wakes, and
+its reads come from the cache while the lower entries are written back one
+per cycle, so r11's entry dies before its turn. The bench requires seven
+writes in each of the eight bank 5 macros, counted by the macro models, for
+the eight dirty entries. Before the reset r11 was written and written back
+with another value, and the bank keeps that row. A partial result to r11 is
+then written back, and a read from the bank must return the new lanes and, in
+the lanes that the result leaves out, the kept row. Source 2 reads stale data
+if the entry dies before its own grant, because source 1 holds the cache port
+between the two reads of r11. In the first two rounds an older operation
+reads two other entries first, so that source 0 loses the cache port in its
+allocation cycle and is granted while sources 1 and 2 wait in their slots.
+
+The workload gives the figures below. Both revisions run three collectors.
+The base bench is unchanged and sets no last-use bits, so the two revisions
+do not get the same operations.
+
+=========  ==============  ===========  ============  ============  ======
+Revision   ops_per_cycle   collectors   awake_banks   macro_writes  cycles
+=========  ==============  ===========  ============  ============  ======
+base       0.750           3            6.00          25904         4375
+final      0.746           3            6.00          25784         4455
+=========  ==============  ===========  ============  ============  ======
+
+In the final workload 2,553 sources of 2,462 operations carry the last-use
+bit, about one release for each result. With 24 warps resident every bank
+index keeps live registers, so no bank sleeps in the window, as case 4 of
+section 14.7 expects.
+
+A case's "write-back held" lines are read and not acted on, because which
+entry takes the write-back port in a cycle depends on entry numbers that the
+model does not hold. The directed dead entry of wb_hazard holds the port with
+lower-numbered dirty entries instead.
+
+The final bench was seen to fail on the base RTL and on four broken copies of
+the final RTL, built outside the repository. The base RTL was taken with only
+the bench patch applied, and each broken copy is the final RTL with one
+change. The first failure of each run is listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 50
+
+   * - RTL
+     - Change
+     - Runs that fail, and first failure
+   * - base
+     - none
+     - All twelve. Workload shows STATUS live 000000 where the model has
+       bank 0 live, and regport reads ID 0f0a0100. RELEASES reads 0 in exit
+       and core_reset. In wake_replay a bank 0 macro is clocked while the
+       model has the bank asleep after its last live register was released,
+       and in wb_hazard a bank 5 macro takes 8 writes for 8 dirty entries,
+       one of them dead.
+   * - dead entry written back
+     - a killed dirty entry stays valid and is written back
+     - wb_hazard alone. A bank 5 macro takes 8 writes for 8 dirty entries,
+       and r11 lane 8 then reads f13b773a from the bank, where the kept row
+       holds a2ed2bcd.
+   * - last use ignored
+     - the intake ties the last-use bits of op_data to zero
+     - Eleven, all but credit, which sets no last-use bit. RELEASES reads 0
+       in workload, stalls, partial, exit, core_reset and full_rate. In the
+       mid-warp part of sleep_burst a bank 1 macro is clocked while the model
+       has the bank asleep, and a bank 0 macro likewise in wake_replay and
+       regport. wb_hazard sees 8 writes for 8 dirty entries, and cases reads
+       STATUS live 000001 after the last read of bank 0's live register.
+   * - kill without the allocated sources
+     - the kill check leaves out the sources of the operation allocated in
+       the cycle (FAULT_KILL_ALLOC)
+     - wb_hazard, in its third round (entry 5). Source 2 (r11) of the
+       operation that reads r11, r5 and r11 returns 8a01b7c9 where the model
+       has e798c1ff, in all 16 lanes.
+   * - kill at the first marked grant
+     - an entry dies at any marked grant, whatever still waits for it
+       (FAULT_DEAD_FIRST)
+     - wb_hazard, with a stale source 2 as above.
+
+The kill at the first marked grant was run with the bench before the older
+operation of the dead entry's first two rounds was added, which failed in
+its first round, and the last two rounds keep that arrangement.
+
+The sources were made with scripts/final_sources.py (``--copy "rtl tb macros
+constraints design.json designs"``) from the base with the bench patch alone,
+and from the final sources with the one change in rtl/. The bench was built
+with the simulator's options of the sign-off command and run with each of the
+twelve plusargs of design.json.
+
+Coverage of the final revision reaches its limits at every level, with the
+exclusion that the base already holds for the flag read only by the
+scheduler's assertion on bank reads and write-backs. The final bench catches
+the mutants below. The counts of the top and the slice come from the bench
+before the older operation of the dead entry's first two rounds was added,
+and those of the scheduler from the bench as it stands.
+
+=========  ==========  ==============
+Level      Whole draw  Control draw
+=========  ==========  ==============
+orf        28 of 30    17 of 20
+orf_sched  29 of 30    19 of 20
+orf_slice  30 of 30    20 of 20
+=========  ==========  ==============
+
+The mutants that survive are listed below, by the number of their draw, with
+the reason that no legal input shows them at the ports or registers. Every
+level meets its mutant limits with them, but sched 20 is a weakness of
+the bench, not a mutant that no input can show.
+
+=====  ==========================================  ================================================
+Level  Mutant                                      Reason
+=====  ==========================================  ================================================
+sched  20: an entry dies while a registered        not a reason but an open test: a legal
+       slot still waits for its register           sequence shows it, a marked read granted after
+                                                   its operation's allocation cycle while another
+                                                   source of the register waits in its slot, and
+                                                   the older operation of the dead entry's first
+                                                   two rounds, meant to give it, does not
+sched  109: tag match not set on a push in the     the pushed result was accepted after the
+       allocation cycle                            operation, whose read may or may not see it
+                                                   (Operand Register File Interface, section 9),
+                                                   and a stale match only delays the read
+orf    5: wake base bit 3 stuck high for five      five requests need five banks asleep, while a
+       requests in one cycle                       base of 7 or more needs two of the six still
+                                                   waking
+orf    30: entry 0 taken as valid when the         entry 0 then counts as clean only while it is
+       directory finds the clean entries           invalid, and an invalid entry is the victim
+                                                   before any clean one and lets the result move,
+                                                   so no choice and no wait changes
+orf    91: slice 0 collector 1 hit without         the scheduler sends alloc_coll as zero in every
+       alloc_valid                                 cycle without an allocation
+orf    92: OPS counter bit 28 stuck low            it shows after 2\ :sup:`28` operand sets, and
+                                                   OPS cannot be written
+orf    95: collector 2 chosen while collectors 0   every unit that acts on the choice also needs
+       and 1 are busy                              alloc_valid, and with it the choice is
+                                                   collector 2 anyway
+=====  ==========================================  ================================================
+
+Two survivors of a first draw on the final revision led to stronger tests.
+The top's mutant 12, which kept cache entry 6 from ever dying, showed that
+the dead entry sat only in entry 7, so the dead entry now takes entries 7 to
+4 in turn. Mutant 28, which let one register's live bit fall one cycle after
+its result, needed every register address to be live alone in its bank, which
+the regport run now does in groups of six. Both are caught by the bench as
+it stands. The scheduler's mutant 20 stays open, as its row says.
+
+16.3 Sign-off and runs
+----------------------
 
 Sign-off uses the installed command with one configuration per level and
 revision. The project's own scripts cover flat timing across the hierarchy,
