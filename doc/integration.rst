@@ -115,13 +115,19 @@ and derates, over its 1,631 clk and 79 reg_clk registers.
 ======  =================  =================
 Corner  clk, early / late  reg_clk
 ======  =================  =================
-SS      397.6 / 457.2 ps   71.0 / 84.6 ps
-TT      298.1 / 341.8 ps   52.9 / 62.5 ps
-FF      241.3 / 275.7 ps   43.0 / 50.3 ps
+SS      371.0 / 427.1 ps   74.6 / 88.2 ps
+TT      280.9 / 322.4 ps   55.7 / 65.3 ps
+FF      229.5 / 262.4 ps   45.2 / 52.7 ps
 ======  =================  =================
 
 Counted from these arrivals, the block's budgets are met at every port and
-corner, by at least 108.9 ps of setup and 10.2 ps of hold (run 018).
+corner, by at least 102.1 ps of setup and 8.7 ps of hold in the base revision
+(run 018). The final revision's
+registers arrive earlier, at 344.4 / 395.2 ps (clk) and 55.1 / 66.1 ps
+(reg_clk) at SS, 258.6 / 296.0 and 40.2 / 47.9 ps at TT, and 210.1 / 239.8
+and 32.3 / 38.1 ps at FF, and its budgets are met by at least 101.4 ps of
+setup and 9.5 ps of hold. The chip must balance to the arrivals of the
+revision that it takes.
 
 2.4 Constraints
 ---------------
@@ -254,7 +260,8 @@ The chip may run its M8 and M9 grid and wires anywhere over the block.
 
 The block keeps its static IR drop within 3 % of the supply measured from the
 landings, 0.8 % inside a partition and 2.2 % in the top. Sign-off fed from
-the M7 pins measured 0.94 % on VDD and 0.74 % on VSS in the top and 0.36 %
-inside a slice (run 017). The block draws 370 mW in the workload run at the TT
-corner, each slice about 90 mW. Both figures rest on the macro's typical view
+the M7 pins measured 0.92 % on VDD and 0.73 % on VSS in the top and 0.35 %
+inside a slice (run 017, base revision). The block draws 363 mW in the workload
+run at the TT corner, each slice about 88 mW. The final revision measured 0.91 %
+and 0.72 % and draws 359 mW (run 020). Both figures rest on the macro's typical view
 and are estimates.

@@ -1109,6 +1109,65 @@ revisions run workloads of the same shape (24 resident warps, three sources,
 results 8 to 24 cycles after the operands) but not the same operations, and the
 comparison of section 14.8 reads each revision's own workload.
 
+14.8 Base and Final Compared
+----------------------------
+
+Both revisions were signed off in one clean checkout, the base by ``make
+signoff`` (run 017) and the final revision by the sign-off runs of ``make
+signoff-final`` (run 020), each level with its own workload run of the bench
+at three collectors. The table sets them side by side. Power and IR drop rest
+on the macro's typical-only view and are estimates. Cells are counted at
+synthesis, the top's without its partitions, and utilization on the basis of
+section 8 (cells over the core less macros, before the clock tree).
+
+===============================  =====================  =====================
+Figure                           Base                   Final
+===============================  =====================  =====================
+cells, slice / scheduler / top   26,447 / 11,087 /      26,447 / 11,396 /
+                                 5,583                  7,871
+utilization, slice / scheduler   51.0 % / 55.0 %        51.0 % / 56.8 %
+worst setup, func SS             slice +39.0, sched     slice +39.0, sched
+                                 +73.4, top +93.5 ps    +49.0, top +55.3 ps
+worst hold, func FF              slice +11.5, sched     slice +11.5, sched
+                                 +9.5, top +9.5 ps      +8.7, top +9.5 ps
+flat timing of the top, SS       +79.5 / +29.5 ps       +59.9 / +23.9 ps
+setup / hold
+insertion delay, clk, flat SS    412.1 to 445.4 ps      380.1 to 417.3 ps
+skew, clk, flat SS / FF          33.3 / 19.2 ps         37.2 / 26.6 ps
+IR drop, top VDD / VSS           0.92 / 0.73 %          0.91 / 0.72 %
+IR drop, slice / scheduler       0.35 / 0.44 %          0.35 / 0.39 %
+power, block                     362.7 mW               359.2 mW
+of it in the macros              297.8 mW               294.4 mW
+slice / scheduler                88.3 / 5.17 mW         87.3 / 5.32 mW
+average awake banks of six       6.00                   6.00
+macro writes in the workload     25,904                 25,784
+releases on last read            none                   2,553 marked sources
+throughput at three collectors   0.750                  0.746
+===============================  =====================  =====================
+
+The final revision costs area in the scheduler and the top and gains nothing
+measurable in this workload. The scheduler's dead-entry and kill logic adds 309
+cells (2.8 %), and the top's live table, which decodes a release lane for
+every marked source, grows from 2,559 to about 4,600 placed cells. In the
+frozen outline that live table meets the scheduler's north-west pins, so the
+final top's global route overflows before repair (run 019), and its tree holds
+92 more registers. The top's setup margin falls from +93.5 to +55.3 ps on the
+RELEASES counter, which sums up to three release lanes a cycle. The workload keeps all 24 warps
+resident, so every bank index always holds live registers, no bank sleeps in
+mid-warp and both revisions keep six banks awake. Dead entries skip their
+write-backs, but the two workloads are not the same operations (section 16.2),
+so the difference of 120 macro writes (0.5 %) is not a measured saving. The
+power of the two revisions differs by 3.5 mW (1.0 %), within what the different
+operations explain. Throughput falls from 0.750 to 0.746, because results are
+held back until the releasing operation's operand set has left, a rule of the
+bench's warp scheduler that follows the Operand Register File Interface,
+section 2.1.
+
+The final revision pays off where few warps are resident. The directed part of
+sleep_burst runs warp 0 alone, and there a bank whose last live register is
+released sleeps at once and wakes again for the next result, which the base
+cannot do until the warp exits (section 16.2).
+
 15 Protocol Models
 ==================
 
@@ -1723,12 +1782,17 @@ Run    Content
 015    scan capture no longer starts every bank
 016    directed cases replayed and seen to fail on their faults, bank sleep
        checks seen to fail, and the surviving mutants
+017    whole sign-off of the base revision from a clean checkout
+018    hand-off views of both revisions and their checks
 019    the final revision's top in the frozen outline
+020    whole sign-off of the final revision in the same checkout
+021    release 1.0
 =====  ====================================================================
 
-The base revision's RTL is frozen at commit a59a975. Run 010 called for no
-RTL change, and a later change names the report, review row or failing test
-that calls for it. Coverage runs in CI from the freeze on. The partitions
-pass sign-off (run 010). The top passes every check but DRC and its
-placement legality, as the README states with its figures. The final
-revision's RTL is not yet written.
+The base revision's RTL is frozen at commit a59a975, and changed once after
+the freeze, so that scan capture starts no bank (run 015, review row C3). The
+final revision's RTL and bench are the patches of eco/. Coverage and mutants
+run in CI on both revisions. The base is signed off at every level but the
+top's placement legality, which the sign-off command cannot judge (run 017),
+and the final revision likewise, with the slice's frozen check as a second
+tool row (run 020). Release 1.0 rests on those two runs (run 021).

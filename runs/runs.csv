@@ -44,3 +44,9 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 019,orf (final),route (density 0.40; blockage 20 % under the scheduler),114.7,0.0,3.9,920,0,2096.3
 019,orf (final),global route (region for the live table),29.1,0.0,-8.5,5197,,1806.4
 019,orf,route (density 0.40),94.5,0.0,8.1,1,0,1524.3
+017,orf_slice,sign-off,39.0,0.0,11.5,0,0,5106.2
+017,orf_sched,sign-off,73.4,0.0,9.5,0,0,2116.1
+017,orf,sign-off,93.5,0.0,9.5,0,0,1467.8
+020,orf_slice (final),sign-off,39.0,0.0,11.5,0,0,5106.2
+020,orf_sched (final),sign-off,49.0,0.0,8.7,0,0,2193.0
+020,orf (final),sign-off,55.3,0.0,9.5,0,0,1980.9
