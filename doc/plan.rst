@@ -653,6 +653,83 @@ under slice 0's scan inputs, scan_out[7:0] and scan_en under the scheduler, and
 the register port with reg_clk, reg_rst_n and the pins of chain 8 east of the
 scheduler.
 
+9.4 Spare Cells
+---------------
+
+Every level holds spare cells in its base layers, so that a late functional
+fix can be made in the metal layers alone. The spares stand in groups, each of
+the cells below, in the threshold flavour and drive that repair uses most at
+every level. The kit has no two-input multiplexer, so the AO22 with the
+group's inverter on its select serves as one.
+
+=======  =====================  ===============================================
+Name     Cell                   Use
+=======  =====================  ===============================================
+tie      TIELOx1_ASAP7_75t_R    drives every input of the group low
+flop0    SDFHx1_ASAP7_75t_R     flip-flop of the kind that every level uses
+flop1    SDFHx1_ASAP7_75t_R     second flip-flop
+nand     NAND2x1_ASAP7_75t_R
+nor      NOR2x1_ASAP7_75t_R
+and      AND2x2_ASAP7_75t_R
+or       OR2x2_ASAP7_75t_R
+aoi      AOI22x1_ASAP7_75t_R
+oai      OAI22x1_ASAP7_75t_R
+ao       AO22x1_ASAP7_75t_R     multiplexer with the inverter
+inv      INVx1_ASAP7_75t_R
+buf      BUFx2_ASAP7_75t_R
+tielo    TIELOx1_ASAP7_75t_R    a constant of its own for a changed reset value
+tiehi    TIEHIx1_ASAP7_75t_R    the same, high
+=======  =====================  ===============================================
+
+A group's instances are named spare_N_NAME, and every script and check finds
+the spares by the prefix spare\_. Every input of a spare, the flip-flops'
+clock, data, scan enable and scan input included, is tied to the group's own
+tie cell, and every output is left open. The spares are fixed in place and
+marked do-not-touch, so that no later stage moves, sizes or removes them.
+
+The placement stage adds the groups after legalization (flow/spares.tcl). The
+script reads the rows and marks the sites that cells, partitions, blockages
+and regions take, and places each spare on the free site nearest its group's
+point. The points form a square grid over the core. A point gets a group only
+if a standard cell lies within 25 um of it, and none if another group stands
+within half a pitch. The script then adds a group at the standard cell
+farthest from every group until none is farther than 25 um, and reports the
+largest distance that remains. The top's north strip is a region that keeps
+other cells out, so it gets a group of its own at each end, inside the
+region. The counts below come from run 022.
+
+=========  =====  ======  =====  ========================  ===========
+Level      Pitch  Groups  Cells  Share of the level's      Largest
+                                 cells                     distance
+=========  =====  ======  =====  ========================  ===========
+orf_slice  20 um  20      280    0.9 %                     18.1 um
+orf_sched  20 um  6       84     0.7 %                     21.1 um
+orf        36 um  39      546    0.5 % (4.6 % of own)      24.7 um
+=========  =====  ======  =====  ========================  ===========
+
+The top's own cells are spread thinly over the south band, the band channel
+and the north strip, 470 um wide, so the 25 um reach sets its count. Its
+spares are 4.6 % of the top's own cells and 0.5 % of the level's placed cells
+with its partitions. The slice's and the scheduler's spares are about 1 % of
+their cells.
+
+The spares count as follows.
+
+* Utilization. The targets of section 8 are judged at the floorplan, before
+  the spares. The placed utilization and the placed cell counts include them.
+* Equivalence. The spares drive nothing, so the equivalence checker drops
+  them with the other instances that no output sees, and every proof is of the
+  netlist with its spares.
+* Scan. The spare flip-flops are on no chain and scan_en does not reach them.
+  The floorplan check and the scan chain check leave out the spare prefix and
+  fail on any other flip-flop off the chains.
+* Constraints. The spare flip-flops are clocked by nothing, so the flow's
+  constraint check leaves their pins out of the unclocked and unconstrained
+  lists of check_setup, and fails on any other pin in those lists.
+
+A fix that uses spares reconnects their inputs and outputs by a script on the
+routed database and routes only the changed nets.
+
 10 Clocking
 ===========
 

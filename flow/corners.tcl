@@ -54,6 +54,7 @@ proc read_stage_corners {stage {tree_built 1}} {
 proc check_constraints_tree {} {
     tee -variable ::setup_log -quiet {check_setup -verbose}
     puts $::setup_log
+    set ::setup_log [without_spares $::setup_log]
     set block  [ord::get_db_block]
     set faults {}
     set listed 0

@@ -135,6 +135,14 @@ set place(port_buffers)             1
 set place(repair_timing)            1
 set place(setup_margin)             0
 
+# Spare groups on a grid of this pitch, each moved to the nearest free
+# sites within the search distance, and more where a cell lies farther
+# than max_distance from every group (um)
+set spare(pitch)                    36
+set spare(search)                   6
+set spare(max_distance)             25
+set spare(max_added)                40
+
 # ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------

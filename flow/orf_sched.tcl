@@ -114,6 +114,14 @@ set place(density)                  0.70
 set place(repair_timing)            0
 set place(setup_margin)             0
 
+# Spare groups on a grid of this pitch, each moved to the nearest free
+# sites within the search distance, and more where a cell lies farther
+# than max_distance from every group (um)
+set spare(pitch)                    20
+set spare(search)                   6
+set spare(max_distance)             25
+set spare(max_added)                40
+
 # ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------

@@ -248,6 +248,9 @@ if {$place(repair_timing)} {
 
 detailed_placement
 improve_placement
+
+source [file join [file dirname [info script]] spares.tcl]
+
 check_placement -verbose
 check_macros
 

@@ -46,9 +46,40 @@ proc read_constraints {} {
     set_dont_use $::env(KIT_DONT_USE)
 }
 
+# Spare flip-flops are clocked by nothing until a metal change connects
+# them, so check_setup lists their pins as unclocked and their data pins as
+# unconstrained. Those lines, and a warning that lists only them, are left
+# out. The spares keep one name prefix for this.
+set spare(prefix) spare_
+
+proc without_spares {log} {
+    set kept    {}
+    set header  {}
+    set listed  {}
+    set spares  0
+    foreach line [concat [split $log \n] [list ""]] {
+        if {[string match "  *" $line]} {
+            if {[string match "$::spare(prefix)*" [string trim $line]]} {
+                incr spares
+            } else {
+                lappend listed $line
+            }
+            continue
+        }
+        if {$header ne {} && ($listed ne {} || $spares == 0)} {
+            lappend kept $header {*}$listed
+        }
+        set header [expr {[string trim $line] eq "" ? {} : $line}]
+        set listed {}
+        set spares 0
+    }
+    return [join $kept \n]
+}
+
 proc check_constraints {} {
     tee -variable ::setup_log -quiet {check_setup -verbose}
     puts $::setup_log
+    set ::setup_log [without_spares $::setup_log]
     if {[string trim $::setup_log] ne ""} {
         error "constraints leave paths open, see check_setup above"
     }

@@ -24,6 +24,10 @@ TRACK_PITCH = {"M1": 0.036, "M2": 0.036, "M3": 0.036, "M4": 0.048, "M5": 0.048, 
 VERTICAL_LAYERS = {"M1", "M3", "M5", "M7"}
 LAYER_ORDER = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9"]
 
+# Spare flops stand on no chain, with every input tied low, until a metal
+# change uses them. The prefix is the flow's spare(prefix).
+SPARE_PREFIX = "spare_"
+
 # ----------------------------------------------------------------------------
 # Inputs
 # ----------------------------------------------------------------------------
@@ -408,8 +412,10 @@ def check_scan(report, layout, settings):
     scan = settings["scan"]
     chains = int(scan["chains"])
     masters = {name: c["master"] for name, c in layout.components.items()}
-    flops = {name for name, master in masters.items() if master.startswith("SDF")}
-    plain = [name for name, master in masters.items() if re.match(r"^(DFF|DHL|DLL)", master)]
+    flops = {name for name, master in masters.items()
+             if master.startswith("SDF") and not name.startswith(SPARE_PREFIX)}
+    plain = [name for name, master in masters.items()
+             if re.match(r"^(DFF|DHL|DLL)", master) and not name.startswith(SPARE_PREFIX)]
     keep_plain = scan.get("keep_plain", "").strip("{}")
     kept = [name for name in plain if keep_plain and re.search(keep_plain, name)]
     report.check(len(plain) == len(kept),
@@ -794,8 +800,10 @@ def check_top_scan(report, layout, settings, classes):
     scan = settings["scan"]
     partitions = tcl_list(settings["floorplan"]["slices"]) + [settings["floorplan"]["scheduler"]]
     masters = {name: c["master"] for name, c in layout.components.items()}
-    flops = {name for name, master in masters.items() if master.startswith("SDF")}
-    plain = [name for name, master in masters.items() if re.match(r"^(DFF|DHL|DLL)", master)]
+    flops = {name for name, master in masters.items()
+             if master.startswith("SDF") and not name.startswith(SPARE_PREFIX)}
+    plain = [name for name, master in masters.items()
+             if re.match(r"^(DFF|DHL|DLL)", master) and not name.startswith(SPARE_PREFIX)]
     keep_plain = scan.get("keep_plain", "").strip("{}")
     kept = [name for name in plain if keep_plain and re.search(keep_plain, name)]
     report.check(len(plain) == len(kept),

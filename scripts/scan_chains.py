@@ -15,6 +15,10 @@ STANDARD_CELL = re.compile(r"_ASAP7_75t_(R|L|SL)$")
 
 # Cells that pass a scan path on
 SCAN_FLOP = re.compile(r"^SDF")
+
+# Spare flops stand on no chain, with every input tied low, until a metal
+# change uses them. The prefix is the layout flow's spare(prefix).
+SPARE_PREFIX = "spare_"
 PLAIN_FLOP = re.compile(r"^(DFF|DHL|DLL)")
 BUFFER = re.compile(r"^(BUF|HB\d|CKBUF)")
 INVERTER = re.compile(r"^(INV|CKINV)")
@@ -302,7 +306,8 @@ def trace_level(netlist, partitions):
     netlist.link()
     inputs = netlist.port_bits("scan_in")
     outputs = {netlist.net(bit): index for bit, index in bus_index(netlist.port_bits("scan_out"), "scan_out").items()}
-    flops = {number for number, (cell, _, _) in enumerate(netlist.instances) if SCAN_FLOP.match(cell)}
+    flops = {number for number, (cell, name, _) in enumerate(netlist.instances)
+             if SCAN_FLOP.match(cell) and not name.startswith(SPARE_PREFIX)}
     step_limit = len(flops) + STEP_MARGIN
 
     chains = {}
