@@ -386,22 +386,9 @@ in STATUS, and ID reads 0x0F0A0101.
 +  end
 +
  endmodule
---- a/rtl/orf_pkg.sv
-+++ b/rtl/orf_pkg.sv
-@@ -134,8 +134,9 @@
-   localparam logic [7:0] RP_REPLAYS  = 8'h04;
-   localparam logic [7:0] RP_WAKES    = 8'h05;
-   localparam logic [7:0] RP_SCRATCH  = 8'h06;
-+  localparam logic [7:0] RP_RELEASES = 8'h07;
- 
--  localparam logic [31:0] ORF_ID     = 32'h0F0A_0100;
-+  localparam logic [31:0] ORF_ID     = 32'h0F0A_0101;
-   localparam logic [31:0] CTRL_RESET = 32'h0000_1001;
- 
-   // --------------------------------------------------------------------------
 --- a/rtl/orf_regport.sv
 +++ b/rtl/orf_regport.sv
-@@ -5,23 +5,25 @@
+@@ -5,25 +5,32 @@
  module orf_regport
    import orf_pkg::*;
  (
@@ -443,8 +430,15 @@ in STATUS, and ID reads 0x0F0A0101.
 +  output logic [31:0]        rp_rdata
  );
  
++  // The final revision's register map lives here, so that the package that
++  // the slice shares stays as the base has it
++  localparam logic [7:0]  RP_RELEASES = 8'h07;
++  localparam logic [31:0] FINAL_ID    = 32'h0F0A_0101;
++
    logic        port_req;
-@@ -39,6 +41,8 @@
+   logic        port_write;
+   logic [7:0]  port_addr;
+@@ -39,6 +46,8 @@
    logic [31:0] ops_count;
    logic [31:0] replay_count;
    logic [31:0] wake_count;
@@ -453,7 +447,7 @@ in STATUS, and ID reads 0x0F0A0101.
  
    // --------------------------------------------------------------------------
    // Port side request
-@@ -94,14 +98,15 @@
+@@ -94,14 +103,15 @@
  
    always_comb begin
      case (port_addr)
@@ -465,7 +459,7 @@ in STATUS, and ID reads 0x0F0A0101.
 -      RP_WAKES:   read_value = wake_count;
 -      RP_SCRATCH: read_value = scratch;
 -      default:    read_value = '0;
-+      RP_ID:       read_value = ORF_ID;
++      RP_ID:       read_value = FINAL_ID;
 +      RP_CTRL:     read_value = {16'b0, cfg_idle_limit, 7'b0, cfg_sleep_enable};
 +      RP_STATUS:   read_value = {10'b0, status_live, 7'b0, status_empty, 2'b0, status_awake};
 +      RP_OPS:      read_value = ops_count;
@@ -477,7 +471,7 @@ in STATUS, and ID reads 0x0F0A0101.
      endcase
    end
  
-@@ -138,15 +143,25 @@
+@@ -138,15 +148,25 @@
    // Event counters
    // --------------------------------------------------------------------------
  

@@ -5,11 +5,16 @@
 # The final sign-off configurations name build/final
 FINAL_BUILD      := $(BUILD)/final
 FINAL_SOURCES    := $(FINAL_BUILD)/src
-FINAL_LEVELS     := orf_slice orf_sched orf
-FINAL_PARTITIONS := orf_slice orf_sched
+FINAL_LEVELS     := orf_sched orf
+FINAL_PARTITIONS := orf_sched
 
-# Patches apply in name order to a copy of these
-ECO_PATCHES      := $(sort $(wildcard eco/*.patch))
+# The final RTL leaves the slice as it is, so the final top takes the base's
+# signed-off slice. Its folder under the final build is a link to the
+# base's, which the checks and hand-off of the final revision read.
+FINAL_BASE_BLOCKS := orf_slice
+
+# The final revision's patches, in this order, on a copy of these
+ECO_PATCHES      := eco/0001-final-rtl.patch eco/0002-final-bench.patch
 FINAL_COPIED     := rtl tb macros constraints design.json designs
 
 # The top takes the final partitions' views. Its placement may start from
@@ -19,9 +24,10 @@ FINAL_VIEW_STAGE ?= 8_final
 final_sdc         = $(FINAL_SOURCES)/constraints/$(1).func.sdc
 final_rtl         = $(FINAL_SOURCES)/$(1).files
 final_base_db     = $(BUILD)/$(1)/3_pdn.odb
-final_block_lefs  = $(foreach block,$(BLOCKS_$(1)),$(FINAL_BUILD)/$(block)/$(block).lef)
-final_block_libs  = $(foreach block,$(BLOCKS_$(1)),$(FINAL_BUILD)/$(block)/$(block)_SS.lib)
-final_block_fast  = $(foreach block,$(BLOCKS_$(1)),$(FINAL_BUILD)/$(block)/$(block)_FF.lib)
+final_block_dir   = $(if $(filter $(1),$(FINAL_BASE_BLOCKS)),$(BUILD),$(FINAL_BUILD))/$(1)
+final_block_lefs  = $(foreach block,$(BLOCKS_$(1)),$(call final_block_dir,$(block))/$(block).lef)
+final_block_libs  = $(foreach block,$(BLOCKS_$(1)),$(call final_block_dir,$(block))/$(block)_SS.lib)
+final_block_fast  = $(foreach block,$(BLOCKS_$(1)),$(call final_block_dir,$(block))/$(block)_FF.lib)
 final_blocks      = $(call final_block_lefs,$(1)) $(call final_block_libs,$(1))
 
 final_late_env    = KIT_FAST_LIBS="$(KIT_FAST_LIBS)" KIT_RCX_RULES=$(KIT_RCX_RULES) \
@@ -41,7 +47,8 @@ $(FINAL_BUILD)/sources.sum: FORCE
 
 $(FINAL_BUILD)/sources.ok: $(FINAL_BUILD)/sources.sum
 	@rm -f $@
-	@$(FLOW_PYTHON) scripts/final_sources.py --out $(FINAL_SOURCES) --copy "$(FINAL_COPIED)" $(ECO_PATCHES) \
+	@$(FLOW_PYTHON) scripts/final_sources.py --out $(FINAL_SOURCES) --copy "$(FINAL_COPIED)" \
+	   $(addprefix --same-as-base ,$(FINAL_BASE_BLOCKS)) $(ECO_PATCHES) \
 	   > $(FINAL_BUILD)/sources.log 2>&1 || { cat $(FINAL_BUILD)/sources.log; exit 1; }
 	@tail -1 $(FINAL_BUILD)/sources.log
 	@touch $@
@@ -104,7 +111,7 @@ $(FINAL_BUILD)/$(1)/4_scan.sum: $(FINAL_BUILD)/$(1)/3_pdn.odb FORCE
 	$$(call content_stamp,$$< flow/scan_swap.tcl flow/setup.tcl $(call final_blocks,$(1)) $(wildcard $(PNR_HOOKS)/scan.tcl),flow/$(1).tcl,scan,$(PNR))
 
 $(FINAL_BUILD)/$(1)/5_place.sum: $(FINAL_BUILD)/$(1)/4_scan.odb FORCE
-	$$(call content_stamp,$$< $(call final_sdc,$(1)) flow/place.tcl flow/setup.tcl $(call final_blocks,$(1)) $(wildcard $(PNR_HOOKS)/place.tcl $(PNR_HOOKS)/place_report.tcl),flow/$(1).tcl,place,$(PNR))
+	$$(call content_stamp,$$< $(call final_sdc,$(1)) flow/place.tcl flow/spares.tcl flow/setup.tcl $(call final_blocks,$(1)) $(wildcard $(PNR_HOOKS)/place.tcl $(PNR_HOOKS)/place_report.tcl),flow/$(1).tcl,place|spare,$(PNR))
 
 $(FINAL_BUILD)/$(1)/4_scan.odb: $(FINAL_BUILD)/$(1)/4_scan.sum
 	$$(call final_stage,$(1),4_scan,scan_swap)
@@ -139,7 +146,7 @@ $(FINAL_BUILD)/$(1)/8_final.gds: $(FINAL_BUILD)/$(1)/8_final.odb scripts/merge_g
 	 klayout -zz -r scripts/merge_gds.py \
 	   -rd def=$(FINAL_BUILD)/$(1)/8_final.def -rd out=$$@ -rd layer_map=$(KIT_LAYER_MAP) \
 	   -rd lefs="$(KIT_TECH_LEF) $(KIT_CELL_LEFS) $(KIT_MACRO_LEFS) $(call final_block_lefs,$(1))" \
-	   -rd gds="$(KIT_CELL_GDS) $(foreach block,$(BLOCKS_$(1)),$(FINAL_BUILD)/$(block)/8_final.gds)" \
+	   -rd gds="$(KIT_CELL_GDS) $(foreach block,$(BLOCKS_$(1)),$(call final_block_dir,$(block))/8_final.gds)" \
 	   -rd empty="$(GDS_EMPTY)" > $(FINAL_BUILD)/$(1)/8_final.gds.log 2>&1 \
 	 || { tail -20 $(FINAL_BUILD)/$(1)/8_final.gds.log; rm -f $$@; exit 1; }
 	@test -s $$@
@@ -208,15 +215,29 @@ $(foreach level,$(FINAL_PARTITIONS),$(eval $(call final_abstract_rules,$(level))
 
 # Partitions first, each with its views from the routed block, then the top
 .PHONY: layout-final signoff-final own-checks-final flat-timing-final
-layout-final:
-	$(MAKE) layout-final-orf_slice layout-final-orf_sched views-final-orf_slice views-final-orf_sched
-	$(MAKE) layout-final-orf
+layout-final: final-base-blocks
+	$(MAKE) layout-final-orf_sched views-final-orf_sched
+	$(MAKE) VIEW_STAGE=8_final layout-final-orf
+
+# The base slice to GDS with its routed views, and its link
+.PHONY: final-base-blocks
+final-base-blocks: final-sources
+	$(MAKE) $(addprefix final-,$(FINAL_BASE_BLOCKS))
+	@for block in $(FINAL_BASE_BLOCKS); do \
+	  test -L $(FINAL_BUILD)/$$block || { rm -rf $(FINAL_BUILD)/$$block; ln -s ../$$block $(FINAL_BUILD)/$$block; }; \
+	done
 
 # One whole sign-off run a level, one at a time, then the project's own
 # checks on the final netlists. A level's failure does not stop the later
 # ones, and the target fails at the end.
 signoff-final: layout-final
 	status=0; \
+	for block in $(FINAL_BASE_BLOCKS); do \
+	  test -s $(BUILD)/signoff/$$block/report.json || \
+	    signoff run signoff/$$block.toml -j $(SIGNOFF_CORES) $(RECORD) \
+	      > $(BUILD)/signoff-$$block.log 2>&1 || status=1; \
+	  tail -1 $(BUILD)/signoff-$$block.log; \
+	done; \
 	for level in $(FINAL_LEVELS); do \
 	  signoff run signoff/$${level}_final.toml -j $(SIGNOFF_CORES) $(RECORD) --out $(FINAL_BUILD)/signoff/$$level \
 	    > $(FINAL_BUILD)/signoff-$$level.log 2>&1 || status=1; \

@@ -4,6 +4,7 @@
 # ============================================================================
 
 import argparse
+import filecmp
 import json
 import os
 import re
@@ -113,6 +114,23 @@ def check_modules(out):
     return faults
 
 
+# A partition that the final revision takes from the base as it is must
+# build from exactly the base's files: its RTL, constraints and description.
+def check_same_as_base(out, level, names):
+    paths = list(names) + [os.path.join("designs", f"{level}.json")]
+    folder = os.path.join(out, "constraints")
+    paths += sorted(os.path.join("constraints", name) for name in os.listdir(folder)
+                    if name.startswith(f"{level}."))
+    faults = []
+    for path in paths:
+        copy = os.path.join(out, path)
+        if not os.path.isfile(path) or not os.path.isfile(copy):
+            faults.append(f"{level}: {path} is missing in the base or the final sources")
+        elif not filecmp.cmp(path, copy, shallow=False):
+            faults.append(f"{level}: {path} differs from the base's, but the final revision takes the base's {level}")
+    return faults, len(paths)
+
+
 # ----------------------------------------------------------------------------
 # Main
 # ----------------------------------------------------------------------------
@@ -122,6 +140,8 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--out", required=True)
     parser.add_argument("--copy", required=True, help="folders and files copied from the base")
+    parser.add_argument("--same-as-base", action="append", default=[], metavar="LEVEL",
+                        help="a partition whose sources must equal the base's")
     parser.add_argument("patches", nargs="*")
     args = parser.parse_args()
 
@@ -139,6 +159,10 @@ def main():
     top = designs.pop(os.path.join(args.out, "design.json"))
     partitions = {design["top"]: design for design in designs.values()}
     for level, names in level_files(top, partitions).items():
+        if level in args.same_as_base:
+            level_faults, count = check_same_as_base(args.out, level, names)
+            faults += level_faults
+            print(f"{level}: {count - len(level_faults)} of {count} files equal the base's")
         with open(os.path.join(args.out, f"{level}.files"), "w") as listing:
             listing.write("\n".join(os.path.join(args.out, name) for name in names) + "\n")
         print(f"{level}: {len(names)} files")

@@ -28,12 +28,13 @@ reason = "the final revision is laid out in the base revision's floorplan, so th
 name  = "fakeregfile_128x64"
 model = ["build/final/src/macros/fakeregfile_128x64.sv"]
 
+# The final revision takes the base's signed-off slice as it is
 [[macro]]
 name   = "orf_slice"
-lef    = "build/final/orf_slice/orf_slice.lef"
-gds    = "build/final/orf_slice/8_final.gds"
-lib    = { slow = "build/final/orf_slice/orf_slice_SS.lib", typical = "build/final/orf_slice/orf_slice_TT.lib", fast = "build/final/orf_slice/orf_slice_FF.lib" }
-report = "build/final/signoff/orf_slice/report.json"
+lef    = "build/orf_slice/orf_slice.lef"
+gds    = "build/orf_slice/8_final.gds"
+lib    = { slow = "build/orf_slice/orf_slice_SS.lib", typical = "build/orf_slice/orf_slice_TT.lib", fast = "build/orf_slice/orf_slice_FF.lib" }
+report = "build/signoff/orf_slice/report.json"
 
 [[macro]]
 name   = "orf_sched"
