@@ -52,11 +52,11 @@ equivalence-%:
 .PHONY: ci-equivalence
 ci-equivalence: equivalence-orf_slice
 
-# The final revision's placed netlists against the patched sources
+# The final revision's placed netlists against the patched sources. Its
+# slice is the base's.
 .PHONY: equivalence-final
-equivalence-final: $(addprefix equivalence-final-,orf_slice orf_sched orf)
+equivalence-final: $(addprefix equivalence-final-,orf_sched orf)
 
-# The top holds the partitions as boxes and both clocks
 # The top holds the partitions as boxes, read from their sources, and both
 # clocks
 equivalence-orf equivalence-final-orf: EQUIV_ENV := EQUIV_BOXES="orf_slice orf_sched" EQUIV_CLOCKS="clk reg_clk"
