@@ -27,6 +27,7 @@ include tools/tools.mk
 include flow/flow.mk
 include tools/sim.mk
 include scripts/checks.mk
+include scripts/workload.mk
 include scripts/flat_timing.mk
 include flow/handoff.mk
 include flow/final.mk

@@ -1175,16 +1175,16 @@ last-use bits of an exit and of a register that no result has written since
 the reset, and that a partial result of a slot's next warp merges into an
 entry that the exited warp left dirty, its other lanes undefined.
 
-On the final revision the workload run sets last-use bits within the rules of
-the Operand Register File Interface, section 2.1, as a compiler would. Each
-warp's operations are built four ahead, and the newest read of every value
-that a later result overwrites carries the bit, so that every register's last
-read in a warp's stream is marked. The warp then reads that register only after
-the later result has been accepted. The other runs mark one valid source in
-eight. The base bench builds its operations without the look-ahead, so the two
-revisions run workloads of the same shape (24 resident warps, three sources,
-results 8 to 24 cycles after the operands) but not the same operations, and the
-comparison of section 14.8 reads each revision's own workload.
+The workload run sets last-use bits within the rules of the Operand Register
+File Interface, section 2.1, as a compiler would, on both revisions, and the
+base ignores them. Each warp's operations are built four ahead, and the newest
+read of every value that a later result overwrites carries the bit, so that
+every register's last read in a warp's stream is marked. The warp then reads
+that register only after the later result has been accepted. The operations
+are fixed programs that do not depend on the block's timing, so both revisions
+take the same operations (section 16.2). The other runs mark one valid source
+in eight on the final revision. The comparison of section 14.8 was made
+before, on each revision's own workload.
 
 14.8 Base and Final Compared
 ----------------------------
@@ -1233,7 +1233,9 @@ RELEASES counter, which sums up to three release lanes a cycle. The workload kee
 resident, so every bank index always holds live registers, no bank sleeps in
 mid-warp and both revisions keep six banks awake. Dead entries skip their
 write-backs, but the two workloads are not the same operations (section 16.2),
-so the difference of 120 macro writes (0.5 %) is not a measured saving. The
+so the difference of 120 macro writes (0.5 %) is not a measured saving. On
+the same operations, which both benches have taken since (section 16.2), the
+two revisions write the macros equally often in the workload. The
 power of the two revisions differs by 3.5 mW (1.0 %), within what the different
 operations explain. Throughput falls from 0.750 to 0.746, because results are
 held back until the releasing operation's operand set has left, a rule of the
@@ -1243,7 +1245,10 @@ section 2.1.
 The final revision pays off where few warps are resident. The directed part of
 sleep_burst runs warp 0 alone, and there a bank whose last live register is
 released sleeps at once and wakes again for the next result, which the base
-cannot do until the warp exits (section 16.2).
+cannot do until the warp exits (section 16.2). In the run workload_few, six
+warps on the same operations in both revisions, the final revision keeps 4.62
+banks awake against 5.88 and its macros take an estimated 13 % less energy
+an operand set, at 9 % less throughput (section 16.2).
 
 15 Protocol Models
 ==================
@@ -1458,9 +1463,10 @@ finds the macros by their instance names, which the slice netlists keep.
 ===========  =====================================================================
 Run          Content
 ===========  =====================================================================
-workload     all 24 warps resident, three uniform sources, results 8 to 24 cycles
-             after the operands, opd_ready high, prints FIGURE ops_per_cycle and
-             FIGURE collectors
+workload     all 24 warps resident on fixed programs (section 16.2), three uniform
+             sources, results 8 to 24 cycles after the operands, opd_ready high,
+             prints FIGURE ops_per_cycle, collectors, awake_banks, macro_writes,
+             macro_reads and releases
 stalls       random opd_ready stalls, every operand set delivered once and in order
 sleep_burst  bursts that find every bank asleep, live registers against idle
              limits of 8, 96 and 255, every bank sleeping at one edge at idle
@@ -1499,12 +1505,15 @@ read's last grant falls in the cycle of the second read's allocation. The
 final cases belong to the final revision.
 
 Each case is also seen to fail on the fault that it describes. The patches in
-tests/faults put each model variant of section 15.2 into the RTL, and four
-more break the bank sleep checks above. ``make case-faults`` applies each patch
+tests/faults put each model variant of section 15.2 into the RTL, four more
+break the bank sleep checks above, and one puts the final scheduler's mutant
+20 into the final RTL (section 16.2). ``make case-faults`` applies each patch
 to a copy of rtl/, tb/ and macros/ under build/case_faults, and requires the
 patch's run to fail on the copy and to pass on the RTL as it stands. A patch
-that does not apply, a compile error, a missing verdict or a time-out fails the
-target. Four simulations run at a time, about 10 s for all 24 patches, and the
+whose header holds ``Revision: final`` is applied after the patches of eco/,
+and its run must pass on the copy's final sources without it. A patch that
+does not apply, a compile error, a missing verdict or a time-out fails the
+target. Four simulations run at a time, about 10 s for all 25 patches, and the
 target is not part of CI. The faults and the first failure of each are listed
 below. A case run takes only its own case (``+case=NAME``).
 
@@ -1549,6 +1558,9 @@ sleep_wakes_stages         WAKES counts both stages of each wake        cases   
 sleep_idle_saturation      a saturated idle count drops back to 251     sleep_burst  banks stop at different edges at idle
                                                                                      limit 252
 sleep_clock_gate           the bank clock gate ignores the awake flag   sleep_burst  macro clocked with its bank asleep
+final_kill_waiting_slot    final revision: a registered slot of         wb_hazard    stale operand from the bank, source 1
+                           collector 2, source 1, never counts as                    (r11) of the fifth dead entry round
+                           waiting for a dying entry (sched mutant 20)
 =========================  ===========================================  ===========  ==========================================
 
 Two variants need a choice in the RTL. CHECK_ARRIVAL_ORDER is a stricter check
@@ -1637,11 +1649,8 @@ The runs add the following on the final revision.
 ===========  =====================================================================
 Run          Content on the final revision
 ===========  =====================================================================
-workload     each warp's operations are built four ahead, and a destination is a
-             register that a waiting operation of the warp reads or the new
-             operation reads itself, so that the newest read of every value that
-             is overwritten carries the last-use bit, with the FIGURE lines of
-             the base
+workload     the programs of the base, whose last-use bits the final revision
+             acts on (below), RELEASES in FIGURE releases
 stalls       last-use bits on one valid source in eight
 sleep_burst  mid-warp sleep with warp 0 alone after a core reset and an idle_limit
              of 255, in three rounds (a last use of r1, r1 on two sources with
@@ -1674,7 +1683,8 @@ wake_replay  in each bank, the last read of its only live register together with
 credit       as in the base
 wb_hazard    a dead entry that skips its write-back (below), in four rounds with
              the entry at positions 7 to 4 and the bit on source 0 or source 2
-             of two sources that name the register
+             of two sources that name the register, and a fifth round in which
+             the second source waits in its slot of collector 2
 cases        the 28 cases of section 15.2, the eight final cases included
 ===========  =====================================================================
 
@@ -1696,21 +1706,55 @@ between the two reads of r11. In the first two rounds an older operation
 reads two other entries first, so that source 0 loses the cache port in its
 allocation cycle and is granted while sources 1 and 2 wait in their slots.
 
-The workload gives the figures below. Both revisions run three collectors.
-The base bench is unchanged and sets no last-use bits, so the two revisions
-do not get the same operations.
+The fifth round puts r11 in entry 7 again and reads it on sources 0 and 1 of
+an operation in collector 2, with the bit on source 1. A third read of bank 4
+by the second operation of warp 19 keeps collector 0 busy, and the older
+operation, in collector 1, reads two entries and warp 20 r4 of bank 4, whose
+result waits in the result buffer behind one more result. Source 0 loses the
+cache port in its allocation cycle and is granted in the next, and source 1
+then waits in its slot for one cycle more, while the older operation reads
+r4, which has just moved into the cache. If the entry dies at the grant of
+source 0, source 1 reads the stale row from the bank. This round catches the
+scheduler's mutant 20, which leaves the registered slot of collector 2,
+source 1 out of the sources that still wait, and which the first two rounds
+did not show because their waiting source is source 2 of collector 0.
 
-=========  ==============  ===========  ============  ============  ======
-Revision   ops_per_cycle   collectors   awake_banks   macro_writes  cycles
-=========  ==============  ===========  ============  ============  ======
-base       0.750           3            6.00          25904         4375
-final      0.746           3            6.00          25784         4455
-=========  ==============  ===========  ============  ============  ======
+The workload's operations are fixed programs, one for each warp, from a
+generator of the warp's own, so that they do not depend on the block's timing
+and both revisions take the same operations. A program reads no register that
+one of the warp's last six results writes, nor one that a last use
+released before the program writes it again, and an operation waits for
+issue while a result that it reads or overwrites is outstanding. Every warp
+runs 112 operations, and warps 2, 7, 12, 17 and 22 exit after their 100th, a
+new occupant going on with the program. Both revisions print the same
+checksum of the programs (2,693 operations) and give the figures below at
+three collectors.
 
-In the final workload 2,553 sources of 2,462 operations carry the last-use
-bit, about one release for each result. With 24 warps resident every bank
-index keeps live registers, so no bank sleeps in the window, as case 4 of
-section 14.7 expects.
+=========  ==============  ============  ============  ===========  ========  ======
+Revision   ops_per_cycle   awake_banks   macro_writes  macro_reads  releases  cycles
+=========  ==============  ============  ============  ===========  ========  ======
+base       0.745           6.00          27616         64600        0         4847
+final      0.745           6.00          27616         64600        2720      4927
+=========  ==============  ============  ============  ===========  ========  ======
+
+On the same operations the final revision skips no write-back and reads and
+writes the macros exactly as the base does. With 24 warps resident a value's
+last read comes long after its cache entry was written back and evicted, and
+every bank index keeps live registers, so no bank sleeps in the window, as
+case 4 of section 14.7 expects.
+
+The run workload_few, outside the twelve runs, keeps six warps on eight
+registers each for 150 operations, with idle_limit 255, no warm-up and a
+last-use bit on one source in three besides, so that a bank index runs out of
+live registers while its warps still run. ``make workload-few`` runs it on the
+base and on final sources made from eco/ in its own folder, and
+scripts/workload_figures.py prints both revisions' figures and an estimate of
+the macros' power from the internal energies of their Liberty view and the
+activity that the macro models count. On the same 900 operations the base
+gives 0.485 operand sets per cycle with 5.88 banks awake and 6 wakes, and the
+final revision 0.440 with 4.62 banks awake and 247 wakes, 878 releases and 16
+macro writes fewer. The estimate is 204.2 mW against 160.6 mW, or 527 against
+456 pJ an operand set.
 
 A case's "write-back held" lines are read and not acted on, because which
 entry takes the write-back port in a cycle depends on entry numbers that the
@@ -1776,30 +1820,24 @@ exclusion that the base already holds for the flag read only by the
 scheduler's assertion on bank reads and write-backs. The final bench catches
 the mutants below. The counts of the top and the slice come from the bench
 before the older operation of the dead entry's first two rounds was added,
-and those of the scheduler from the bench as it stands.
+and those of the scheduler from the bench as it stands, with the fifth round
+of the dead entry.
 
 =========  ==========  ==============
 Level      Whole draw  Control draw
 =========  ==========  ==============
 orf        28 of 30    17 of 20
-orf_sched  29 of 30    19 of 20
+orf_sched  30 of 30    19 of 20
 orf_slice  30 of 30    20 of 20
 =========  ==========  ==============
 
 The mutants that survive are listed below, by the number of their draw, with
 the reason that no legal input shows them at the ports or registers. Every
-level meets its mutant limits with them, but sched 20 is a weakness of
-the bench, not a mutant that no input can show.
+level meets its mutant limits with them.
 
 =====  ==========================================  ================================================
 Level  Mutant                                      Reason
 =====  ==========================================  ================================================
-sched  20: an entry dies while a registered        not a reason but an open test: a legal
-       slot still waits for its register           sequence shows it, a marked read granted after
-                                                   its operation's allocation cycle while another
-                                                   source of the register waits in its slot, and
-                                                   the older operation of the dead entry's first
-                                                   two rounds, meant to give it, does not
 sched  109: tag match not set on a push in the     the pushed result was accepted after the
        allocation cycle                            operation, whose read may or may not see it
                                                    (Operand Register File Interface, section 9),
@@ -1826,7 +1864,11 @@ the dead entry sat only in entry 7, so the dead entry now takes entries 7 to
 4 in turn. Mutant 28, which let one register's live bit fall one cycle after
 its result, needed every register address to be live alone in its bank, which
 the regport run now does in groups of six. Both are caught by the bench as
-it stands. The scheduler's mutant 20 stays open, as its row says.
+it stands. The scheduler's mutant 20, an entry that dies while the registered
+slot of collector 2, source 1 still waits for its register, survived the first
+draw of the final bench because the dead entry's waiting source was source 2
+of collector 0. The fifth round of the dead entry puts the waiting source in
+that slot, and the fault final_kill_waiting_slot of section 16.1 shows it.
 
 16.3 Sign-off and runs
 ----------------------

@@ -1,18 +1,17 @@
 diff -ruN a/tb/orf_ref_pkg.sv b/tb/orf_ref_pkg.sv
---- a/tb/orf_ref_pkg.sv	2026-12-23 04:14:30.000000000 +0000
-+++ b/tb/orf_ref_pkg.sv	2026-12-23 05:10:31.393861364 +0000
-@@ -11,6 +11,10 @@
-   localparam int RESULT_BITS   = LANES * 32;
-   localparam int HINT_DELAY_MAX = WAKE_CYCLES + 2 * BANKS;
+--- a/tb/orf_ref_pkg.sv	2026-12-23 14:23:42.411773901 +0000
++++ b/tb/orf_ref_pkg.sv	2026-12-23 14:23:42.414101595 +0000
+@@ -14,6 +14,9 @@
+   // RELEASES of the final revision, 0 in the base
+   localparam logic [7:0]  RELEASES_ADDRESS = 8'h07;
  
-+  // final revision's register map
++  // final revision's ID
 +  localparam logic [31:0] FINAL_ID         = 32'h0F0A_0101;
-+  localparam logic [7:0]  RELEASES_ADDRESS = 8'h07;
 +
    typedef logic [31:0]      word_t;
    typedef logic [LANES-1:0] lanes_t;
  
-@@ -95,6 +99,11 @@
+@@ -98,6 +101,11 @@
          known[address(warp, number)] = '0;
      endfunction
  
@@ -24,19 +23,7 @@ diff -ruN a/tb/orf_ref_pkg.sv b/tb/orf_ref_pkg.sv
      function void apply(input int warp, input int number, input lanes_t lanes,
                          input logic [RESULT_BITS-1:0] data);
        int a;
-@@ -117,9 +126,11 @@
-     int          warp;
-     int          source [SOURCES];
-     bit          source_valid [SOURCES];
-+    bit          last_use [SOURCES];
-     bit          exit_op;
-     int          id;
-     int          destination;
-+    bit          staged;
-     logic [20:0] reserved;
- 
-     word_t       expected [SOURCES][LANES];
-@@ -127,6 +138,11 @@
+@@ -133,6 +141,11 @@
      word_t       later [SOURCES][LANES];
      lanes_t      later_valid [SOURCES];
  
@@ -48,83 +35,15 @@ diff -ruN a/tb/orf_ref_pkg.sv b/tb/orf_ref_pkg.sv
      longint      accept_cycle;
      longint      not_before;
  
-@@ -135,14 +151,17 @@
-       exit_op = 0;
-       id = 0;
-       destination = -1;
-+      staged = 0;
-       reserved = '0;
-       accept_cycle = 0;
-       not_before = 0;
-       for (int s = 0; s < SOURCES; s++) begin
-         source[s] = 0;
-         source_valid[s] = 0;
-+        last_use[s] = 0;
+@@ -152,6 +165,7 @@
+         last_use[s] = 0;
          known[s] = '0;
          later_valid[s] = '0;
 +        row_lanes[s] = '0;
        end
      endfunction
  
-@@ -156,6 +175,8 @@
-       word[OP_SRC1_LSB + REG_W] = source_valid[1];
-       word[OP_SRC2_LSB +: REG_W] = source[2][REG_W-1:0];
-       word[OP_SRC2_LSB + REG_W] = source_valid[2];
-+      for (int s = 0; s < SOURCES; s++)
-+        word[OP_LAST_LSB + s] = last_use[s];
-       word[OP_EXIT_BIT] = exit_op;
-       word[OP_ID_LSB +: ID_W] = id[ID_W-1:0];
-       word[63:43] = reserved;
-@@ -169,11 +190,46 @@
-       return 0;
-     endfunction
- 
-+    // A valid source is released when any valid source naming the same
-+    // register carries the last-use bit.
-+    function bit marked(input int s);
-+      if (!source_valid[s])
-+        return 0;
-+      for (int t = 0; t < SOURCES; t++)
-+        if (source_valid[t] && last_use[t] && source[t] == source[s])
-+          return 1;
-+      return 0;
-+    endfunction
-+
-+    // lowest source of each released register, as the release lanes count it
-+    function bit release_lane(input int s);
-+      if (!marked(s))
-+        return 0;
-+      for (int t = 0; t < s; t++)
-+        if (source_valid[t] && source[t] == source[s])
-+          return 0;
-+      return 1;
-+    endfunction
-+
-+    function int releases();
-+      int count;
-+      count = 0;
-+      for (int s = 0; s < SOURCES; s++)
-+        count += release_lane(s);
-+      return count;
-+    endfunction
-+
-     function string describe();
-       string text;
-       text = $sformatf("id %0d warp %0d reads", id, warp);
--      for (int s = 0; s < SOURCES; s++)
--        text = source_valid[s] ? $sformatf("%s r%0d", text, source[s]) : $sformatf("%s -", text);
-+      for (int s = 0; s < SOURCES; s++) begin
-+        if (!source_valid[s])
-+          text = $sformatf("%s -", text);
-+        else if (last_use[s])
-+          text = $sformatf("%s r%0d (last)", text, source[s]);
-+        else
-+          text = $sformatf("%s r%0d", text, source[s]);
-+      end
-       if (exit_op)
-         text = $sformatf("%s, exit", text);
-       return text;
-@@ -241,6 +297,9 @@
+@@ -287,6 +301,9 @@
              op.expected[s][lane] = registers.value[a][lane];
          end
        end
@@ -134,7 +53,7 @@ diff -ruN a/tb/orf_ref_pkg.sv b/tb/orf_ref_pkg.sv
        waiting.push_back(op);
        accepted++;
      endfunction
-@@ -333,6 +392,11 @@
+@@ -379,6 +396,11 @@
                errors++;
              end
            end
@@ -146,7 +65,7 @@ diff -ruN a/tb/orf_ref_pkg.sv b/tb/orf_ref_pkg.sv
            else if (op.known[s][lane] && got != op.expected[s][lane]) begin
              if (op.later_valid[s][lane] && got == op.later[s][lane]) begin
                later_matches++;
-@@ -445,6 +509,15 @@
+@@ -491,6 +513,15 @@
      longint      exit_last [BANKS];
      bit          exit_banks [WARPS][BANKS];
  
@@ -162,7 +81,7 @@ diff -ruN a/tb/orf_ref_pkg.sv b/tb/orf_ref_pkg.sv
      // spans of edges over which the flag is known, for STATUS
      longint      span_lo [BANKS][$];
      longint      span_hi [BANKS][$];
-@@ -457,6 +530,8 @@
+@@ -503,6 +534,8 @@
      bit          known;
      bit          in_reset;
      int          status_judged;
@@ -171,7 +90,7 @@ diff -ruN a/tb/orf_ref_pkg.sv b/tb/orf_ref_pkg.sv
      int          wakes_judged;
      int          wakes_low;
      int          wakes_high;
-@@ -466,6 +541,8 @@
+@@ -512,6 +545,8 @@
        known    = 0;
        in_reset = 0;
        status_judged = 0;
@@ -180,7 +99,7 @@ diff -ruN a/tb/orf_ref_pkg.sv b/tb/orf_ref_pkg.sv
        wakes_judged  = 0;
        for (int b = 0; b < BANKS; b++) begin
          phase[b] = BANK_BUSY;
-@@ -496,6 +573,12 @@
+@@ -542,6 +577,12 @@
        end
        foreach (exit_banks[w, b])
          exit_banks[w][b] = 0;
@@ -193,7 +112,7 @@ diff -ruN a/tb/orf_ref_pkg.sv b/tb/orf_ref_pkg.sv
        for (int b = 0; b < BANKS; b++) begin
          phase[b]         = BANK_ASLEEP;
          asleep_since[b]  = edge_now + 3;
-@@ -687,6 +770,7 @@
+@@ -733,6 +774,7 @@
        foreach (named[b])
          if (named[b])
            demand(b, accepted);
@@ -201,7 +120,7 @@ diff -ruN a/tb/orf_ref_pkg.sv b/tb/orf_ref_pkg.sv
      endfunction
  
      // Reads are granted three edges after acceptance at the earliest and
-@@ -703,6 +787,59 @@
+@@ -749,6 +791,59 @@
          if (named[b])
            served(b, op.accept_cycle + 3, delivered - 4);
        end
@@ -261,7 +180,7 @@ diff -ruN a/tb/orf_ref_pkg.sv b/tb/orf_ref_pkg.sv
      endfunction
  
      // A result makes its register live four edges after acceptance, and its
-@@ -873,6 +1010,53 @@
+@@ -919,6 +1014,53 @@
        return 1;
      endfunction
  
@@ -315,7 +234,7 @@ diff -ruN a/tb/orf_ref_pkg.sv b/tb/orf_ref_pkg.sv
      // A wake counts in WAKES two edges after it starts, and a read
      // performed at an edge shows the count of the edge before.
      function bit check_wakes(input logic [31:0] wakes, input longint first, input longint last);
-@@ -923,7 +1107,7 @@
+@@ -969,7 +1111,7 @@
  
    class orf_regport_model;
      localparam logic [31:0] CTRL_FIELDS   = 32'h0000_FF01;
@@ -324,7 +243,7 @@ diff -ruN a/tb/orf_ref_pkg.sv b/tb/orf_ref_pkg.sv
  
      logic [31:0] ctrl;
      logic [31:0] scratch;
-@@ -961,8 +1145,8 @@
+@@ -1007,8 +1149,8 @@
        message = "";
        case (word_address)
          RP_ID: begin
@@ -335,7 +254,7 @@ diff -ruN a/tb/orf_ref_pkg.sv b/tb/orf_ref_pkg.sv
          end
          RP_CTRL: begin
            if ((data & CTRL_FIELDS) != (ctrl & CTRL_FIELDS))
-@@ -974,7 +1158,7 @@
+@@ -1020,7 +1162,7 @@
            if ((data & ~STATUS_FIELDS) != '0)
              message = $sformatf("STATUS reads %08h, unused bits set", data);
          end
@@ -345,304 +264,9 @@ diff -ruN a/tb/orf_ref_pkg.sv b/tb/orf_ref_pkg.sv
            if (data != scratch)
              message = $sformatf("SCRATCH reads %08h, expected %08h", data, scratch);
 diff -ruN a/tb/orf_stim_pkg.sv b/tb/orf_stim_pkg.sv
---- a/tb/orf_stim_pkg.sv	2026-12-23 04:14:30.000000000 +0000
-+++ b/tb/orf_stim_pkg.sv	2026-12-23 05:10:31.393933830 +0000
-@@ -7,6 +7,8 @@
-   import orf_pkg::*;
-   import orf_ref_pkg::*;
- 
-+  typedef class orf_warp_scheduler;
-+
-   // --------------------------------------------------------------------------
-   // One result on its way to res_
-   // --------------------------------------------------------------------------
-@@ -40,6 +42,10 @@
-     orf_result directed [$];
-     int        send_percent;
- 
-+    // holds back a result to a register whose releasing operation has not
-+    // yet been delivered
-+    orf_warp_scheduler owner;
-+
-     function new();
-       send_percent = 100;
-       clear();
-@@ -65,6 +71,10 @@
-       return count;
-     endfunction
- 
-+    function bit held_back(input orf_result result);
-+      return owner != null && owner.releasing[address(result.warp, result.number)] != 0;
-+    endfunction
-+
-     // Directed results go first and in order, then returned results by due cycle.
-     function orf_result pick(input longint cycle, input orf_random random);
-       int        best;
-@@ -73,14 +83,14 @@
-         return null;
-       if (send_percent < 100 && !random.chance(send_percent))
-         return null;
--      if (directed.size() > 0 && directed[0].due <= cycle) begin
-+      if (directed.size() > 0 && directed[0].due <= cycle && !held_back(directed[0])) begin
-         chosen = directed.pop_front();
-         credits--;
-         return chosen;
-       end
-       best = -1;
-       foreach (scheduled[i])
--        if (scheduled[i].due <= cycle && (best < 0 || scheduled[i].due < scheduled[best].due))
-+        if (scheduled[i].due <= cycle && (best < 0 || scheduled[i].due < scheduled[best].due) && !held_back(scheduled[i]))
-           best = i;
-       if (best < 0)
-         return null;
-@@ -100,10 +110,13 @@
-   // which the block must honour), and issues a directed exit only once all
-   // of that warp's results have been accepted or are offered in the same
-   // cycle. Issue stops while held, which the bench sets when too many
--  // results wait for credits.
-+  // results wait for credits. A register released on its last use is read
-+  // again only after a result to it has been accepted.
-   class orf_warp_scheduler;
-     orf_random      random;
-     int             unsent [ADDRESSES];
-+    bit             released [ADDRESSES];
-+    int             releasing [ADDRESSES];
-     int             owed [WARPS];
-     int             offered [WARPS];
-     int             open_ops [WARPS];
-@@ -123,6 +136,11 @@
-     int             partial_percent;
-     int             delay_low;
-     int             delay_high;
-+    int             last_rate;
-+    int             lookahead;
-+    orf_operation   staged [$];
-+    int             staged_count [WARPS];
-+    longint         marked_reads;
-     int             budget;
-     bit             held;
- 
-@@ -139,28 +157,40 @@
-       partial_percent = 0;
-       delay_low = 8;
-       delay_high = 24;
-+      last_rate = 0;
-+      lookahead = 0;
-+      marked_reads = 0;
-       budget = -1;
-       held = 0;
-       clear();
-     endfunction
- 
-     function void clear();
--      for (int a = 0; a < ADDRESSES; a++)
-+      for (int a = 0; a < ADDRESSES; a++) begin
-         unsent[a] = 0;
-+        released[a] = 0;
-+        releasing[a] = 0;
-+      end
-       for (int w = 0; w < WARPS; w++) begin
-         owed[w] = 0;
-         offered[w] = 0;
-         open_ops[w] = 0;
-         retiring[w] = 0;
-         exiting[w] = 0;
-+        staged_count[w] = 0;
-       end
-+      staged.delete();
-       directed.delete();
-     endfunction
- 
--    function bit readable(input int warp, input int number);
-+    function bit writable(input int warp, input int number);
-       return unsent[address(warp, number)] == 0;
-     endfunction
- 
-+    function bit readable(input int warp, input int number);
-+      return writable(warp, number) && !released[address(warp, number)];
-+    endfunction
-+
-     function bit idle();
-       for (int w = 0; w < WARPS; w++)
-         if (owed[w] != 0 || open_ops[w] != 0)
-@@ -179,6 +209,24 @@
-       return -1;
-     endfunction
- 
-+    // A register freed by its last read is taken first, as a compiler reuses
-+    // it.
-+    function int draw_writable(input int warp);
-+      int number;
-+      if (last_rate > 0)
-+        repeat (16) begin
-+          number = random.below(register_span);
-+          if (writable(warp, number) && released[address(warp, number)])
-+            return number;
-+        end
-+      repeat (16) begin
-+        number = random.below(register_span);
-+        if (writable(warp, number))
-+          return number;
-+      end
-+      return -1;
-+    endfunction
-+
-     function orf_operation build(input int warp, input bit exit_op);
-       orf_operation op;
-       int           number;
-@@ -196,19 +244,91 @@
-             op.source_valid[s] = 1;
-           end
-         end
-+        if (last_rate > 0)
-+          op.last_use[s] = random.below(last_rate) == 0;
-       end
-       op.destination = -1;
-       if (results_on && !exit_op)
--        op.destination = draw_readable(warp);
-+        op.destination = draw_writable(warp);
-       return op;
-     endfunction
- 
-+    // The warp's operations are built some ahead, so that a destination can
-+    // be a register that a waiting operation of the warp reads, or the new
-+    // operation itself. Its newest read then carries the last-use bit, as a
-+    // compiler reuses a register after the last read of its value. The
-+    // result is counted as outstanding from here on.
-+    function void stage(input int warp);
-+      orf_operation op;
-+      orf_operation reader;
-+      int           candidates [$];
-+      int           number;
-+      op = build(warp, 0);
-+      op.staged = 1;
-+      if (op.destination >= 0) begin
-+        for (int s = 0; s < SOURCES; s++)
-+          if (op.source_valid[s])
-+            candidates.push_back(op.source[s]);
-+        foreach (staged[k])
-+          for (int s = 0; s < SOURCES; s++)
-+            if (staged[k].warp == warp && staged[k].source_valid[s] && writable(warp, staged[k].source[s]))
-+              candidates.push_back(staged[k].source[s]);
-+        if (candidates.size() > 0) begin
-+          number = candidates[random.below(candidates.size())];
-+          op.destination = number;
-+          reader = op.reads(address(warp, number)) ? op : null;
-+          for (int k = staged.size() - 1; k >= 0 && reader == null; k--)
-+            if (staged[k].warp == warp && staged[k].reads(address(warp, number)))
-+              reader = staged[k];
-+          for (int s = SOURCES - 1; s >= 0; s--)
-+            if (reader.source_valid[s] && reader.source[s] == number && !reader.marked(s)) begin
-+              reader.last_use[s] = 1;
-+              marked_reads++;
-+            end
-+        end
-+        unsent[address(warp, op.destination)]++;
-+        owed[warp]++;
-+      end
-+      staged.push_back(op);
-+      staged_count[warp]++;
-+    endfunction
-+
-+    function orf_operation unstage_first(input int warp);
-+      orf_operation op;
-+      foreach (staged[k]) begin
-+        if (staged[k].warp == warp) begin
-+          op = staged[k];
-+          staged.delete(k);
-+          staged_count[warp]--;
-+          return op;
-+        end
-+      end
-+      return null;
-+    endfunction
-+
-+    function void unstage();
-+      foreach (staged[k]) begin
-+        if (staged[k].destination >= 0) begin
-+          unsent[address(staged[k].warp, staged[k].destination)]--;
-+          owed[staged[k].warp]--;
-+        end
-+        staged_count[staged[k].warp]--;
-+      end
-+      staged.delete();
-+    endfunction
-+
-     // bookkeeping of an operation put on op_, generated or directed
-     function void issue(input orf_operation op);
-       op.id = next_id;
-       next_id = (next_id + 1) % (1 << ID_W);
-       open_ops[op.warp]++;
--      if (op.destination >= 0) begin
-+      for (int s = 0; s < SOURCES; s++) begin
-+        if (op.release_lane(s)) begin
-+          released[address(op.warp, op.source[s])] = 1;
-+          releasing[address(op.warp, op.source[s])]++;
-+        end
-+      end
-+      if (op.destination >= 0 && !op.staged) begin
-         unsent[address(op.warp, op.destination)]++;
-         owed[op.warp]++;
-       end
-@@ -222,10 +342,12 @@
-       orf_operation op;
-       int           choices [$];
-       int           warp;
-+      if (!enabled)
-+        unstage();
-       if (directed.size() > 0) begin
-         op = directed[0];
-         for (int s = 0; s < SOURCES; s++)
--          if (op.source_valid[s] && !readable(op.warp, op.source[s]))
-+          if (op.source_valid[s] && !writable(op.warp, op.source[s]))
-             return null;
-         if (op.exit_op && owed[op.warp] != offered[op.warp])
-           return null;
-@@ -234,6 +356,11 @@
-         return op;
-       end
-       for (int w = 0; w < WARPS; w++) begin
-+        if (retiring[w] && staged_count[w] > 0) begin
-+          op = unstage_first(w);
-+          issue(op);
-+          return op;
-+        end
-         if (retiring[w] && !exiting[w] && owed[w] == 0) begin
-           op = build(w, 1);
-           issue(op);
-@@ -252,7 +379,14 @@
-       if (choices.size() == 0)
-         return null;
-       warp = choices[random.below(choices.size())];
--      op = build(warp, 0);
-+      if (lookahead > 0) begin
-+        while (staged_count[warp] <= lookahead)
-+          stage(warp);
-+        op = unstage_first(warp);
-+      end
-+      else begin
-+        op = build(warp, 0);
-+      end
-       issue(op);
-       if (budget > 0)
-         budget--;
-@@ -267,11 +401,15 @@
-     function void result_accepted(input orf_result result);
-       owed[result.warp]--;
-       offered[result.warp]--;
-+      released[address(result.warp, result.number)] = 0;
-     endfunction
- 
-     // A warp slot takes a new occupant once its exit has left.
-     function void delivered(input orf_operation op);
-       open_ops[op.warp]--;
-+      for (int s = 0; s < SOURCES; s++)
-+        if (op.release_lane(s))
-+          releasing[address(op.warp, op.source[s])]--;
-       if (op.exit_op) begin
-         exiting[op.warp] = 0;
-         retiring[op.warp] = 0;
-@@ -347,7 +485,7 @@
+--- a/tb/orf_stim_pkg.sv	2026-12-23 14:23:42.411825357 +0000
++++ b/tb/orf_stim_pkg.sv	2026-12-23 14:23:42.417471123 +0000
+@@ -625,7 +625,7 @@
    // --------------------------------------------------------------------------
  
    typedef enum {CASE_SENDER_HOLD, CASE_SENDER_RELEASE, CASE_OP, CASE_RESULT, CASE_READY_LOW,
@@ -651,7 +275,7 @@ diff -ruN a/tb/orf_stim_pkg.sv b/tb/orf_stim_pkg.sv
  
    // Events in file order. A pipeline case counts clk cycles from the end
    // of the core reset, a message case numbers the steps of its arrivals.
-@@ -363,6 +501,7 @@
+@@ -641,6 +641,7 @@
      int          source1 [$];
      int          source2 [$];
      bit          exit_op [$];
@@ -659,7 +283,7 @@ diff -ruN a/tb/orf_stim_pkg.sv b/tb/orf_stim_pkg.sv
      int          number [$];
      lanes_t      lanes [$];
      int          value [$];
-@@ -427,6 +566,7 @@
+@@ -705,6 +706,7 @@
        source1.push_back(-1);
        source2.push_back(-1);
        exit_op.push_back(0);
@@ -667,7 +291,7 @@ diff -ruN a/tb/orf_stim_pkg.sv b/tb/orf_stim_pkg.sv
        number.push_back(0);
        lanes.push_back('0);
        value.push_back(0);
-@@ -443,6 +583,7 @@
+@@ -721,6 +723,7 @@
        int    count;
        int    picked [SOURCES];
        logic [15:0] mask;
@@ -675,7 +299,7 @@ diff -ruN a/tb/orf_stim_pkg.sv b/tb/orf_stim_pkg.sv
        string list;
  
        digits = 0;
-@@ -469,6 +610,13 @@
+@@ -747,6 +750,13 @@
          source1[$] = picked[1];
          source2[$] = picked[2];
          exit_op[$] = flag != 0;
@@ -689,7 +313,7 @@ diff -ruN a/tb/orf_stim_pkg.sv b/tb/orf_stim_pkg.sv
        end
        else if (starts(rest, "result ")) begin
          if ($sscanf(rest, "result w%d.r%d lanes=0x%h value=%d", w, r, mask, count) != 4
-@@ -494,6 +642,9 @@
+@@ -772,6 +782,9 @@
        else if (rest == "end") begin
          add(CASE_END, cycle);
        end
@@ -700,8 +324,8 @@ diff -ruN a/tb/orf_stim_pkg.sv b/tb/orf_stim_pkg.sv
          return 0;
        end
 diff -ruN a/tb/orf_tb.sv b/tb/orf_tb.sv
---- a/tb/orf_tb.sv	2026-12-23 04:14:30.000000000 +0000
-+++ b/tb/orf_tb.sv	2026-12-23 05:10:31.394302411 +0000
+--- a/tb/orf_tb.sv	2026-12-23 14:23:42.411911198 +0000
++++ b/tb/orf_tb.sv	2026-12-23 14:23:42.419451747 +0000
 @@ -113,7 +113,7 @@
    real    period_ns = 1.25;
    int     seed      = 1;
@@ -711,15 +335,7 @@ diff -ruN a/tb/orf_tb.sv b/tb/orf_tb.sv
  
    // Both clocks keep their phase while held low, so a held clock resumes
    // on its own grid.
-@@ -170,6 +170,7 @@
-     bank_states = new();
-     scheduler = new(random);
-     sender    = new();
-+    sender.owner = scheduler;
-     op_current  = null;
-     res_current = null;
-   end
-@@ -241,6 +242,7 @@
+@@ -242,6 +242,7 @@
    bit          ack_forbidden       = 1'b0;
    longint      access_start        = 0;
    longint      access_end          = 0;
@@ -727,7 +343,7 @@ diff -ruN a/tb/orf_tb.sv b/tb/orf_tb.sv
  
    // hints and deliveries seen by directed steps
    int          hint_warps [$];
-@@ -829,8 +831,18 @@
+@@ -838,8 +839,18 @@
        error(regmodel.message);
      awake        = data[5:0];
      intake_empty = data[8];
@@ -746,7 +362,7 @@ diff -ruN a/tb/orf_tb.sv b/tb/orf_tb.sv
    endtask
  
    task automatic read_wakes(output logic [31:0] data);
-@@ -913,6 +925,15 @@
+@@ -922,6 +933,15 @@
      scheduler.directed.push_back(scheduler.direct_op(warp, source0, source1, source2, 1'b0));
    endtask
  
@@ -762,7 +378,7 @@ diff -ruN a/tb/orf_tb.sv b/tb/orf_tb.sv
    function automatic bit quiet();
      return scheduler.idle() && board.waiting.size() == 0 && sender.queued() == 0 && res_current == null && op_current == null;
    endfunction
-@@ -998,6 +1019,7 @@
+@@ -1007,6 +1027,7 @@
      read_register(RP_OPS, ops);
      if (ops != 32'(ops_since_reset))
        error($sformatf("OPS reads %0d, %0d operand sets delivered since core reset", ops, ops_since_reset));
@@ -770,7 +386,7 @@ diff -ruN a/tb/orf_tb.sv b/tb/orf_tb.sv
    endtask
  
    task automatic finish_run();
-@@ -1008,6 +1030,7 @@
+@@ -1017,6 +1038,7 @@
      cycles(40);
      read_status(awake, intake_empty);
      read_wakes(wakes);
@@ -778,7 +394,7 @@ diff -ruN a/tb/orf_tb.sv b/tb/orf_tb.sv
      if (sender.credits != RESULT_DEPTH)
        error($sformatf("sender holds %0d credits with the block idle, expected %0d", sender.credits, RESULT_DEPTH));
      if (board.waiting.size() != 0)
-@@ -1017,6 +1040,7 @@
+@@ -1026,6 +1048,7 @@
                     board.passes, board.later_matches, same_edge_reads, latency_max));
      note($sformatf("bank states: %0d STATUS bits and %0d exact WAKES reads judged, %0d macro cycles held quiet, %0d macro clock starts",
                     bank_states.status_judged, bank_states.wakes_judged, quiet_checks, macro_starts));
@@ -786,25 +402,7 @@ diff -ruN a/tb/orf_tb.sv b/tb/orf_tb.sv
      $display("FIGURE cycles %0d", cycle);
      if (errors == 0)
        $display("BENCH PASS");
-@@ -1067,7 +1091,8 @@
-     longint      writes;
-     start_up();
-     warm_up(0, WARPS);
--    scheduler.enabled = 1'b1;
-+    scheduler.lookahead = 4;
-+    scheduler.enabled   = 1'b1;
-     cycles(150);
- 
-     note("opd_ready stall of 3 cycles");
-@@ -1108,6 +1133,7 @@
-     if (exits_accepted < 4)
-       error($sformatf("only %0d of the 5 warp exits were issued", exits_accepted));
- 
-+    note($sformatf("last-use bits on %0d sources of %0d operations", scheduler.marked_reads, board.accepted));
-     writes = 0;
-     for (int m = 0; m < MACROS; m++)
-       writes += orf_macro_watch_pkg::write_edges[m];
-@@ -1131,6 +1157,7 @@
+@@ -1208,6 +1231,7 @@
      scheduler.warp_mask       = 24'h000FFF;
      scheduler.valid_percent   = 90;
      scheduler.partial_percent = 10;
@@ -812,7 +410,7 @@ diff -ruN a/tb/orf_tb.sv b/tb/orf_tb.sv
      scheduler.enabled         = 1'b1;
  
      stall_percent = 15;
-@@ -1318,6 +1345,66 @@
+@@ -1395,6 +1419,66 @@
      check_idle_saturation();
      scan_pulses();
      read_wakes(wakes_after);
@@ -879,7 +477,7 @@ diff -ruN a/tb/orf_tb.sv b/tb/orf_tb.sv
    endtask
  
    // --------------------------------------------------------------------------
-@@ -1470,8 +1557,10 @@
+@@ -1547,8 +1631,10 @@
      scheduler.register_span   = 8;
      scheduler.partial_percent = 70;
      scheduler.valid_percent   = 90;
@@ -890,7 +488,7 @@ diff -ruN a/tb/orf_tb.sv b/tb/orf_tb.sv
  
      // two partial writes to one register, read at once and after eviction
      for (int k = 0; k < 12; k++) begin
-@@ -1517,9 +1606,42 @@
+@@ -1594,9 +1680,42 @@
          wait_delivered(200);
        end
      end
@@ -933,7 +531,7 @@ diff -ruN a/tb/orf_tb.sv b/tb/orf_tb.sv
    // --------------------------------------------------------------------------
    // Warp exit and a new occupant
    // --------------------------------------------------------------------------
-@@ -1532,6 +1654,7 @@
+@@ -1609,6 +1728,7 @@
      write_register(RP_CTRL, 32'h0000_FF01);
      warm_up(0, 6);
      scheduler.warp_mask = 24'h00003F;
@@ -941,7 +539,7 @@ diff -ruN a/tb/orf_tb.sv b/tb/orf_tb.sv
      scheduler.enabled   = 1'b1;
      cycles(300);
  
-@@ -1569,6 +1692,36 @@
+@@ -1646,6 +1766,36 @@
      wait_asleep(200);
  
      exit_behind_result();
@@ -978,7 +576,7 @@ diff -ruN a/tb/orf_tb.sv b/tb/orf_tb.sv
    endtask
  
    // Operations two cycles ahead queue the wakes of banks 0 to 4, so that of
-@@ -1625,6 +1778,8 @@
+@@ -1702,6 +1852,8 @@
      logic [31:0] value;
      logic [31:0] data;
      logic [31:0] unused;
@@ -987,7 +585,7 @@ diff -ruN a/tb/orf_tb.sv b/tb/orf_tb.sv
      bit          done;
      bit          finished;
  
-@@ -1634,6 +1789,7 @@
+@@ -1711,6 +1863,7 @@
      write_register(RP_SCRATCH, 32'h1234_5678);
      scheduler.warp_mask       = 24'h0000FF;
      scheduler.partial_percent = 20;
@@ -995,7 +593,7 @@ diff -ruN a/tb/orf_tb.sv b/tb/orf_tb.sv
      scheduler.enabled         = 1'b1;
      stall_percent = 5;
      stall_min     = 1;
-@@ -1677,6 +1833,7 @@
+@@ -1754,6 +1907,7 @@
      cycles(30);
      core_reset(10);
      ready_forced_low = 1'b0;
@@ -1003,7 +601,7 @@ diff -ruN a/tb/orf_tb.sv b/tb/orf_tb.sv
      wait_core_open();
      rp_access(1'b0, RP_SCRATCH, '0, 1'b1, data, done);
      if (!done)
-@@ -1685,6 +1842,8 @@
+@@ -1762,6 +1916,8 @@
        error($sformatf("SCRATCH reads %08h after core reset, expected 0", data));
      if (first_accept_since == 0 || first_accept_since > 7)
        error($sformatf("first operation after core reset not accepted in time (edge %0d after release)", first_accept_since));
@@ -1012,7 +610,7 @@ diff -ruN a/tb/orf_tb.sv b/tb/orf_tb.sv
      wait_initial_credits(40);
      warm_up(0, 4);
      cycles(500);
-@@ -1701,6 +1860,8 @@
+@@ -1778,6 +1934,8 @@
      logic [31:0] new_value;
      logic [31:0] data;
      logic [31:0] unused;
@@ -1021,7 +619,7 @@ diff -ruN a/tb/orf_tb.sv b/tb/orf_tb.sv
      bit          done;
      bit          finished;
  
-@@ -1708,6 +1869,7 @@
+@@ -1785,6 +1943,7 @@
      scheduler.results_on      = 1'b1;
      scheduler.warp_mask       = 24'h00003F;
      scheduler.partial_percent = 20;
@@ -1029,7 +627,7 @@ diff -ruN a/tb/orf_tb.sv b/tb/orf_tb.sv
      scheduler.enabled         = 1'b1;
      old_value = random.word();
      write_register(RP_SCRATCH, old_value);
-@@ -1760,7 +1922,7 @@
+@@ -1837,7 +1996,7 @@
      reg_rst_n = 1'b1;
      wait_reg_open();
      rp_access(1'b0, RP_ID, '0, 1'b1, data, done);
@@ -1038,7 +636,7 @@ diff -ruN a/tb/orf_tb.sv b/tb/orf_tb.sv
        error($sformatf("ID read in the first reg_clk cycle after reset gave %08h", data));
  
      // reset while idle, then a write in the first cycle
-@@ -1779,9 +1941,26 @@
+@@ -1856,9 +2015,26 @@
      check_register(RP_SCRATCH);
      check_register(RP_CTRL);
  
@@ -1065,7 +663,7 @@ diff -ruN a/tb/orf_tb.sv b/tb/orf_tb.sv
    endtask
  
    // --------------------------------------------------------------------------
-@@ -1792,6 +1971,7 @@
+@@ -1869,6 +2045,7 @@
      start_up();
      warm_up(0, 4);
      scheduler.valid_percent = 70;
@@ -1073,7 +671,7 @@ diff -ruN a/tb/orf_tb.sv b/tb/orf_tb.sv
      scheduler.enabled       = 1'b1;
      cycles(1200);
  
-@@ -1811,6 +1991,42 @@
+@@ -1888,6 +2065,42 @@
    // Register port map
    // --------------------------------------------------------------------------
  
@@ -1116,7 +714,7 @@ diff -ruN a/tb/orf_tb.sv b/tb/orf_tb.sv
    task automatic test_regport();
      logic [7:0]  unlisted [11];
      logic [31:0] patterns [8];
-@@ -1820,7 +2036,7 @@
+@@ -1897,7 +2110,7 @@
      logic [5:0]  awake;
      bit          intake_empty;
  
@@ -1125,7 +723,7 @@ diff -ruN a/tb/orf_tb.sv b/tb/orf_tb.sv
      patterns = '{32'hFFFF_FFFF, 32'h0000_0000, 32'hA5A5_A5A5, 32'h5A5A_5A5A,
                   32'h0000_8001, 32'h0080_0000, 32'h8000_0000, 32'h0F0F_F0F0};
      controls = '{32'h0000_0000, 32'h0000_FF01, 32'h0000_AA00, 32'h0000_5501, 32'hFFFF_FFFF};
-@@ -1835,6 +2051,7 @@
+@@ -1912,6 +2125,7 @@
      expect_read(RP_OPS, '0, "OPS after reset");
      expect_read(RP_REPLAYS, '0, "REPLAYS after reset");
      expect_read(RP_WAKES, '0, "WAKES after reset");
@@ -1133,7 +731,7 @@ diff -ruN a/tb/orf_tb.sv b/tb/orf_tb.sv
      foreach (unlisted[i])
        check_register(unlisted[i]);
  
-@@ -1845,6 +2062,8 @@
+@@ -1922,6 +2136,8 @@
      write_register(RP_OPS, random.word());
      write_register(RP_REPLAYS, random.word());
      write_register(RP_WAKES, random.word());
@@ -1142,7 +740,7 @@ diff -ruN a/tb/orf_tb.sv b/tb/orf_tb.sv
      expect_read(RP_STATUS, 32'h0000_0100, "STATUS after a write");
      expect_read(RP_OPS, '0, "OPS after a write");
      expect_read(RP_REPLAYS, '0, "REPLAYS after a write");
-@@ -1872,10 +2091,15 @@
+@@ -1949,10 +2165,15 @@
      check_register(RP_CTRL);
      check_register(RP_ID);
  
@@ -1159,7 +757,7 @@ diff -ruN a/tb/orf_tb.sv b/tb/orf_tb.sv
      check_counters();
      read_register(RP_REPLAYS, data);
      if (longint'(data) < hints_since_reset)
-@@ -2050,6 +2274,43 @@
+@@ -2127,6 +2348,43 @@
      end
    endtask
  
@@ -1203,7 +801,7 @@ diff -ruN a/tb/orf_tb.sv b/tb/orf_tb.sv
    task automatic test_wake_replay();
      logic [BANKS-1:0] chain [];
      int          gaps [12];
-@@ -2119,6 +2380,8 @@
+@@ -2196,6 +2454,8 @@
          cold_op(warp, random.below(REGS), random.below(REGS), random.below(REGS));
      end
  
@@ -1212,7 +810,7 @@ diff -ruN a/tb/orf_tb.sv b/tb/orf_tb.sv
      // A result's bank and three banks of an operation named in or near one
      // cycle, then an operation on a fifth bank. With an idle limit of 0 the
      // written bank sleeps as soon as it is written back.
-@@ -2349,6 +2612,100 @@
+@@ -2426,6 +2686,117 @@
      note($sformatf("%0d reads accepted at the edge of their register's result", same_edge_reads));
  
      results_backlog();
@@ -1237,10 +835,21 @@ diff -ruN a/tb/orf_tb.sv b/tb/orf_tb.sv
 +  // macro then takes seven writes, and the row keeps the value written back
 +  // before the reset. A partial result and a read from the bank show the
 +  // kept row in the lanes that the result leaves out.
++  //
++  // A fifth round, with the register in entry 7, reads it on sources 0 and 1
++  // of an operation in collector 2, the bit on source 1. A third read of
++  // bank 4 keeps collector 0 busy, and the older operation in collector 1
++  // reads two entries and a register of bank 4 whose result waits in the
++  // result buffer behind one more result. Source 0 loses the cache port in
++  // its allocation cycle, is granted in the next, and source 1 then waits in
++  // its slot for one cycle more, while the older operation reads the bank 4
++  // register that has just moved into the cache. Source 1 reads stale data
++  // from the bank if the entry dies at the grant of source 0.
 +  task automatic dead_writeback();
 +    int                     bank_five [$];
 +    int                     fill [CACHE_ENTRIES];
 +    int                     target;
++    int                     position;
 +    int                     spare;
 +    int                     writes;
 +    logic [RESULT_BITS-1:0] old_row;
@@ -1254,13 +863,14 @@ diff -ruN a/tb/orf_tb.sv b/tb/orf_tb.sv
 +        bank_five.push_back(a);
 +    target = 21 * REGS + 11;
 +
-+    for (int round = 0; round < 4; round++) begin
-+      spare = 0;
++    for (int round = 0; round < 5; round++) begin
++      spare    = 0;
++      position = CACHE_ENTRIES - 1 - round % 4;
 +      foreach (fill[e]) begin
 +        if (e == 0) begin
 +          fill[e] = 21 * REGS + 5;
 +        end
-+        else if (e == CACHE_ENTRIES - 1 - round) begin
++        else if (e == position) begin
 +          fill[e] = target;
 +        end
 +        else begin
@@ -1280,23 +890,28 @@ diff -ruN a/tb/orf_tb.sv b/tb/orf_tb.sv
 +      for (int m = 0; m < MACROS; m++)
 +        writes_before[m] = orf_macro_watch_pkg::write_edges[m];
 +      send_op(19, number_in_bank(19, 0), number_in_bank(19, 1), number_in_bank(19, 2));
-+      send_op(19, number_in_bank(19, 3), number_in_bank(19, 4), -1);
++      send_op(19, number_in_bank(19, 3), number_in_bank(19, 4), round == 4 ? number_in_bank(19, 4) + BANKS : -1);
 +      cycles(2);
 +      foreach (fill[e])
 +        send_result(fill[e] / REGS, fill[e] % REGS, '1);
-+      if (round < 2)
-+        send_op(20, bank_five[0] % REGS, bank_five[1] % REGS, -1);
-+      send_last(target / REGS, target % REGS, 5, target % REGS, round % 2 == 0 ? 3'b001 : 3'b100, 1'b0);
++      for (int k = 0; k < 2 && round == 4; k++)
++        send_result(k == 0 ? 22 : 20, number_in_bank(k == 0 ? 22 : 20, 3 + k), '1);
++      if (round < 2 || round == 4)
++        send_op(20, bank_five[0] % REGS, bank_five[1] % REGS, round == 4 ? number_in_bank(20, 4) : -1);
++      if (round == 4)
++        send_last(target / REGS, target % REGS, target % REGS, -1, 3'b010, 1'b0);
++      else
++        send_last(target / REGS, target % REGS, 5, target % REGS, round % 2 == 0 ? 3'b001 : 3'b100, 1'b0);
 +      wait_delivered(300);
 +      cycles(40);
 +      for (int m = 0; m < MACROS; m++) begin
 +        writes = int'(orf_macro_watch_pkg::write_edges[m] - writes_before[m]);
 +        if ((m / 2) % BANKS == BANKS - 1 && writes != CACHE_ENTRIES - 1)
 +          error($sformatf("dead entry %0d: %s took %0d writes for %0d dirty entries, one of them dead",
-+                          CACHE_ENTRIES - 1 - round, macro_name(m), writes, CACHE_ENTRIES));
++                          position, macro_name(m), writes, CACHE_ENTRIES));
 +      end
 +      note($sformatf("dead entry %0d: %0d writes in the last bank 5 macro for %0d dirty entries",
-+                     CACHE_ENTRIES - 1 - round, int'(orf_macro_watch_pkg::write_edges[MACROS-1] - writes_before[MACROS-1]),
++                     position, int'(orf_macro_watch_pkg::write_edges[MACROS-1] - writes_before[MACROS-1]),
 +                     CACHE_ENTRIES));
 +
 +      kept = round % 2 == 0 ? 16'hFF00 : 16'h0F0F;
@@ -1313,7 +928,7 @@ diff -ruN a/tb/orf_tb.sv b/tb/orf_tb.sv
    endtask
  
    // --------------------------------------------------------------------------
-@@ -2424,13 +2781,16 @@
+@@ -2501,13 +2872,16 @@
    // Directed cases of the protocol models
    // --------------------------------------------------------------------------
  
@@ -1332,7 +947,7 @@ diff -ruN a/tb/orf_tb.sv b/tb/orf_tb.sv
  
    // The block returns its first credit 20 edges after the reset pin rises,
    // against two cycles in the pipeline model, so a pipeline case's cycle 0
-@@ -2474,8 +2834,8 @@
+@@ -2551,8 +2925,8 @@
          // Behind the dirty cache an exit goes without sources, because a
          // read of the result that it waits for would hold it just as long.
          bare = case_behind_cache && c.exit_op[i];

@@ -16,4 +16,5 @@ follows the live flags, RELEASES and the mid-warp sleep of the banks, and runs
 that add last-use bits to the traffic, a bank that sleeps in mid-warp and
 wakes again, a dead cache entry that skips its write-back, last uses on
 replayed and exit operations and across either reset, and the final directed
-cases.
+cases. The workload's fixed programs, last-use bits included, are the base
+bench's own, so that both revisions take the same operations there.

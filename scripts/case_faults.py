@@ -16,6 +16,7 @@ import sys
 COPIED = ("rtl", "tb", "macros")
 RUN_LINE = re.compile(r"^Run:\s+(\+\S+(?:\s+\+\S+)*)\s*$", re.MULTILINE)
 FAULT_LINE = re.compile(r"^Fault:\s+(.+)$", re.MULTILINE)
+REVISION_LINE = re.compile(r"^Revision:\s+(\S+)\s*$", re.MULTILINE)
 VERDICT = re.compile(r"^BENCH (PASS|FAIL)\b", re.MULTILINE)
 FIRST_ERROR = re.compile(r"^(ERROR .*|BENCH FAIL.*)$", re.MULTILINE)
 
@@ -63,6 +64,15 @@ def judge(log, code, expected):
     return f"BENCH {verdict}" + (f": {detail}" if detail else ""), verdict == expected
 
 
+def apply_patch(patch, folder, log):
+    """Applies a patch for -p1 in folder, with its output appended to log. True if it applies."""
+    applied = subprocess.run(["patch", "-p1", "--batch", "--forward", "--quiet", "-i", str(patch.resolve())],
+                             cwd=folder, capture_output=True, text=True)
+    with open(log, "a") as out:
+        out.write(applied.stdout + applied.stderr)
+    return applied.returncode == 0
+
+
 def run_fault(patch, arguments):
     """Name, fault, plusargs, and the outcome of the faulted and the unchanged run."""
     name = patch.stem
@@ -71,6 +81,15 @@ def run_fault(patch, arguments):
     fault = FAULT_LINE.search(header)
     if not run or not fault:
         return name, "", "", "patch has no Fault or Run line", False, "not run", False
+    # A fault of the final revision says "Revision: final" and is put into
+    # the final sources, the patches of eco/ applied to the copy first. One
+    # of the release_disable change goes onto the final sources with the
+    # change's patches applied after them.
+    revision = REVISION_LINE.search(header)
+    stacks = {"final": arguments.eco, "release_disable": arguments.eco + arguments.change}
+    if revision and revision.group(1) not in stacks:
+        return name, fault.group(1), "", f"unknown revision {revision.group(1)}", False, "not run", False
+    patched = revision is not None
 
     plusargs = run.group(1).split()
     folder = arguments.out / name
@@ -80,10 +99,17 @@ def run_fault(patch, arguments):
     for part in COPIED:
         shutil.copytree(arguments.root / part, folder / part)
 
-    applied = subprocess.run(["patch", "-p1", "--batch", "--forward", "--quiet", "-i", str(patch.resolve())],
-                             cwd=folder, capture_output=True, text=True)
-    (folder / "patch.log").write_text(applied.stdout + applied.stderr)
-    if applied.returncode != 0:
+    # the unchanged run takes the tree as it stands, or its final sources
+    clean_tree = arguments.root
+    if patched:
+        for eco in stacks[revision.group(1)]:
+            if not apply_patch(eco, folder, folder / "patch.log"):
+                return name, fault.group(1), " ".join(plusargs), f"{eco} does not apply", False, "not run", False
+        clean_tree = folder / revision.group(1)
+        for part in COPIED:
+            shutil.copytree(folder / part, clean_tree / part)
+
+    if not apply_patch(patch, folder, folder / "patch.log"):
         return name, fault.group(1), " ".join(plusargs), "patch does not apply", False, "not run", False
 
     # faulted copy, then the same run on the unchanged tree
@@ -91,10 +117,11 @@ def run_fault(patch, arguments):
     code = simulate(arguments.command, folder / "fault.f", folder / "fault.log", arguments.timeout, arguments.root)
     faulted, faulted_ok = judge(folder / "fault.log", code, "FAIL")
 
-    write_run_file(folder / "clean.f", arguments.root, arguments, plusargs)
+    write_run_file(folder / "clean.f", clean_tree, arguments, plusargs)
     code = simulate(arguments.command, folder / "clean.f", folder / "clean.log", arguments.timeout, arguments.root)
     clean, clean_ok = judge(folder / "clean.log", code, "PASS")
-    return name, fault.group(1), " ".join(plusargs), faulted, faulted_ok, clean, clean_ok
+    label = f" ({revision.group(1)})" if patched else ""
+    return name, fault.group(1), " ".join(plusargs) + label, faulted, faulted_ok, clean, clean_ok
 
 
 # ----------------------------------------------------------------------------
@@ -106,6 +133,10 @@ def main():
     parser.add_argument("--command", required=True,
                         help="simulator command that compiles and runs, with {list} for the file list")
     parser.add_argument("--faults", type=pathlib.Path, default=pathlib.Path("tests/faults"))
+    parser.add_argument("--eco", type=pathlib.Path, nargs="*", default=[],
+                        help="patches of the final revision in order, for a fault whose header says Revision: final")
+    parser.add_argument("--change", type=pathlib.Path, nargs="*", default=[],
+                        help="patches of the release_disable change in order, applied after --eco, for a fault whose header says Revision: release_disable")
     parser.add_argument("--out", type=pathlib.Path, required=True)
     parser.add_argument("--macros", nargs="+", required=True)
     parser.add_argument("--bench", nargs="+", required=True)

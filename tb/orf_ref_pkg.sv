@@ -11,6 +11,9 @@ package orf_ref_pkg;
   localparam int RESULT_BITS   = LANES * 32;
   localparam int HINT_DELAY_MAX = WAKE_CYCLES + 2 * BANKS;
 
+  // RELEASES of the final revision, 0 in the base
+  localparam logic [7:0]  RELEASES_ADDRESS = 8'h07;
+
   typedef logic [31:0]      word_t;
   typedef logic [LANES-1:0] lanes_t;
 
@@ -117,9 +120,12 @@ package orf_ref_pkg;
     int          warp;
     int          source [SOURCES];
     bit          source_valid [SOURCES];
+    bit          last_use [SOURCES];
     bit          exit_op;
     int          id;
     int          destination;
+    bit          staged;
+    int          result_delay;
     logic [20:0] reserved;
 
     word_t       expected [SOURCES][LANES];
@@ -135,12 +141,15 @@ package orf_ref_pkg;
       exit_op = 0;
       id = 0;
       destination = -1;
+      staged = 0;
+      result_delay = -1;
       reserved = '0;
       accept_cycle = 0;
       not_before = 0;
       for (int s = 0; s < SOURCES; s++) begin
         source[s] = 0;
         source_valid[s] = 0;
+        last_use[s] = 0;
         known[s] = '0;
         later_valid[s] = '0;
       end
@@ -156,6 +165,8 @@ package orf_ref_pkg;
       word[OP_SRC1_LSB + REG_W] = source_valid[1];
       word[OP_SRC2_LSB +: REG_W] = source[2][REG_W-1:0];
       word[OP_SRC2_LSB + REG_W] = source_valid[2];
+      for (int s = 0; s < SOURCES; s++)
+        word[OP_LAST_LSB + s] = last_use[s];
       word[OP_EXIT_BIT] = exit_op;
       word[OP_ID_LSB +: ID_W] = id[ID_W-1:0];
       word[63:43] = reserved;
@@ -169,11 +180,46 @@ package orf_ref_pkg;
       return 0;
     endfunction
 
+    // A valid source is released when any valid source naming the same
+    // register carries the last-use bit.
+    function bit marked(input int s);
+      if (!source_valid[s])
+        return 0;
+      for (int t = 0; t < SOURCES; t++)
+        if (source_valid[t] && last_use[t] && source[t] == source[s])
+          return 1;
+      return 0;
+    endfunction
+
+    // lowest source of each released register, as the release lanes count it
+    function bit release_lane(input int s);
+      if (!marked(s))
+        return 0;
+      for (int t = 0; t < s; t++)
+        if (source_valid[t] && source[t] == source[s])
+          return 0;
+      return 1;
+    endfunction
+
+    function int releases();
+      int count;
+      count = 0;
+      for (int s = 0; s < SOURCES; s++)
+        count += release_lane(s);
+      return count;
+    endfunction
+
     function string describe();
       string text;
       text = $sformatf("id %0d warp %0d reads", id, warp);
-      for (int s = 0; s < SOURCES; s++)
-        text = source_valid[s] ? $sformatf("%s r%0d", text, source[s]) : $sformatf("%s -", text);
+      for (int s = 0; s < SOURCES; s++) begin
+        if (!source_valid[s])
+          text = $sformatf("%s -", text);
+        else if (last_use[s])
+          text = $sformatf("%s r%0d (last)", text, source[s]);
+        else
+          text = $sformatf("%s r%0d", text, source[s]);
+      end
       if (exit_op)
         text = $sformatf("%s, exit", text);
       return text;

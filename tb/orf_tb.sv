@@ -170,6 +170,7 @@ module orf_tb;
     bank_states = new();
     scheduler = new(random);
     sender    = new();
+    sender.owner = scheduler;
     op_current  = null;
     res_current = null;
   end
@@ -581,6 +582,14 @@ module orf_tb;
     total = 0;
     for (int m = 0; m < MACROS; m++)
       total += orf_macro_watch_pkg::clock_edges[m];
+    return total;
+  endfunction
+
+  function automatic longint macro_count_total(input bit write);
+    longint total;
+    total = 0;
+    for (int m = 0; m < MACROS; m++)
+      total += write ? orf_macro_watch_pkg::write_edges[m] : orf_macro_watch_pkg::read_edges[m];
     return total;
   endfunction
 
@@ -1058,66 +1067,134 @@ module orf_tb;
   // Sustained workload
   // --------------------------------------------------------------------------
 
+  // The workload's operations are fixed programs, one for each warp, that
+  // do not depend on the block's timing, so that both revisions take the
+  // same operations (orf_warp_scheduler.start_programs). In the workload
+  // run all 24 warps are resident, five of them exit after their 100th
+  // operation and a new occupant of the slot goes on with the program, and
+  // each warp's operations are built four ahead, so that the newest read of
+  // every value that a later result overwrites carries the last-use bit.
+  // The run workload_few, outside the sign-off runs, keeps six warps on
+  // eight registers each, with idle_limit 255, no warm-up and a last-use
+  // bit on one source in three besides, so that a bank index can run out of
+  // live registers while its warps still run.
   task automatic test_workload();
+    bit          few;
     real         rate;
     real         floor;
     real         awake_banks;
     longint      edges_open;
     longint      edges_closed;
+    longint      reads_open;
+    longint      writes_open;
     longint      writes;
+    longint      reads;
+    logic [31:0] releases;
+    logic [31:0] wakes;
+    int          waited;
+
+    few = test_name == "workload_few";
     start_up();
-    warm_up(0, WARPS);
+    scheduler.lookahead = 4;
+    if (few) begin
+      write_register(RP_CTRL, 32'h0000_FF01);
+      scheduler.register_span = 8;
+      scheduler.last_rate     = 3;
+      scheduler.program_gap   = 2;
+      scheduler.start_programs(64'(seed), WARPS'(8'h3F), 150, '0, 0, 1'b1);
+    end
+    else begin
+      warm_up(0, WARPS);
+      scheduler.start_programs(64'(seed), '1, 112, WARPS'(1) << 2 | WARPS'(1) << 7 | WARPS'(1) << 12 | WARPS'(1) << 17 | WARPS'(1) << 22,
+                               100, 1'b0);
+    end
+    read_wakes(wakes);
     scheduler.enabled = 1'b1;
-    cycles(150);
+    op_refused   = 0;
+    edges_open   = macro_edge_total();
+    reads_open   = macro_count_total(1'b0);
+    writes_open  = macro_count_total(1'b1);
+    window_open  = few;
 
-    note("opd_ready stall of 3 cycles");
-    ready_forced_low = 1'b1;
-    cycles(3);
-    ready_forced_low = 1'b0;
-    cycles(150);
+    if (!few) begin
+      cycles(150);
+      note("opd_ready stall of 3 cycles");
+      ready_forced_low = 1'b1;
+      cycles(3);
+      ready_forced_low = 1'b0;
+      cycles(150);
 
-    op_refused = 0;
-    edges_open = macro_edge_total();
-    window_open = 1'b1;
-    cycles(2000);
-    window_open = 1'b0;
+      op_refused   = 0;
+      edges_open   = macro_edge_total();
+      reads_open   = macro_count_total(1'b0);
+      writes_open  = macro_count_total(1'b1);
+      window_open  = 1'b1;
+      cycles(2000);
+    end
+    else begin
+      waited = 0;
+      while (!scheduler.programs_done() && waited < 40000) begin
+        @(negedge clk);
+        waited++;
+      end
+      wait_delivered(2000);
+    end
+    window_open  = 1'b0;
     edges_closed = macro_edge_total();
     rate = real'(window_ops) / real'(window_cycles);
 
     // eight macros a bank index, two in each slice, all clocked while awake
     awake_banks = real'(edges_closed - edges_open) / real'(8 * window_cycles);
+    $display("ACTIVITY cycles %0d clock_edges %0d read_edges %0d write_edges %0d",
+             window_cycles, edges_closed - edges_open, macro_count_total(1'b0) - reads_open, macro_count_total(1'b1) - writes_open);
     note($sformatf("window of %0d cycles: %0d operand sets, %0d results, opd_ready high throughout, op_ready low on %0d cycles, results at most %0d cycles late",
                    window_cycles, window_ops, window_results, op_refused, result_lateness_max));
     note($sformatf("result to credit: mean %0.2f, longest %0d cycles", real'(credit_loop_sum) / real'(credit_loop_count), credit_loop_max));
 
-    // operand path alone, results allowed to fall behind
-    result_queue  = 0;
-    window_ops    = 0;
-    window_cycles = 0;
-    window_open   = 1'b1;
-    cycles(600);
-    window_open   = 1'b0;
-    note($sformatf("operand path alone, results allowed to fall behind: %0.3f operand sets per cycle", real'(window_ops) / real'(window_cycles)));
-    result_queue  = 32;
+    if (!few) begin
+      // operand path alone, results allowed to fall behind
+      result_queue  = 0;
+      window_ops    = 0;
+      window_cycles = 0;
+      window_open   = 1'b1;
+      cycles(600);
+      window_open   = 1'b0;
+      note($sformatf("operand path alone, results allowed to fall behind: %0.3f operand sets per cycle", real'(window_ops) / real'(window_cycles)));
+      result_queue  = 32;
 
-    // some warps leave and new occupants take their slots
-    for (int w = 2; w < WARPS; w += 5)
-      scheduler.retiring[w] = 1'b1;
-    cycles(400);
+      // the programs run to their end, five warps leaving and new occupants
+      // taking their slots on the way
+      waited = 0;
+      while (!scheduler.programs_done() && waited < 20000) begin
+        @(negedge clk);
+        waited++;
+      end
+    end
+    if (!scheduler.programs_done())
+      error("the programs did not run to their end");
     drain(3000);
-    if (exits_accepted < 4)
+    if (!few && exits_accepted < 5)
       error($sformatf("only %0d of the 5 warp exits were issued", exits_accepted));
+    note($sformatf("programs: %0d operations, checksum %016h", board.accepted, scheduler.program_checksum()));
 
-    writes = 0;
-    for (int m = 0; m < MACROS; m++)
-      writes += orf_macro_watch_pkg::write_edges[m];
+    note($sformatf("last-use bits on %0d sources of %0d operations", scheduler.marked_reads, board.accepted));
+    writes = macro_count_total(1'b1);
+    reads  = macro_count_total(1'b0);
+    read_register(RELEASES_ADDRESS, releases);
+    if (few) begin
+      logic [31:0] wakes_after;
+      read_wakes(wakes_after);
+      $display("FIGURE wakes %0d", wakes_after - wakes);
+    end
 
     floor = NUM_COLLECTORS == 3 ? 0.7 : 0.8;
     $display("FIGURE ops_per_cycle %0.3f", rate);
     $display("FIGURE collectors %0d", NUM_COLLECTORS);
     $display("FIGURE awake_banks %0.2f", awake_banks);
     $display("FIGURE macro_writes %0d", writes);
-    if (rate < floor)
+    $display("FIGURE macro_reads %0d", reads);
+    $display("FIGURE releases %0d", releases);
+    if (!few && rate < floor)
       error($sformatf("ops_per_cycle %0.3f below %0.1f at %0d collectors", rate, floor, NUM_COLLECTORS));
   endtask
 
@@ -2756,7 +2833,7 @@ module orf_tb;
     #0.1;
     note($sformatf("run %s, seed %0d, clk %0.3f ns, %0d collectors", test_name, seed, period_ns, NUM_COLLECTORS));
     case (test_name)
-      "workload":    test_workload();
+      "workload", "workload_few": test_workload();
       "stalls":      test_stalls();
       "sleep_burst": test_sleep_burst();
       "partial":     test_partial();
