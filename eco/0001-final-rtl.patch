@@ -3,24 +3,41 @@ Final revision RTL: each register is released on its last read.
 The scheduler marks last-use sources at allocation, sends one release lane per
 register to the top's live table and drops the register's cache entry once its
 last read has been granted. The register port adds RELEASES and the live flags
-in STATUS, and ID reads 0x0F0A0101.
+in STATUS, and ID reads 0x0F0A0101. The releases of a cycle are counted
+before the top registers them for RELEASES.
 
 --- a/rtl/orf.sv
 +++ b/rtl/orf.sv
-@@ -68,6 +68,8 @@
+@@ -68,6 +68,10 @@
    logic                                  iq_pop_q;
    logic                                  rel_exit_valid_q;
    logic [WARP_W-1:0]                     rel_exit_warp_q;
 +  logic [SOURCES-1:0]                    rel_last_valid_q;
 +  logic [SOURCES*ADDR_W-1:0]             rel_last_addr_q;
++  logic [1:0]                            rel_count;
++  logic [1:0]                            rel_count_q;
    logic                                  hint_valid_q;
    logic [WARP_W-1:0]                     hint_warp_q;
    logic [DELAY_W-1:0]                    hint_delay_q;
-@@ -232,12 +234,14 @@
+@@ -228,16 +232,29 @@
+   // Scheduler output registers
+   // --------------------------------------------------------------------------
+ 
++  // Releases of one cycle, counted ahead of their own register so that
++  // the register port's RELEASES sum starts from a flop beside it
++  always_comb begin
++    rel_count = '0;
++    for (int s = 0; s < SOURCES; s++) begin
++      rel_count = rel_count + 2'(sched_rel_last_valid[s]);
++    end
++  end
++
+   always_ff @(posedge clk) begin
      if (!core_rst_n) begin
        iq_pop_q         <= 1'b0;
        rel_exit_valid_q <= 1'b0;
 +      rel_last_valid_q <= '0;
++      rel_count_q      <= '0;
        hint_valid_q     <= 1'b0;
        stat_replay_q    <= 1'b0;
        stat_wake_q      <= 1'b0;
@@ -28,10 +45,11 @@ in STATUS, and ID reads 0x0F0A0101.
        iq_pop_q         <= sched_iq_pop;
        rel_exit_valid_q <= sched_rel_exit_valid;
 +      rel_last_valid_q <= sched_rel_last_valid;
++      rel_count_q      <= rel_count;
        hint_valid_q     <= sched_hint_valid;
        stat_replay_q    <= sched_stat_replay;
        stat_wake_q      <= sched_stat_wake;
-@@ -246,6 +250,7 @@
+@@ -246,6 +263,7 @@
  
    always_ff @(posedge clk) begin
      rel_exit_warp_q <= sched_rel_exit_warp;
@@ -39,7 +57,7 @@ in STATUS, and ID reads 0x0F0A0101.
      hint_warp_q     <= sched_hint_warp;
      hint_delay_q    <= sched_hint_delay;
      stat_awake_q    <= sched_stat_awake;
-@@ -292,8 +297,6 @@
+@@ -292,8 +310,6 @@
    // Live table
    // --------------------------------------------------------------------------
  
@@ -48,7 +66,7 @@ in STATUS, and ID reads 0x0F0A0101.
    orf_live_table u_live (
      .clk        (clk),
      .rst_n      (core_rst_n),
-@@ -302,8 +305,8 @@
+@@ -302,8 +318,8 @@
      .set_reg    (rtag_reg_q),
      .exit_valid (rel_exit_valid_q),
      .exit_warp  (rel_exit_warp_q),
@@ -59,7 +77,7 @@ in STATUS, and ID reads 0x0F0A0101.
      .live_any   (live_any)
    );
  
-@@ -329,9 +332,11 @@
+@@ -329,9 +345,11 @@
      .rst_n            (core_rst_n),
      .status_awake     (stat_awake_q),
      .status_empty     (intake_empty),
@@ -67,11 +85,11 @@ in STATUS, and ID reads 0x0F0A0101.
      .count_op         (ordy_pop_q),
      .count_replay     (stat_replay_q),
      .count_wake       (stat_wake_q),
-+    .count_release    (rel_last_valid_q),
++    .count_release    (rel_count_q),
      .cfg_sleep_enable (cfg_sleep_enable),
      .cfg_idle_limit   (cfg_idle_limit),
      .reg_clk          (reg_clk),
-@@ -377,8 +382,7 @@
+@@ -377,8 +395,7 @@
    // Unused bits
    // --------------------------------------------------------------------------
  
@@ -417,7 +435,7 @@ in STATUS, and ID reads 0x0F0A0101.
 +  input  logic               count_op,
 +  input  logic               count_replay,
 +  input  logic               count_wake,
-+  input  logic [SOURCES-1:0] count_release,
++  input  logic [1:0]         count_release,
 +  output logic               cfg_sleep_enable,
 +  output logic [7:0]         cfg_idle_limit,
 +  input  logic               reg_clk,
@@ -438,16 +456,15 @@ in STATUS, and ID reads 0x0F0A0101.
    logic        port_req;
    logic        port_write;
    logic [7:0]  port_addr;
-@@ -39,6 +46,8 @@
+@@ -39,6 +46,7 @@
    logic [31:0] ops_count;
    logic [31:0] replay_count;
    logic [31:0] wake_count;
 +  logic [31:0] release_count;
-+  logic [1:0]  released;
  
    // --------------------------------------------------------------------------
    // Port side request
-@@ -94,14 +103,15 @@
+@@ -94,14 +102,15 @@
  
    always_comb begin
      case (port_addr)
@@ -471,18 +488,8 @@ in STATUS, and ID reads 0x0F0A0101.
      endcase
    end
  
-@@ -138,15 +148,25 @@
-   // Event counters
-   // --------------------------------------------------------------------------
+@@ -140,13 +149,15 @@
  
-+  // Up to three registers are released in one cycle
-+  always_comb begin
-+    released = '0;
-+    for (int s = 0; s < SOURCES; s++) begin
-+      released = released + 2'(count_release[s]);
-+    end
-+  end
-+
    always_ff @(posedge clk) begin
      if (!rst_n) begin
 -      ops_count    <= '0;
@@ -499,7 +506,7 @@ in STATUS, and ID reads 0x0F0A0101.
 +      ops_count     <= ops_count + 32'(count_op);
 +      replay_count  <= replay_count + 32'(count_replay);
 +      wake_count    <= wake_count + 32'(count_wake);
-+      release_count <= release_count + 32'(released);
++      release_count <= release_count + 32'(count_release);
      end
    end
  

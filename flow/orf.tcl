@@ -132,6 +132,16 @@ set place(density)                  0.40
 # The band channel's blockage steers only the global placement
 set place(release_blockages)        1
 set place(port_buffers)             1
+
+# The live table's decode and summary lie in a region of their own, west of
+# the intake. Spread round the scheduler, its lanes overflowed global route
+# at the scheduler's north-west corner, where its pins are. The 36 um next
+# to the scheduler hold the intake, whose queue feeds the scheduler's west
+# and south-west pins. Name, anchor, gap and width (um), register patterns.
+set place(unit_regions)             {
+    {live_table {west_of u_sched} 36.0 40.0 {^u_live\.}}
+}
+
 set place(repair_timing)            1
 set place(setup_margin)             0
 

@@ -223,6 +223,8 @@ foreach group [$block getGroups] {
     puts "region [$group getName]: $joined port buffers joined"
 }
 
+source [file join [file dirname [info script]] place_regions.tcl]
+
 # ----------------------------------------------------------------------------
 # Timing-driven placement
 # ----------------------------------------------------------------------------
