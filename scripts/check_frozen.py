@@ -86,7 +86,8 @@ def main():
     parser.add_argument("--final", required=True, help="build folder of the final revision's level")
     parser.add_argument("--settings", required=True)
     parser.add_argument("--lef", action="append", required=True)
-    parser.add_argument("stages", nargs="+", help="stages whose DEF is compared, such as 3_pdn")
+    parser.add_argument("stages", nargs="+",
+                        help="stages whose DEF is compared, such as 3_pdn, or FINAL=BASE for two stages")
     args = parser.parse_args()
 
     settings = read_settings(args.settings)
@@ -95,9 +96,10 @@ def main():
     report = Report()
     figures = []
 
-    for stage in args.stages:
+    for pair in args.stages:
+        stage, _, base_stage = pair.partition("=")
         print(f"== {args.level}: {stage}")
-        paths = [os.path.join(folder, f"{stage}.def") for folder in (args.base, args.final)]
+        paths = [os.path.join(args.base, f"{base_stage or stage}.def"), os.path.join(args.final, f"{stage}.def")]
         for path in paths:
             if not os.path.isfile(path) or os.path.getsize(path) == 0:
                 print(f"missing or empty: {path}")

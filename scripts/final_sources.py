@@ -114,9 +114,26 @@ def check_modules(out):
     return faults
 
 
+def unplaced(path, folder):
+    """A description with the paths into its copy's folder made relative again."""
+    prefix = os.path.join(folder, "")
+
+    def strip(value):
+        if isinstance(value, str):
+            return value[len(prefix):] if value.startswith(prefix) else value
+        if isinstance(value, list):
+            return [strip(item) for item in value]
+        if isinstance(value, dict):
+            return {key: strip(item) for key, item in value.items()}
+        return value
+
+    with open(path) as text:
+        return strip(json.load(text))
+
+
 # A partition that the final revision takes from the base as it is must
 # build from exactly the base's files: its RTL, constraints and description.
-def check_same_as_base(out, level, names):
+def check_same_as_base(out, base, level, names):
     paths = list(names) + [os.path.join("designs", f"{level}.json")]
     folder = os.path.join(out, "constraints")
     paths += sorted(os.path.join("constraints", name) for name in os.listdir(folder)
@@ -124,9 +141,13 @@ def check_same_as_base(out, level, names):
     faults = []
     for path in paths:
         copy = os.path.join(out, path)
-        if not os.path.isfile(path) or not os.path.isfile(copy):
+        original = os.path.join(base, path)
+        if not os.path.isfile(original) or not os.path.isfile(copy):
             faults.append(f"{level}: {path} is missing in the base or the final sources")
-        elif not filecmp.cmp(path, copy, shallow=False):
+        elif path.endswith(".json"):
+            if unplaced(original, base) != unplaced(copy, out):
+                faults.append(f"{level}: {path} differs from the base's, but the final revision takes the base's {level}")
+        elif not filecmp.cmp(original, copy, shallow=False):
             faults.append(f"{level}: {path} differs from the base's, but the final revision takes the base's {level}")
     return faults, len(paths)
 
@@ -140,8 +161,8 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--out", required=True)
     parser.add_argument("--copy", required=True, help="folders and files copied from the base")
-    parser.add_argument("--same-as-base", action="append", default=[], metavar="LEVEL",
-                        help="a partition whose sources must equal the base's")
+    parser.add_argument("--same-as-base", action="append", default=[], metavar="LEVEL[=FOLDER]",
+                        help="a partition whose sources must equal the base's, or those in FOLDER")
     parser.add_argument("patches", nargs="*")
     args = parser.parse_args()
 
@@ -158,11 +179,13 @@ def main():
 
     top = designs.pop(os.path.join(args.out, "design.json"))
     partitions = {design["top"]: design for design in designs.values()}
+    same = dict((entry.split("=", 1) + ["."])[:2] for entry in args.same_as_base)
     for level, names in level_files(top, partitions).items():
-        if level in args.same_as_base:
-            level_faults, count = check_same_as_base(args.out, level, names)
+        if level in same:
+            level_faults, count = check_same_as_base(args.out, same[level], level, names)
             faults += level_faults
-            print(f"{level}: {count - len(level_faults)} of {count} files equal the base's")
+            reference = "the base's" if same[level] == "." else f"those in {same[level]}"
+            print(f"{level}: {count - len(level_faults)} of {count} files equal {reference}")
         with open(os.path.join(args.out, f"{level}.files"), "w") as listing:
             listing.write("\n".join(os.path.join(args.out, name) for name in names) + "\n")
         print(f"{level}: {len(names)} files")
