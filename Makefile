@@ -31,6 +31,7 @@ include scripts/workload.mk
 include scripts/flat_timing.mk
 include flow/handoff.mk
 include flow/final.mk
+include flow/eco.mk
 -include model/model.mk
 
 # ----------------------------------------------------------------------------
@@ -73,7 +74,7 @@ ci-early: place-orf_slice views-orf_slice views-orf_sched synth-orf
 
 ci:
 	mkdir -p $(BUILD)
-	$(MAKE) -j 6 ci-function ci-function-final
+	$(MAKE) -j 7 ci-function ci-function-final ci-function-eco
 	$(MAKE) ci-flow ci-equivalence check-floorplan
 	$(MAKE) ci-early
 

@@ -224,9 +224,10 @@ addresses read 0. Every register is reset by rst_n, and reg_rst_n resets none.
 =======  ========  ======  ==========  ======================================================
 Address  Name      Access  Reset       Fields
 =======  ========  ======  ==========  ======================================================
-0x00     ID        RO      0x0F0A0100  31:0 block identifier, 0x0F0A0101 in the final
-                                       revision
-0x01     CTRL      RW      0x00001001  0 sleep_enable, 15:8 idle_limit in cycles
+0x00     ID        RO      0x0F0A0100  31:0 block identifier, 0x0F0A0102 in the final
+                                       revision (0x0F0A0101 before release 1.2)
+0x01     CTRL      RW      0x00001001  0 sleep_enable, 1 release_disable in the final
+                                       revision, 15:8 idle_limit in cycles
 0x02     STATUS    RO      0x00000100  5:0 awake mask by bank index, 8 intake queue empty,
                                        21:16 live mask by bank index in the final revision
 0x03     OPS       RO      0x00000000  31:0 operand sets delivered at opd\_, wrapping
@@ -247,10 +248,24 @@ without a read or write-back. RELEASES counts each register that last-use bits
 mark in an allocated operation once, up to three in a cycle, two edges after
 the operation is allocated. It counts a marked register that is not live, such
 as one never written since the reset, and the marked registers of an exit
-operation, but not the exit's release of the whole warp. The base reads
-0 at address 0x07 and in STATUS bits 21:16. A write to CTRL applies from the
-second clk cycle after the core performs it. A read of a counter returns its
-value at the clk edge at which the core performs the access.
+operation, but not the exit's release of the whole warp.
+
+release_disable turns the release on last read off. While it is 1, the intake
+takes every operation that it accepts with its last-use bits cleared, so the
+final revision releases the registers of those operations only at warp exit, as
+the base does. No register is released on a read, no cache entry dies, RELEASES
+does not count, and banks sleep in mid-warp only as in the base. The bit is
+taken per operation when the operation is accepted, and the operation keeps
+that setting through the intake queue, the replay queue and its allocation,
+with its releases and their count in RELEASES (section 9). A register released
+before the bit rose stays released, and reads undefined, until a result writes
+it. A write to CTRL that leaves bit 1 at 0 keeps the release on last read. The
+base reads 0 at address 0x07, in STATUS bits 21:16 and in CTRL bit 1, and
+ignores writes to CTRL bit 1.
+
+A write to sleep_enable or idle_limit applies from the second clk cycle after
+the core performs it. A read of a counter returns its value at the clk edge
+at which the core performs the access.
 
 8 Resets
 ========
@@ -318,6 +333,19 @@ of the handshake. A write whose request had already crossed may have taken
 effect, and no rp_ack is given for it. Core traffic and the register map are
 not affected, and neither are the live table and the cache directory.
 
+8.5 Release disable after a core reset
+--------------------------------------
+
+A core reset clears release_disable with the rest of CTRL, and a register port
+reset alone leaves it as it is. A chip that runs the final revision without
+release on last read must therefore write CTRL with bit 1 set after every core
+reset, before its first operation. The warp scheduler must hold op_valid low
+from the end of the core reset until rp_ack of that write has risen, because an
+operation accepted before the core performs the write is released on its last
+reads. The write keeps the other fields as wanted, for example 0x00001003 with
+their reset values. It may be requested while the core reset is still asserted,
+and is then performed after the reset ends (section 8.3).
+
 9 Ordering Rules
 ================
 
@@ -382,6 +410,18 @@ given below, or the order is stated to be free.
    * - Register port write to CTRL and bank decisions
      - Decisions up to the first clk cycle after the core performs the write
        may use the old value, and that order is free.
+   * - Register port write to release_disable and operations (final
+       revision)
+     - Let A be the clk edge at which the core performs the write. An
+       operation accepted before A keeps the old setting, and one accepted at
+       A or later takes the new one. The window in which an operation may
+       follow either setting is therefore zero cycles after A, because CTRL
+       loads at A and the intake applies the bit one edge after acceptance,
+       as it writes the operation into its queue. Outside a core reset, A is
+       the third or fourth rising clk edge after the reg_clk edge that first
+       samples rp_req high, depending on the request synchronizer. Seen from
+       the pins, an operation accepted at the third edge may follow either
+       setting.
    * - Counter read and counted event
      - An event in the cycle in which the core performs the read may or may not
        be counted, and that order is free.

@@ -245,6 +245,7 @@ signoff-final: layout-final
 	done; \
 	$(MAKE) own-checks-final || status=1; \
 	$(MAKE) flat-timing-final || status=1; \
+	$(MAKE) signoff-eco || status=1; \
 	exit $$status
 
 # The checks' make files read the build folder given to them. Their

@@ -26,19 +26,26 @@ HANDOFF_TIME      = /usr/bin/time -f '%e s %M kB' -o $(1).time
 HANDOFF_SUPPLY_LAYERS ?= $(strip $(shell awk '$$1 == "set" && $$2 == "pdn(pin_layer)" { $$1 = $$2 = ""; print }' \
                            flow/$(HANDOFF_TOP).tcl | tr -d '{}'))
 
+# The final revision hands off its top with the release_disable change,
+# which is the routed final top changed in its metal layers
+HANDOFF_TOP_DIR   ?= $(if $(filter final,$(HANDOFF_REVISION)),$(BUILD)/final_eco/$(HANDOFF_TOP),$(HANDOFF_SOURCE)/$(HANDOFF_TOP))
+HANDOFF_TOP_STAGE ?= $(if $(filter final,$(HANDOFF_REVISION)),9_eco,8_final)
+
 # Constraints of the same revision
-HANDOFF_CONSTRAINTS ?= $(if $(filter base,$(HANDOFF_REVISION)),constraints,$(HANDOFF_SOURCE)/src/constraints)
+HANDOFF_CONSTRAINTS ?= $(if $(filter base,$(HANDOFF_REVISION)),constraints,$(BUILD)/final_eco/src/constraints)
 
 # ----------------------------------------------------------------------------
 # Inputs
 # ----------------------------------------------------------------------------
 
-handoff_level      = $(HANDOFF_SOURCE)/$(1)
+handoff_level      = $(if $(filter $(HANDOFF_TOP),$(1)),$(HANDOFF_TOP_DIR),$(HANDOFF_SOURCE)/$(1))
+handoff_stage      = $(if $(filter $(HANDOFF_TOP),$(1)),$(HANDOFF_TOP_STAGE),8_final)
+handoff_file       = $(call handoff_level,$(1))/$(call handoff_stage,$(1)).$(2)
 handoff_block_lefs = $(foreach part,$(HANDOFF_PARTS),$(HANDOFF_SOURCE)/$(part)/$(part).lef)
 handoff_block_libs = $(foreach part,$(HANDOFF_PARTS),$(HANDOFF_SOURCE)/$(part)/$(part)_$(1).lib)
 
-HANDOFF_INPUTS   := $(foreach level,$(HANDOFF_LEVELS),$(foreach file,8_final.odb 8_final.def 8_final.v,$(HANDOFF_SOURCE)/$(level)/$(file))) \
-                    $(HANDOFF_SOURCE)/$(HANDOFF_TOP)/8_final.gds $(handoff_block_lefs) \
+HANDOFF_INPUTS   := $(foreach level,$(HANDOFF_LEVELS),$(foreach type,odb def v,$(call handoff_file,$(level),$(type)))) \
+                    $(call handoff_file,$(HANDOFF_TOP),gds) $(handoff_block_lefs) \
                     $(foreach corner,$(HANDOFF_CORNERS),$(call handoff_block_libs,$(corner)))
 
 # The layout is read, never rebuilt: its files are stamped by content, and
@@ -50,7 +57,7 @@ $(HANDOFF_WORK)/source.sum: FORCE
 define handoff_session
 	@mkdir -p $(HANDOFF_WORK)
 	@HANDOFF_STEP=$(1) HANDOFF_OUT=$(HANDOFF) HANDOFF_WORK=$(HANDOFF_WORK) HANDOFF_THREADS=$(HANDOFF_THREADS) \
-	 FLOW_LEVEL=$(2) FLOW_BUILD=$(call handoff_level,$(2)) FLOW_HOOKS=$(PNR_HOOKS) \
+	 FLOW_LEVEL=$(2) FLOW_BUILD=$(call handoff_level,$(2)) HANDOFF_STAGE=$(call handoff_stage,$(2)) FLOW_HOOKS=$(PNR_HOOKS) \
 	 FLOW_BLOCK_LEFS="$(if $(filter $(HANDOFF_TOP),$(2)),$(handoff_block_lefs))" $(4) \
 	 $(call HANDOFF_TIME,$(HANDOFF_WORK)/$(3)) \
 	 $(PNR) flow/handoff.tcl > $(HANDOFF_WORK)/$(3).log 2>&1 \
@@ -113,7 +120,7 @@ $(HANDOFF)/$(HANDOFF_TOP).$(1).sdc: $(HANDOFF_WORK)/source.sum $(HANDOFF_CONSTRA
 	@echo "constraints of $(HANDOFF_TOP) in $(1)"
 	$$(call handoff_session,sdc,$(HANDOFF_TOP),sdc_$(1),HANDOFF_MODE=$(1) \
 	   FLOW_SDC=$(HANDOFF_CONSTRAINTS)/$(HANDOFF_TOP).$(1).sdc KIT_FAST_LIBS="$$(KIT_FAST_LIBS)" \
-	   HANDOFF_NETLISTS="$(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_SOURCE)/$(level)/8_final.v)" \
+	   HANDOFF_NETLISTS="$(foreach level,$(HANDOFF_LEVELS),$(call handoff_file,$(level),v))" \
 	   HANDOFF_COPIES="$(HANDOFF_COPIES)")
 endef
 
@@ -124,11 +131,11 @@ $(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_sdc_rule,$(mode))))
 # ----------------------------------------------------------------------------
 
 $(HANDOFF)/$(HANDOFF_TOP).gds: $(HANDOFF_WORK)/source.sum
-	@cp $(HANDOFF_SOURCE)/$(HANDOFF_TOP)/8_final.gds $@
+	@cp $(call handoff_file,$(HANDOFF_TOP),gds) $@
 
 # The partitions' modules ahead of the top's, in one file
 $(HANDOFF)/$(HANDOFF_TOP).v: $(HANDOFF_WORK)/source.sum
-	@cat $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_SOURCE)/$(level)/8_final.v) > $@
+	@cat $(foreach level,$(HANDOFF_LEVELS),$(call handoff_file,$(level),v)) > $@
 
 HANDOFF_VIEWS    := $(addprefix $(HANDOFF)/$(HANDOFF_TOP),.gds .lef .v) \
                     $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(HANDOFF_TOP)_$(corner).lib) \
@@ -177,7 +184,7 @@ $(HANDOFF_CHECKS)/pins.result: $(HANDOFF_WORK)/source.sum $(addprefix $(HANDOFF)
 	@echo "check of the pins"
 	@$(HANDOFF_CHECKER) pins --top $(HANDOFF_TOP) --lef $(HANDOFF)/$(HANDOFF_TOP).lef \
 	   --libs $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(HANDOFF_TOP)_$(corner).lib) \
-	   --netlist $(HANDOFF)/$(HANDOFF_TOP).v --def $(HANDOFF_SOURCE)/$(HANDOFF_TOP)/8_final.def \
+	   --netlist $(HANDOFF)/$(HANDOFF_TOP).v --def $(call handoff_file,$(HANDOFF_TOP),def) \
 	   --sdc $(HANDOFF)/$(HANDOFF_TOP).func.sdc --supply-layers "$(HANDOFF_SUPPLY_LAYERS)" \
 	   > $(HANDOFF_CHECKS)/pins.txt 2>&1 || true
 	$(call handoff_verdict,$(HANDOFF_CHECKS)/pins.txt)
@@ -187,7 +194,7 @@ $(HANDOFF_CHECKS)/gds.result: $(HANDOFF_WORK)/source.sum $(HANDOFF)/$(HANDOFF_TO
 	@mkdir -p $(@D)
 	@echo "check of the GDS"
 	@$(call HANDOFF_TIME,$(HANDOFF_CHECKS)/gds) $(HANDOFF_CHECKER) gds --gds $(HANDOFF)/$(HANDOFF_TOP).gds \
-	   --def $(HANDOFF_SOURCE)/$(HANDOFF_TOP)/8_final.def --layer-map $(KIT_LAYER_MAP) --empty "$(GDS_EMPTY)" \
+	   --def $(call handoff_file,$(HANDOFF_TOP),def) --layer-map $(KIT_LAYER_MAP) --empty "$(GDS_EMPTY)" \
 	   > $(HANDOFF_CHECKS)/gds.txt 2>&1 || true
 	$(call handoff_verdict,$(HANDOFF_CHECKS)/gds.txt)
 
@@ -259,8 +266,8 @@ $(HANDOFF_CHECKS)/flat_%.references: $(HANDOFF_WORK)/source.sum $(HANDOFF_CONSTR
 	@echo "flat timing of $(HANDOFF_TOP)'s ports at $*"
 	$(call handoff_check_session,flat_$*,scripts/handoff_flat_ports.tcl,FLAT_LEVEL=$(HANDOFF_TOP) \
 	   FLAT_THREADS=$(HANDOFF_THREADS) FLAT_LIBS="$(call kit_libs,$*) $(KIT_MACRO_LIBS)" \
-	   FLAT_NETLISTS="$(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_SOURCE)/$(level)/8_final.v)" \
-	   FLAT_SPEF=$(HANDOFF_SOURCE)/$(HANDOFF_TOP)/8_final.spef \
+	   FLAT_NETLISTS="$(foreach level,$(HANDOFF_LEVELS),$(call handoff_file,$(level),v))" \
+	   FLAT_SPEF=$(call handoff_file,$(HANDOFF_TOP),spef) \
 	   FLAT_BLOCK_SPEFS="$(foreach part,$(HANDOFF_PARTS),$(foreach copy,$(FLAT_COPIES_$(part)),$(copy) $(HANDOFF_SOURCE)/$(part)/8_final.spef))" \
 	   FLAT_SDC=$(HANDOFF_CONSTRAINTS)/$(HANDOFF_TOP).func.sdc)
 	@test -s $@ && test -s $(HANDOFF_CHECKS)/flat_$*.ports.tsv

@@ -21,7 +21,7 @@ if {$step eq "spef"} {
     foreach lef [concat $::env(KIT_CELL_LEFS) $::env(KIT_MACRO_LEFS) [env_list FLOW_BLOCK_LEFS]] {
         read_lef $lef
     }
-    read_db $build/8_final.odb
+    read_db $build/$::env(HANDOFF_STAGE).odb
     extract_parasitics -ext_model_file $::env(KIT_RCX_RULES)
     write_spef $out/${level}_$corner.spef
     exit
@@ -86,7 +86,7 @@ if {$step eq "sdc"} {
 # partitions' do. The session stops if the constraints still drive a port.
 set ::writing_views 1
 read_kit
-read_db $build/8_final.odb
+read_db $build/$::env(HANDOFF_STAGE).odb
 read_spef $out/${level}_$corner.spef
 
 # The graph is timed ahead of each reading, so that the partitions' model

@@ -197,7 +197,9 @@ $(foreach level,$(CHECK_LEVELS),$(eval $(call slvt_rules,$(level))))
 # Each patch in tests/faults is applied to a copy of rtl/, tb/ and macros/
 # under build/case_faults/NAME. The run named in the patch must fail on the
 # copy and pass on the tree as it is. A patch whose header says "Revision:
-# final" goes onto the final sources, the copy with ECO_PATCHES applied first.
+# final" goes onto the final sources, the copy with ECO_PATCHES applied first,
+# and one that says "Revision: release_disable" onto the final sources with
+# ECO_CHANGE_PATCHES (flow/eco.mk) applied after them.
 CASE_FAULTS      = $(or $(BUILD),build)/case_faults
 CASE_FAULT_JOBS := 4
 CASE_FAULT_TB   := $(CHECK_ICG_MODEL) tb/orf_ref_pkg.sv tb/orf_stim_pkg.sv tb/orf_tb.sv
@@ -209,6 +211,7 @@ case-faults:
 	 $(CHECK_PYTHON) scripts/case_faults.py --out $(CASE_FAULTS) --jobs $(CASE_FAULT_JOBS) \
 	   --command '$(SIM) $(call sim_files,{list}) $(call sim_top,orf_tb)' \
 	   --macros $(CHECK_MACRO_MODEL) --bench $(CASE_FAULT_TB) --eco $(ECO_PATCHES) \
+	   --change $(ECO_CHANGE_PATCHES) \
 	   > $(CASE_FAULTS)/summary.txt 2>&1 \
 	 || { cat $(CASE_FAULTS)/summary.txt; exit 1; }
 	@cat $(CASE_FAULTS)/summary.txt
