@@ -5,10 +5,12 @@ Operand Register File Design Review
 The architecture plan was reviewed against the requirements before design work
 began, three later cases were worked through the specification, and the
 testbench found one more on the RTL. The base's closure added five findings on
-its outlines, grid, scan capture and tests (C1 to C3, T1 and T2). The final
+its outlines, grid, scan capture and tests (C1 to C3, T1 and T2). The spare
+cells and the release_disable change were reviewed like the plan (G1 to G5),
+and the release of both revisions added four findings (P1 to P4). The final
 revision's specification was reviewed the same way as the plan, and its
 findings (F1 to F9) and the five cases raised on its section 14 (L1 to L5)
-close the table. Each finding is listed below with its
+stand before those. Each finding is listed below with its
 failing case, its severity, the fix or the reason for none, and the test or run
 that covers it. Severity is serious for wrong data, a lost or repeated transfer,
 a hang or a missed target, moderate for a broken rule or budget that a check
@@ -395,6 +397,98 @@ runs are named by their plusarg.
        patch in tests/faults, and make case-faults requires the case to fail
        on it and pass on the RTL.
      - cases, and make case-faults (run 016)
+   * - G1
+     - A set-to-enable bit would turn release on last read off at every
+       ordinary CTRL write. Drivers write bit 1 as 0 when they set
+       sleep_enable or idle_limit (CTRL = 0x0000FF01 before a mid-warp sleep
+       run), so a release_enable bit with reset 1 would silently stop the
+       release, and a register map run would read 0x00001003 after reset.
+     - Serious
+     - The bit is release_disable, reset 0, so a 0 keeps the final
+       behaviour (Operand Register File Interface, section 7).
+     - stalls (a CTRL write of 0x0000FF01 with the bit low in last-use
+       traffic, RELEASES still rising) and regport, with the faults
+       release_disable_any_write and release_disable_not_read
+   * - G2
+     - Spare flip-flops on no chain failed the project's own checks. With the
+       spares placed, the floorplan check counted 6,390 of 6,422 scan flops
+       of the slice on scan_en and on a chain, and the flow's constraint
+       check stopped placement on 40 unclocked clock pins.
+     - Serious
+     - The floorplan check, the scan chain check and the constraint check
+       leave out the prefix spare\_, and each still fails on a flip-flop
+       outside it (Operand Register File Specification, section 9.4).
+     - CI with spares placed, the scan chain check of make signoff, and run
+       022, in which each check fails on one spare renamed extra_3_flop0
+   * - G3
+     - The fallback is not in force after a reset. An operation can be
+       accepted before the register port performs its first access, so a
+       wrong last-use mark can kill a dirty entry before software sets the
+       bit.
+     - Moderate
+     - A chip that needs the fallback writes CTRL after each core reset
+       before its first operation, and holds op_valid low until rp_ack
+       (Interface, section 8.5). The bit's reset value comes from a spare
+       tie cell of its own, so that a later metal change can make the
+       fallback the default.
+     - wb_hazard (the bit written after a core reset before the first
+       operation, every dirty entry written back, RELEASES 0), core_reset,
+       and the fault release_disable_not_reset
+   * - G4
+     - The CTRL write rule was exact to an edge that the pins cannot show,
+       and it contradicted itself for operations already queued, which still
+       release and count.
+     - Moderate
+     - An operation keeps the setting under which it was accepted. Those
+       accepted before the core performs the write keep the old one, and at
+       the pins an operation accepted at the third clk edge after rp_req is
+       sampled may follow either (Interface, section 9).
+     - stalls, in which twelve CTRL writes land with marked operations in
+       the intake queue, the collectors and the replay queue, checked
+       against the model with that window, and the fault
+       release_disable_queue_output
+   * - G5
+     - The top's north strip had no spare within 25 um. Its region keeps out
+       every other cell, and the nearest spares stood about 100 um south.
+     - Moderate
+     - A spare group at each end of the strip, inside its region, and more
+       groups wherever a standard cell lies farther than 25 um from every
+       group.
+     - the spare report of each placement (largest distance 23.4 um at the
+       base top, 24.9 um at the final top, run 022)
+   * - P1
+     - The final revision's slice level had nothing to sign off. Its layout
+       equalled its start, and the frozen check refused to compare them,
+       which left a tool row that was not a fault of the command.
+     - Moderate
+     - The final top takes the base's signed-off slice, and the final
+       revision builds no slice. final_sources.py fails when a final patch
+       changes any file that the slice builds from.
+     - make final-sources, which fails on release 1.0's final patch because
+       it edited the package that the slice shares
+   * - P2
+     - The final top's global route overflowed in 796 cells before repair,
+       with the live table's decode wrapped round the scheduler's north-west
+       pins.
+     - Moderate
+     - The live table stands in a region of its own west of the intake, and
+       the final RTL registers a two-bit count of a cycle's releases.
+     - run 023 and the release run
+   * - P3
+     - The final scheduler's mutant 20 survived, and a legal sequence shows
+       it: a marked read granted after its allocation cycle while another
+       source of the register waits in its slot of collector 2.
+     - Moderate
+     - A fifth dead-entry round in wb_hazard makes that sequence.
+     - wb_hazard, the fault final_kill_waiting_slot and the final
+       scheduler's mutants (30 of 30)
+   * - P4
+     - The two revisions were compared on different operations, so their
+       macro writes and power differed by chance.
+     - Minor
+     - Both benches build the same fixed programs, and workload_few compares
+       them with six warps, where banks sleep in mid-warp.
+     - workload in every sign-off run, and make workload-few
 
 The models' counterexamples became directed cases in tests/cases, and the cases
 run replays each of them (T2). The table gives, beside it, the run that covers

@@ -1250,6 +1250,63 @@ warps on the same operations in both revisions, the final revision keeps 4.62
 banks awake against 5.88 and its macros take an estimated 13 % less energy
 an operand set, at 9 % less throughput (section 16.2).
 
+14.9 Release Disable
+--------------------
+
+Release 1.2 adds CTRL bit 1, release_disable, to the final revision, so that
+a chip whose last-use marks prove wrong can fall back to release at warp exit
+without new base layers. The bit resets to 0 with rst_n, so that every driver
+of the earlier register map, which writes bit 1 as 0, keeps the release on
+last read (Operand Register File Interface, sections 7 to 9). While the bit is
+1, the intake writes each operation that it accepts into its queue with the
+last-use bits cleared. The operation then keeps that setting through the
+intake queue, the replay queue and the collectors, its releases and their
+count included, and a register released before the bit rose stays released
+until a result writes it. The intake applies the bit one edge after
+acceptance, as it writes the slot, and CTRL loads at the edge at which the
+core performs the write, so an operation accepted before that edge keeps the
+old setting and one accepted at it or later takes the new one. The changed
+revision's ID reads 0x0F0A0102.
+
+The change is made in the metal layers of the routed final top of release 1.1
+(flow/eco_release_disable.tcl). Its RTL and testbench are the patches
+eco/0003-release-disable-rtl.patch and eco/0004-release-disable-bench.patch,
+applied after the final revision's, and the final revision's RTL, scripts and
+database stay as they are. The script finds every net that the change taps
+by what it computes, over 1,024 random states of the flip-flops, ports and
+partition pins that bound its cone, because repair renames buffers and their
+nets from one layout to the next, and it stops if a tap is missing or
+ambiguous. It takes the spare group nearest the cells that each new gate
+joins, reconnects the spares' inputs from their tie nets, moves the loads of
+the three last-use inverters and two read-data pins, destroys the wires of
+every net whose pins changed and routes them again. No cell is added, moved,
+resized or removed, fill included.
+
+The change uses the spare cells below. Group numbers are those of the release
+database, where the script reports them (run 026).
+
+==========================  ==========================================  =================
+Use                         Cells                                        Group
+==========================  ==========================================  =================
+register and its input      SDFH (flop0), AOI22, AND2, OR2, inverter,    nearest the CTRL
+                            and TIELO for the reset value                register
+read data of bits 0 and 1   OAI22, OR2, and TIEHI for bit 0 of ID        nearest the read
+                                                                         data register
+last-use gates              NOR2 for source 0 and 2, AOI22 with paired   nearest the
+                            inputs as a NOR2 for source 1                intake's slots
+repeater to the intake      buffer                                       on the way
+==========================  ==========================================  =================
+
+The flip-flop holds release_disable, and CTRL bit 1 reads it back. Its data
+input is the AOI22 of a CTRL write of port_wdata[1] or a hold of its own
+output, ANDed with the core reset ORed with a spare TIELO of its own, so that
+the reset value is that tie's level. A later metal change can move that input
+to the group's spare TIEHI and make the fallback the default. The flip-flop's
+scan enable and scan input stay on its group's tie net, so it is on no scan
+chain, and it is listed as a non-scan flip-flop of the changed revision. Bit
+0 of ID loses its address term to a spare TIEHI, and bit 1 of the read data
+gains the ID address and CTRL bit 1 through the OAI22 and OR2.
+
 15 Protocol Models
 ==================
 
