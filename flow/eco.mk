@@ -134,7 +134,7 @@ own-checks-eco:
 flat-timing-eco:
 	$(MAKE) $(eco_overrides) FLAT=$(ECO_BUILD)/flat FLAT_LEVELS=orf FLAT_SPEF_orf=$(ECO_BUILD)/orf/9_eco.spef \
 	  $(foreach mode,$(FLAT_MODES),FLAT_SDC_orf.$(mode)=$(ECO_SOURCES)/constraints/orf.$(mode).sdc \
-	  $(foreach level,$(FINAL_LEVELS),FLAT_SDC_$(level).$(mode)=$(FINAL_SOURCES)/constraints/$(level).$(mode).sdc)) flat-timing
+	  $(foreach level,$(FINAL_PARTITIONS),FLAT_SDC_$(level).$(mode)=$(FINAL_SOURCES)/constraints/$(level).$(mode).sdc)) flat-timing
 
 # Function checks of the changed revision in CI, beside the others
 .PHONY: ci-function-eco
