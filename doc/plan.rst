@@ -696,21 +696,23 @@ within half a pitch. The script then adds a group at the standard cell
 farthest from every group until none is farther than 25 um, and reports the
 largest distance that remains. The top's north strip is a region that keeps
 other cells out, so it gets a group of its own at each end, inside the
-region. The counts below come from run 022.
+region. The counts below come from the release run (run 025), where the
+final top's differ from the base's.
 
-=========  =====  ======  =====  ========================  ===========
-Level      Pitch  Groups  Cells  Share of the level's      Largest
-                                 cells                     distance
-=========  =====  ======  =====  ========================  ===========
-orf_slice  20 um  20      280    0.9 %                     18.1 um
-orf_sched  20 um  6       84     0.7 %                     21.1 um
-orf        36 um  39      546    0.5 % (4.6 % of own)      24.7 um
-=========  =====  ======  =====  ========================  ===========
+=============  =====  ======  =====  ========================  ===========
+Level          Pitch  Groups  Cells  Share of the level's      Largest
+                                     cells                     distance
+=============  =====  ======  =====  ========================  ===========
+orf_slice      20 um  20      280    0.9 %                     18.1 um
+orf_sched      20 um  6       84     0.7 %                     21.1 um
+orf            36 um  37      518    0.4 % (5.5 % of own)      24.9 um
+orf, final     36 um  35      490    0.4 % (4.0 % of own)      24.7 um
+=============  =====  ======  =====  ========================  ===========
 
 The top's own cells are spread thinly over the south band, the band channel
 and the north strip, 470 um wide, so the 25 um reach sets its count. Its
-spares are 4.6 % of the top's own cells and 0.5 % of the level's placed cells
-with its partitions. The slice's and the scheduler's spares are about 1 % of
+spares are 4 to 6 % of the top's own cells and 0.4 % of the level's placed
+cells with its partitions. The slice's and the scheduler's spares are about 1 % of
 their cells.
 
 The spares count as follows.
@@ -1963,6 +1965,11 @@ Run    Content
 019    the final revision's top in the frozen outline
 020    whole sign-off of the final revision in the same checkout
 021    release 1.0
+022    spare cells in every level, and the checks that leave them out
+023    the live table's region and the final top's global route
+024    one workload for both revisions, the scheduler's mutant 20 and the
+       release_disable bench
+025    releases 1.1 and 1.2, with the release_disable metal change
 =====  ====================================================================
 
 The base revision's RTL is frozen at commit a59a975, and changed once after

@@ -67,7 +67,7 @@ DRC markers beyond stock    0               0               0
 
 The top's power counts the four slices and the scheduler through their views,
 so that 358.5 mW of its 362.7 mW lie in the partitions, 297.8 mW of them in the
-192 macros' typical view.
+48 macros' typical view.
 
 The own checks passed on the same build.
 

@@ -50,3 +50,13 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 020,orf_slice (final),sign-off,39.0,0.0,11.5,0,0,5106.2
 020,orf_sched (final),sign-off,49.0,0.0,8.7,0,0,2193.0
 020,orf (final),sign-off,55.3,0.0,9.5,0,0,1980.9
+022,orf_slice,route,32.4,0.0,11.3,0,0,
+022,orf_sched,route,68.5,0.0,9.2,0,0,
+023,orf (final),global route t0,4.5,0.0,,796,,
+023,orf (final),global route t7,82.2,0.0,,1,,
+025,orf_slice,sign-off,38.3,0.0,5.8,0,0,5134.3
+025,orf_sched,sign-off,70.6,0.0,10.1,0,0,2131.7
+025,orf,sign-off,120.9,0.0,10.5,5,0,1626.4
+025,orf_sched (final),sign-off,78.4,0.0,10.5,1,0,2202.8
+025,orf (final),sign-off,104.2,0.0,5.7,4,0,1961.9
+025,orf (final with release_disable),sign-off,104.1,0.0,5.5,4,0,1961.9

@@ -1,107 +1,121 @@
 name,figure,value
 orf,bench_awake_banks,6
 orf,bench_collectors,3
-orf,bench_cycles,4375
-orf,bench_macro_writes,25904
-orf,bench_ops_per_cycle,0.75
-orf,cell_area_um2,1467.84
+orf,bench_cycles,4847
+orf,bench_macro_reads,64600
+orf,bench_macro_writes,27616
+orf,bench_ops_per_cycle,0.745
+orf,bench_releases,0
+orf,cell_area_um2,1626.44
 orf,core_area_um2,70202.3
 orf,die_area_um2,70710.1
 orf,excepted_endpoints,440
 orf,exceptions,16
-orf,hold_slack_ns,0.009521
+orf,hold_slack_ns,0.010477
 orf,max_delays_ns,1.25
 orf,period_ns,1.25
-orf,power_mw,362.73
-orf,setup_slack_ns,0.093456
-orf,synth_cells,5583
-orf,throughput_margin,0.05
+orf,power_mw,356.882
+orf,setup_slack_ns,0.120886
+orf,synth_cells,5580
+orf,throughput_margin,0.045
 orf,timed_endpoints,13702
-orf,wire_length_um,150340
+orf,wire_length_um,151593
 orf_final,bench_awake_banks,6
 orf_final,bench_collectors,3
-orf_final,bench_cycles,4455
-orf_final,bench_macro_writes,25784
-orf_final,bench_ops_per_cycle,0.746
-orf_final,cell_area_um2,1980.88
+orf_final,bench_cycles,4927
+orf_final,bench_macro_reads,64600
+orf_final,bench_macro_writes,27616
+orf_final,bench_ops_per_cycle,0.745
+orf_final,bench_releases,2720
+orf_final,cell_area_um2,1961.86
 orf_final,core_area_um2,70202.3
 orf_final,die_area_um2,70710.1
 orf_final,excepted_endpoints,440
 orf_final,exceptions,16
-orf_final,hold_slack_ns,0.009546
+orf_final,hold_slack_ns,0.005665
 orf_final,max_delays_ns,1.25
 orf_final,period_ns,1.25
-orf_final,power_mw,359.213
-orf_final,setup_slack_ns,0.055292
-orf_final,synth_cells,7871
-orf_final,throughput_margin,0.046
-orf_final,timed_endpoints,14118
-orf_final,wire_length_um,230770
+orf_final,power_mw,357.145
+orf_final,setup_slack_ns,0.104159
+orf_final,synth_cells,7886
+orf_final,throughput_margin,0.045
+orf_final,timed_endpoints,14126
+orf_final,wire_length_um,180055
 orf_sched,bench_awake_banks,6
 orf_sched,bench_collectors,3
-orf_sched,bench_cycles,4375
-orf_sched,bench_macro_writes,25904
-orf_sched,bench_ops_per_cycle,0.75
-orf_sched,cell_area_um2,2116.1
+orf_sched,bench_cycles,4847
+orf_sched,bench_macro_reads,64600
+orf_sched,bench_macro_writes,27616
+orf_sched,bench_ops_per_cycle,0.745
+orf_sched,bench_releases,0
+orf_sched,cell_area_um2,2131.71
 orf_sched,core_area_um2,2928.13
 orf_sched,die_area_um2,2928.13
 orf_sched,excepted_endpoints,0
 orf_sched,exceptions,1
-orf_sched,hold_slack_ns,0.009542
+orf_sched,hold_slack_ns,0.010106
 orf_sched,period_ns,1.25
-orf_sched,power_mw,5.17165
-orf_sched,setup_slack_ns,0.0734
+orf_sched,power_mw,5.13461
+orf_sched,setup_slack_ns,0.070594
 orf_sched,synth_cells,11087
 orf_sched,timed_endpoints,15513
-orf_sched,wire_length_um,78617.6
+orf_sched,wire_length_um,78929
 orf_sched_final,bench_awake_banks,6
 orf_sched_final,bench_collectors,3
-orf_sched_final,bench_cycles,4455
-orf_sched_final,bench_macro_writes,25784
-orf_sched_final,bench_ops_per_cycle,0.746
-orf_sched_final,cell_area_um2,2193.01
+orf_sched_final,bench_cycles,4927
+orf_sched_final,bench_macro_reads,64600
+orf_sched_final,bench_macro_writes,27616
+orf_sched_final,bench_ops_per_cycle,0.745
+orf_sched_final,bench_releases,2720
+orf_sched_final,cell_area_um2,2202.79
 orf_sched_final,core_area_um2,2928.13
 orf_sched_final,die_area_um2,2928.13
 orf_sched_final,excepted_endpoints,0
 orf_sched_final,exceptions,1
-orf_sched_final,hold_slack_ns,0.008664
+orf_sched_final,hold_slack_ns,0.010501
 orf_sched_final,period_ns,1.25
-orf_sched_final,power_mw,5.32086
-orf_sched_final,setup_slack_ns,0.04897
+orf_sched_final,power_mw,5.29286
+orf_sched_final,setup_slack_ns,0.078346
 orf_sched_final,synth_cells,11396
 orf_sched_final,timed_endpoints,16009
-orf_sched_final,wire_length_um,85602.2
+orf_sched_final,wire_length_um,85068.2
 orf_slice,bench_awake_banks,6
 orf_slice,bench_collectors,3
-orf_slice,bench_cycles,4375
-orf_slice,bench_macro_writes,25904
-orf_slice,bench_ops_per_cycle,0.75
-orf_slice,cell_area_um2,5106.16
+orf_slice,bench_cycles,4847
+orf_slice,bench_macro_reads,64600
+orf_slice,bench_macro_writes,27616
+orf_slice,bench_ops_per_cycle,0.745
+orf_slice,bench_releases,0
+orf_slice,cell_area_um2,5134.3
 orf_slice,core_area_um2,9537.16
 orf_slice,die_area_um2,11445.7
 orf_slice,excepted_endpoints,0
 orf_slice,exceptions,1
-orf_slice,hold_slack_ns,0.011539
+orf_slice,hold_slack_ns,0.005757
 orf_slice,period_ns,1.25
-orf_slice,power_mw,88.3362
-orf_slice,setup_slack_ns,0.039031
+orf_slice,power_mw,86.8254
+orf_slice,setup_slack_ns,0.038301
 orf_slice,synth_cells,26447
 orf_slice,timed_endpoints,34518
-orf_slice,wire_length_um,304729
-orf_slice_final,bench_awake_banks,6
-orf_slice_final,bench_collectors,3
-orf_slice_final,bench_cycles,4455
-orf_slice_final,bench_macro_writes,25784
-orf_slice_final,bench_ops_per_cycle,0.746
-orf_slice_final,cell_area_um2,5106.16
-orf_slice_final,core_area_um2,9537.16
-orf_slice_final,die_area_um2,11445.7
-orf_slice_final,excepted_endpoints,0
-orf_slice_final,exceptions,1
-orf_slice_final,hold_slack_ns,0.011539
-orf_slice_final,period_ns,1.25
-orf_slice_final,power_mw,87.3395
-orf_slice_final,setup_slack_ns,0.039031
-orf_slice_final,synth_cells,26447
-orf_slice_final,timed_endpoints,34518
-orf_slice_final,wire_length_um,304729
+orf_slice,wire_length_um,303898
+orf_final_eco,bench_awake_banks,6
+orf_final_eco,bench_collectors,3
+orf_final_eco,bench_cycles,4927
+orf_final_eco,bench_macro_reads,64600
+orf_final_eco,bench_macro_writes,27616
+orf_final_eco,bench_ops_per_cycle,0.745
+orf_final_eco,bench_releases,2720
+orf_final_eco,cell_area_um2,1961.86
+orf_final_eco,core_area_um2,70202.3
+orf_final_eco,die_area_um2,70710.1
+orf_final_eco,excepted_endpoints,444
+orf_final_eco,exceptions,16
+orf_final_eco,hold_slack_ns,0.005523
+orf_final_eco,max_delays_ns,1.25
+orf_final_eco,period_ns,1.25
+orf_final_eco,power_mw,357.147
+orf_final_eco,setup_slack_ns,0.104137
+orf_final_eco,synth_cells,8041
+orf_final_eco,throughput_margin,0.045
+orf_final_eco,timed_endpoints,14128
+orf_final_eco,wire_length_um,180593
