@@ -13,6 +13,7 @@ module orf_bank
   input  logic                   read_valid,
   input  logic [ROW_W-1:0]       read_row,
   input  logic                   write_valid,
+  input  logic [1:0]             write_go,
   input  logic [ROW_W-1:0]       write_row,
   input  logic [SLICE_LANES-1:0] write_lanes,
   input  logic [SLICE_BITS-1:0]  write_data,
@@ -21,10 +22,15 @@ module orf_bank
 
   localparam int HALF_BITS  = SLICE_BITS / 2;
   localparam int HALF_LANES = SLICE_LANES / 2;
+  localparam int WAKE_W     = $clog2(WAKE_CYCLES);
 
   logic                  awake;
   logic                  active;
   logic                  bank_clk;
+  logic                  wake_open;
+  logic [WAKE_W-1:0]     wake_left;
+  logic [1:0]            write_gate_enable;
+  logic [1:0]            write_clk;
   logic                  read_enable;
   logic [1:0]            write_enable;
   logic [SLICE_BITS-1:0] write_mask;
@@ -56,6 +62,41 @@ module orf_bank
   );
 
   // --------------------------------------------------------------------------
+  // Write gates
+  // --------------------------------------------------------------------------
+
+  // Each macro's write clock passes the bank clock for an edge that samples
+  // a write to that macro, and for the WAKE_CYCLES edges after the awake
+  // flag rises, so that a macro leaving its sleep mode sees the same edges
+  // on both clocks. write_go is registered from the command one edge before
+  // the macro samples the write, and wake_open opens with the awake flag, so
+  // each enable is one gate from a register. The gates hang behind the bank
+  // gate, which holds scan_en, so they pass no edge while scan_en is high.
+  always_ff @(posedge clk) begin
+    if (!rst_n || scan_en) begin
+      wake_open <= 1'b0;
+      wake_left <= '0;
+    end else if (wake && !awake) begin
+      wake_open <= 1'b1;
+      wake_left <= WAKE_W'(WAKE_CYCLES - 1);
+    end else if (wake_left != '0) begin
+      wake_left <= wake_left - WAKE_W'(1);
+    end else begin
+      wake_open <= 1'b0;
+    end
+  end
+
+  assign write_gate_enable = write_go | {2{wake_open}};
+
+  for (genvar h = 0; h < 2; h++) begin : g_write_gate
+    orf_clock_gate u_write_gate (
+      .clk       (bank_clk),
+      .enable    (write_gate_enable[h]),
+      .gated_clk (write_clk[h])
+    );
+  end
+
+  // --------------------------------------------------------------------------
   // Enables and lane mask
   // --------------------------------------------------------------------------
 
@@ -76,7 +117,8 @@ module orf_bank
   // --------------------------------------------------------------------------
 
   orf_sram u_lo (
-    .clk          (bank_clk),
+    .read_clk     (bank_clk),
+    .write_clk    (write_clk[0]),
     .read_enable  (read_enable),
     .read_row     (read_row),
     .write_enable (write_enable[0]),
@@ -87,7 +129,8 @@ module orf_bank
   );
 
   orf_sram u_hi (
-    .clk          (bank_clk),
+    .read_clk     (bank_clk),
+    .write_clk    (write_clk[1]),
     .read_enable  (read_enable),
     .read_row     (read_row),
     .write_enable (write_enable[1]),
@@ -105,6 +148,33 @@ module orf_bank
     if (rst_n && !scan_en && (read_valid || write_valid)) begin
       access_awake: assert (awake)
         else $error("bank access while asleep");
+    end
+  end
+
+  // Each write gate passes every edge that samples a write to its macro,
+  // and the WAKE_CYCLES edges after the awake flag rises while the bank
+  // stays awake. The history is kept here for the check alone.
+  logic                   awake_before;
+  logic [WAKE_CYCLES-2:0] rose_before;
+  logic                   rose;
+
+  assign rose = awake && !awake_before;
+
+  always_ff @(posedge clk) begin
+    awake_before <= awake;
+    rose_before  <= {rose_before[WAKE_CYCLES-3:0], rose};
+  end
+
+  for (genvar h = 0; h < 2; h++) begin : g_write_gate_check
+    always_ff @(posedge clk) begin
+      if (rst_n && active && write_enable[h]) begin
+        write_gate_passes_write: assert (write_gate_enable[h])
+          else $error("write gate %0d closed for a write to its macro", h);
+      end
+      if (rst_n && active && (rose || |rose_before)) begin
+        write_gate_passes_wake: assert (write_gate_enable[h])
+          else $error("write gate %0d closed for a wake edge", h);
+      end
     end
   end
 

@@ -1,5 +1,5 @@
 // ============================================================================
-// orf_clock_gate.sv  Bank clock gate around the kit cell
+// orf_clock_gate.sv  Clock gate around the kit cell
 // ============================================================================
 
 module orf_clock_gate (

@@ -32,6 +32,7 @@ module orf_slice
   logic [BANK_W-1:0]                                      cmd_wb_bank;
   logic [ENTRY_W-1:0]                                     cmd_wb_entry;
   logic                                                   cmd_wb_valid;
+  logic [BANKS-1:0][1:0]                                  cmd_wb_go;
   logic [SLICE_LANES-1:0]                                 cmd_res_lanes;
   logic [ENTRY_W-1:0]                                     cmd_res_entry;
   logic                                                   cmd_res_valid;
@@ -97,6 +98,23 @@ module orf_slice
       cmd_crd_valid   <= command.crd_valid;
       cmd_rd_valid    <= command.rd_valid;
       cmd_alloc_valid <= command.alloc_valid;
+    end
+  end
+
+  // Write gates: each macro's write is decoded here one edge before the
+  // macro samples it, so that its write gate's enable is one gate from a
+  // register. cmd_wb_go[b][h] equals cmd_wb_valid with cmd_wb_bank == b and
+  // a lane of half h set in cmd_wb_lanes.
+  always_ff @(posedge clk) begin
+    if (!slice_rst_n) begin
+      cmd_wb_go <= '0;
+    end else begin
+      for (int b = 0; b < BANKS; b++) begin
+        cmd_wb_go[b][0] <= command.wb_valid && command.wb_bank == BANK_W'(b)
+                           && |command.wb_lanes[SLICE_LANES/2-1:0];
+        cmd_wb_go[b][1] <= command.wb_valid && command.wb_bank == BANK_W'(b)
+                           && |command.wb_lanes[SLICE_LANES-1:SLICE_LANES/2];
+      end
     end
   end
 
@@ -188,6 +206,7 @@ module orf_slice
       .read_valid  (cmd_rd_valid[b]),
       .read_row    (cmd_rd_row[b]),
       .write_valid (bank_write[b]),
+      .write_go    (cmd_wb_go[b]),
       .write_row   (cmd_wb_row),
       .write_lanes (cmd_wb_lanes),
       .write_data  (writeback_data),

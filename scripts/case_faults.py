@@ -19,6 +19,7 @@ FAULT_LINE = re.compile(r"^Fault:\s+(.+)$", re.MULTILINE)
 REVISION_LINE = re.compile(r"^Revision:\s+(\S+)\s*$", re.MULTILINE)
 VERDICT = re.compile(r"^BENCH (PASS|FAIL)\b", re.MULTILINE)
 FIRST_ERROR = re.compile(r"^(ERROR .*|BENCH FAIL.*)$", re.MULTILINE)
+ASSERTION = re.compile(r"^ERROR: \S+\.sv:\d+: (.*)$", re.MULTILINE)
 
 
 # ----------------------------------------------------------------------------
@@ -61,7 +62,16 @@ def judge(log, code, expected):
         return f"BENCH PASS but the simulator exited {code}", False
     first = FIRST_ERROR.search(text)
     detail = first.group(1) if verdict == "FAIL" and first else ""
-    return f"BENCH {verdict}" + (f": {detail}" if detail else ""), verdict == expected
+    outcome = f"BENCH {verdict}" + (f": {detail}" if detail else "")
+
+    # An assertion of the design fails the run too, whatever the bench says
+    assertions = ASSERTION.findall(text)
+    if assertions:
+        outcome += f"; {len(assertions)} design assertion errors, first: {assertions[0]}"
+    caught = verdict == "FAIL" or (code != 0 and bool(assertions))
+    if expected == "PASS":
+        return outcome, verdict == "PASS" and not assertions
+    return outcome, caught
 
 
 def apply_patch(patch, folder, log):
