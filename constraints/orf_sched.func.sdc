@@ -33,6 +33,15 @@ set_timing_derate -late  -cell_delay 1.05
 set_timing_derate -late  -net_delay  1.05
 
 # ----------------------------------------------------------------------------
+# Mode
+# ----------------------------------------------------------------------------
+
+# Operation holds scan_en low, as the top's and the slices' functional
+# constraints do, so that the scan flops' select pins are timed in shift
+# alone. Its input delay stays below for the constraint checks.
+set_case_analysis 0 [get_ports scan_en]
+
+# ----------------------------------------------------------------------------
 # Drivers and loads
 # ----------------------------------------------------------------------------
 

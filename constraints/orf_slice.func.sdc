@@ -43,6 +43,16 @@ set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeregfile_128x64]
 set_timing_derate -late  -cell_delay 1.10 [get_lib_cells */fakeregfile_128x64]
 
 # ----------------------------------------------------------------------------
+# Mode
+# ----------------------------------------------------------------------------
+
+# Operation holds scan_en low, as the top's functional constraints do. Left
+# free, its 850 ps budget would reach the clock gate enables and set the
+# worst path on a transition that never happens in operation. Its input
+# delay stays below for the constraint checks, and shift mode holds it high.
+set_case_analysis 0 [get_ports scan_en]
+
+# ----------------------------------------------------------------------------
 # Drivers and loads
 # ----------------------------------------------------------------------------
 
