@@ -231,6 +231,8 @@ source [file join [file dirname [info script]] place_regions.tcl]
 
 global_placement -timing_driven -routability_driven -density $place(density)
 
+source [file join [file dirname [info script]] place_write_gates.tcl]
+
 # Partial blockages that only steer the global placement go before
 # legalization, whose check refuses the fixed taps under them
 if {[info exists place(release_blockages)] && $place(release_blockages)} {
