@@ -28,8 +28,10 @@ set common(straps)                  {
 
 set floorplan(site)                 asap7sc7p5t
 set floorplan(utilization)          0.51
-# Empty: derived from the netlist at the utilization above
-set floorplan(core_width)           {}
+# Held at the width that the utilization above gave release 1.2, so that the
+# outline, pins and macros stay where the chip has them. The write gates
+# raise the utilization to 51.2 %.
+set floorplan(core_width)           113.346
 # Three macros of 33.6 um fill 373.3 rows of 0.27 um
 set floorplan(rows)                 374
 set floorplan(tap_cell)             TAPCELL_ASAP7_75t_R
