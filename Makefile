@@ -142,5 +142,6 @@ signoff: layout
 	  tail -1 $(BUILD)/signoff-$$level.log; \
 	done; \
 	$(MAKE) own-checks || status=1; \
+	$(MAKE) -k check-frame FRAME_LEVELS="$(LEVELS)" || status=1; \
 	$(MAKE) -j 4 flat-timing || status=1; \
 	exit $$status

@@ -122,6 +122,7 @@ signoff-eco: layout-eco
 	  > $(ECO_BUILD)/signoff-orf.log 2>&1 || status=1; \
 	tail -1 $(ECO_BUILD)/signoff-orf.log; \
 	$(MAKE) own-checks-eco || status=1; \
+	$(MAKE) check-frame FRAME_LEVELS=orf_final_eco || status=1; \
 	$(MAKE) flat-timing-eco || status=1; \
 	exit $$status
 

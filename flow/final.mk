@@ -244,6 +244,7 @@ signoff-final: layout-final
 	  tail -1 $(FINAL_BUILD)/signoff-$$level.log; \
 	done; \
 	$(MAKE) own-checks-final || status=1; \
+	$(MAKE) -k check-frame FRAME_LEVELS="$(addsuffix _final,$(FINAL_LEVELS))" || status=1; \
 	$(MAKE) flat-timing-final || status=1; \
 	$(MAKE) signoff-eco || status=1; \
 	exit $$status

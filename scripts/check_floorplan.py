@@ -10,6 +10,8 @@ import subprocess
 import sys
 from collections import defaultdict
 
+from handoff_views import ORIENT
+
 UTILIZATION_TOLERANCE = 0.01
 PLACED_UTILIZATION_MAX = 0.68
 SLVT_SHARE_MAX = 0.35
@@ -110,8 +112,63 @@ def unescape(name):
     return name.replace("\\", "")
 
 
+# Pin attributes that carry no geometry
+PIN_ATTRIBUTES = {"NET", "SPECIAL", "DIRECTION", "NETEXPR", "SUPPLYSENSITIVITY", "GROUNDSENSITIVITY", "USE"}
+RECT_OPTIONS = {"MASK", "SPACING", "DESIGNRULEWIDTH"}
+
+
+def pin_shapes(text, dbu):
+    """Shapes of a PINS statement, absolute, in um: (layer, x1, y1, x2, y2).
+    Raises ValueError on any part it cannot place."""
+    groups = []
+    for word in text.rstrip(";").split()[2:]:
+        if word == "+":
+            groups.append([])
+        elif groups:
+            groups[-1].append(word)
+        else:
+            raise ValueError(f"{word} before the first +")
+
+    ports = []
+    for group in groups:
+        if not group:
+            raise ValueError("empty + group")
+        keyword, values = group[0], group[1:]
+        if keyword == "PORT" or (keyword in ("LAYER", "PLACED", "FIXED", "COVER") and not ports):
+            ports.append({"rects": [], "at": None, "orient": None})
+        if keyword == "LAYER":
+            words = values[1:]
+            while words and words[0] in RECT_OPTIONS:
+                words = words[2:]
+            if len(words) != 8 or [words[i] for i in (0, 3, 4, 7)] != ["(", ")", "(", ")"]:
+                raise ValueError(f"cannot read LAYER {' '.join(values)}")
+            ports[-1]["rects"].append((values[0], *(int(words[i]) for i in (1, 2, 5, 6))))
+        elif keyword in ("PLACED", "FIXED", "COVER"):
+            if len(values) != 5 or values[0] != "(" or values[3] != ")" or values[4] not in ORIENT:
+                raise ValueError(f"cannot read {keyword} {' '.join(values)}")
+            ports[-1]["at"] = (int(values[1]), int(values[2]))
+            ports[-1]["orient"] = values[4]
+        elif keyword not in PIN_ATTRIBUTES and keyword != "PORT" and not keyword.startswith("ANTENNA"):
+            raise ValueError(f"{keyword} not read")
+
+    shapes = []
+    for port in ports:
+        if port["rects"] and port["at"] is None:
+            raise ValueError("port with shapes but no place")
+        turn = ORIENT.get(port["orient"])
+        for layer, x1, y1, x2, y2 in port["rects"]:
+            a, b = turn(x1, y1), turn(x2, y2)
+            ox, oy = port["at"]
+            shapes.append((layer, (min(a[0], b[0]) + ox) / dbu, (min(a[1], b[1]) + oy) / dbu,
+                           (max(a[0], b[0]) + ox) / dbu, (max(a[1], b[1]) + oy) / dbu))
+    return sorted(shapes), ports[0]["orient"] if ports else None
+
+
 class Def:
-    def __init__(self, path):
+    """Only the named sections are read when sections is given. Pins whose
+    geometry cannot be read are listed in unread."""
+
+    def __init__(self, path, sections=None):
         self.components = {}
         self.pins = {}
         self.nets = {}
@@ -119,6 +176,9 @@ class Def:
         self.blockages = []
         self.regions = {}
         self.die = None
+        self.counts = {}
+        self.unread = []
+        self.complete = False
         section = None
         statement = ""
         with open(path) as text:
@@ -135,8 +195,13 @@ class Def:
                                       int(words[7]), float(words[11]) / self.dbu))
                 elif re.match(r"^(COMPONENTS|PINS|NETS|BLOCKAGES|SPECIALNETS|REGIONS) \d+", stripped):
                     section = stripped.split()[0]
+                    self.counts[section] = int(stripped.split()[1])
                 elif stripped.startswith("END ") and section and stripped.split()[1] == section:
                     section = None
+                elif not section and stripped == "END DESIGN":
+                    self.complete = True
+                elif section and sections is not None and section not in sections:
+                    continue
                 elif section:
                     statement += " " + stripped
                     if stripped.endswith(";"):
@@ -160,12 +225,22 @@ class Def:
             layer = re.search(r"\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text)
             place = re.search(r"\+ (PLACED|FIXED|COVER) \( (-?\d+) (-?\d+) \)", text)
             use = re.search(r"\+ USE (\S+)", text)
-            self.pins[unescape(found.group(1))] = {
+            direction = re.search(r"\+ DIRECTION (\S+)", text)
+            name = unescape(found.group(1))
+            try:
+                shapes, orient = pin_shapes(text, self.dbu)
+            except ValueError as error:
+                shapes, orient = [], None
+                self.unread.append(f"pin {name}: {error}")
+            self.pins[name] = {
                 "net": unescape(found.group(2)),
                 "layer": layer.group(1) if layer else None,
                 "x": int(place.group(2)) / self.dbu if place else None,
                 "y": int(place.group(3)) / self.dbu if place else None,
                 "use": use.group(1) if use else "SIGNAL",
+                "direction": direction.group(1) if direction else None,
+                "orient": orient,
+                "shapes": shapes,
             }
         elif section == "NETS":
             found = re.match(r"- (\S+)", text)

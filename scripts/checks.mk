@@ -216,3 +216,79 @@ case-faults:
 	 || { cat $(CASE_FAULTS)/summary.txt; exit 1; }
 	@cat $(CASE_FAULTS)/summary.txt
 	@echo "case faults: $$(tail -1 $(CASE_FAULTS)/summary.txt), $$(cat $(CASE_FAULTS)/time.txt)"
+
+# ----------------------------------------------------------------------------
+# Frame against the last release
+# ----------------------------------------------------------------------------
+
+# Each level's outline, pins and macros are held to signoff/frame/LEVEL.json,
+# written from the release's routed DEFs. FRAME_SOURCE is the build folder
+# that both targets read, such as a checkout of the release.
+FRAME_SOURCE     ?= $(or $(BUILD),build)
+FRAME_LEVELS     ?= orf_slice orf_sched orf orf_sched_final orf_final orf_final_eco
+FRAME_REFERENCES := signoff/frame
+FRAME_CHECKS      = $(CHECKS)/frame
+FRAME_LEFS        = $(KIT_CELL_LEFS) $(KIT_MACRO_LEFS)
+
+FRAME_DEF_orf_slice       := orf_slice/8_final.def
+FRAME_DEF_orf_sched       := orf_sched/8_final.def
+FRAME_DEF_orf             := orf/8_final.def
+FRAME_DEF_orf_sched_final := final/orf_sched/8_final.def
+FRAME_DEF_orf_final       := final/orf/8_final.def
+FRAME_DEF_orf_final_eco   := final_eco/orf/9_eco.def
+
+frame_def         = $(FRAME_SOURCE)/$(FRAME_DEF_$(1))
+frame_lefs        = $(addprefix --lef ,$(FRAME_LEFS))
+
+.PHONY: frame-reference check-frame check-frame-fails
+frame-reference: $(addprefix frame-reference-,$(FRAME_LEVELS))
+check-frame: $(addprefix check-frame-,$(FRAME_LEVELS))
+
+define frame_rules
+
+.PHONY: frame-reference-$(1) check-frame-$(1)
+frame-reference-$(1):
+	@$$(call check_inputs,$$(call frame_def,$(1)))
+	@$(CHECK_PYTHON) scripts/frame_reference.py write --level $(1) --def $$(call frame_def,$(1)) \
+	   --build $$(FRAME_SOURCE) $$(frame_lefs) --out $(FRAME_REFERENCES)/$(1).json
+
+check-frame-$(1):
+	@mkdir -p $$(FRAME_CHECKS)
+	@$(CHECK_PYTHON) scripts/frame_reference.py check --reference $(FRAME_REFERENCES)/$(1).json \
+	   --def $$(call frame_def,$(1)) $$(frame_lefs) > $$(FRAME_CHECKS)/$(1).txt 2>&1 \
+	 || { cat $$(FRAME_CHECKS)/$(1).txt; exit 1; }
+	@tail -1 $$(FRAME_CHECKS)/$(1).txt
+
+endef
+
+$(foreach level,$(FRAME_LEVELS),$(eval $(call frame_rules,$(level))))
+
+# A copy of one level's DEF with one pin moved by one track must fail the
+# check with that pin named, or the check could pass on anything. The slice's
+# clk is on M5 at the south edge, where 48 DEF units (0.048 um) is one track.
+FRAME_FAULT_LEVEL ?= orf_slice
+FRAME_FAULT_PIN   ?= clk
+FRAME_FAULT_SHIFT ?= 48
+FRAME_FAULT_DEF    = $(FRAME_CHECKS)/fault/$(FRAME_FAULT_LEVEL).def
+FRAME_FAULT_LOG    = $(FRAME_CHECKS)/fault/$(FRAME_FAULT_LEVEL).txt
+
+check-frame-fails:
+	@$(call check_inputs,$(call frame_def,$(FRAME_FAULT_LEVEL)) $(FRAME_REFERENCES)/$(FRAME_FAULT_LEVEL).json)
+	@mkdir -p $(dir $(FRAME_FAULT_DEF))
+	@awk -v pin='$(FRAME_FAULT_PIN)' -v shift=$(FRAME_FAULT_SHIFT) ' \
+	  /^PINS [0-9]+ ;/ { pins = 1 } \
+	  /^END PINS/ { pins = 0 } \
+	  pins && $$1 == "-" { inside = ($$2 == pin) } \
+	  inside && $$1 == "+" && $$2 ~ /^(FIXED|PLACED|COVER)$$/ && $$3 == "(" { $$4 += shift; moved++ } \
+	  { print } \
+	  END { if (moved != 1) { print "pin " pin ": " moved + 0 " places moved" > "/dev/stderr"; exit 1 } }' \
+	  $(call frame_def,$(FRAME_FAULT_LEVEL)) > $(FRAME_FAULT_DEF)
+	@status=0; $(CHECK_PYTHON) scripts/frame_reference.py check \
+	   --reference $(FRAME_REFERENCES)/$(FRAME_FAULT_LEVEL).json --def $(FRAME_FAULT_DEF) $(frame_lefs) \
+	   > $(FRAME_FAULT_LOG) 2>&1 || status=$$?; \
+	 cat $(FRAME_FAULT_LOG); \
+	 test $$status -eq 1 || { echo "frame check on the moved pin: exit $$status, 1 expected"; exit 1; }; \
+	 grep -q '^pin $(FRAME_FAULT_PIN) moved: ' $(FRAME_FAULT_LOG) \
+	   || { echo "frame check does not name pin $(FRAME_FAULT_PIN)"; exit 1; }
+	@echo "frame check fails as it must on $(FRAME_FAULT_LEVEL) pin $(FRAME_FAULT_PIN) moved by $(FRAME_FAULT_SHIFT) DEF units"
+	@rm -f $(FRAME_FAULT_DEF)
