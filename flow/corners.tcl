@@ -135,6 +135,25 @@ proc report_stage {stage} {
     report_clock_skew > $::build/$stage.skew.rpt
     report_clock_skew -hold >> $::build/$stage.skew.rpt
 
+    # Worst setup at the clock gate enables, with the gate's own check
+    set enables {}
+    foreach cell [get_cells -hierarchical -filter "ref_name =~ ICG*"] {
+        foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+            if {[get_property $pin lib_pin_name] eq "ENA"} {
+                lappend enables $pin
+            }
+        }
+    }
+    set record [open $::build/$stage.gate_enable.rpt w]
+    puts $record "clock gate enables: [llength $enables]"
+    close $record
+    if {$enables ne {}} {
+        foreach corner {SS FF} {
+            report_checks -path_delay max -corner $corner -to $enables -format full_clock_expanded \
+                -fields {slew cap input_pins fanout} -digits 1 >> $::build/$stage.gate_enable.rpt
+        }
+    }
+
     # Clock arrival at each macro and partition, latest over the corners
     set record [open $::build/$stage.clock_pins.rpt w]
     foreach pin [all_registers -clock_pins] {

@@ -98,6 +98,23 @@ report_checks -path_delay max -group_path_count 10 -format full_clock_expanded \
 report_checks -path_delay min -group_path_count 10 -format full_clock_expanded \
     -fields {slew cap input_pins fanout} -digits 1 > $out.hold.rpt
 
+# Worst setup at the clock gate enables, with the gate's own check
+set enables {}
+foreach cell [get_cells -hierarchical -filter "ref_name =~ ICG*"] {
+    foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+        if {[get_property $pin lib_pin_name] eq "ENA"} {
+            lappend enables $pin
+        }
+    }
+}
+set record [open $out.gate_enable.rpt w]
+puts $record "clock gate enables: [llength $enables]"
+close $record
+if {$enables ne {}} {
+    report_checks -path_delay max -to $enables -format full_clock_expanded \
+        -fields {slew cap input_pins fanout} -digits 1 >> $out.gate_enable.rpt
+}
+
 set figures [open $out.figures.new w]
 puts $figures "setup_wns_ps [format %.1f [sta::worst_slack -max]]"
 puts $figures "setup_tns_ps [format %.1f [sta::total_negative_slack -max]]"
@@ -109,6 +126,11 @@ puts $figures "hold_violations [sta::endpoint_violation_count min]"
 puts $figures "spef_warnings [llength $spef_warnings]"
 puts $figures "unannotated_drivers [llength $unannotated]"
 puts $figures "partly_annotated_drivers [llength $partial]"
+puts $figures "gate_enables [llength $enables]"
+if {$enables ne {}} {
+    set worst [lindex [find_timing_paths -path_delay max -to $enables -group_path_count 1 -sort_by_slack] 0]
+    puts $figures "gate_enable_setup_wns_ps [format %.1f [get_property $worst slack]]"
+}
 
 # Worst ten of each side over every path group, one line each
 set listing [open $out.paths w]

@@ -101,3 +101,13 @@ names  = [
            "res_tag[35]", "res_tag[36]", "res_tag[37]", "res_tag[38]", "res_tag[39]"
 ]
 reason = "reserved bits of the operation word and the result tag, ignored (Operand Register File Interface, sections 2 and 3)"
+
+# ----------------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------------
+
+# Sign-off power on the workload run with each macro write clock gated per
+# write (Operand Register File Specification, section 11)
+[[goal]]
+figure = "power_mw"
+max    = 270

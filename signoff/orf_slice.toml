@@ -95,3 +95,13 @@ reason = "scan flip-flops are swapped in after the floorplan and stitched after 
 what   = "unread_input"
 names  = ["cmd_data[122]", "cmd_data[123]", "cmd_data[124]"]
 reason = "done bits of collectors 3 to 5, which only the final revision drives; partition ports carry both revisions (Operand Register File Specification, section 3)"
+
+# ----------------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------------
+
+# Sign-off power on the workload run with each macro write clock gated per
+# write (Operand Register File Specification, section 11)
+[[goal]]
+figure = "power_mw"
+max    = 66
