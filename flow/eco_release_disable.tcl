@@ -426,30 +426,40 @@ puts "tap not_id: $tap(not_id) at [[$bit0_pin getInst] getName]/[[$bit0_pin getM
 # ----------------------------------------------------------------------------
 
 # Every load of op_last[s], behind whatever inverter the layout holds,
-# moves to the clearing gate. A logic load on the complement would keep
-# the old function, so it stops the change.
+# moves to the clearing gate. Repair buffers on the complement are followed
+# to their inverters. A logic load on the complement would keep the old
+# function, so it stops the change.
 foreach source {0 1 2} {
     set flop [register u_intake.op_last\[$source\]]
     set tap(op_last_n$source) [pin_net $flop QN]
     set last_value [register_value u_intake.op_last\[$source\]]
     set true_nets {}
-    foreach iterm [[$block findNet $tap(op_last_n$source)] getITerms] {
-        if {![$iterm isInputSignal]} {
-            continue
+    set complement [list $tap(op_last_n$source)]
+    while {$complement ne {}} {
+        set complement [lassign $complement name]
+        foreach iterm [[$block findNet $name] getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst   [$iterm getInst]
+            set pin    [[$iterm getMTerm] getName]
+            set master [[$inst getMaster] getName]
+            if {[regexp {^SDF} $master] && $pin eq "SI"} {
+                continue
+            }
+            set output [$inst findITerm Y]
+            if {$output eq "NULL" || [$output getNet] eq "NULL" || ![regexp {^(INV|BUF)} $master]} {
+                error "eco: op_last\[$source\] reaches [$inst getName]/$pin in complement"
+            }
+            if {[regexp {^BUF} $master]} {
+                lappend complement [[$output getNet] getName]
+                continue
+            }
+            if {[net_value [[$output getNet] getName]] != $last_value} {
+                error "eco: [$inst getName] does not give op_last\[$source\]"
+            }
+            lappend true_nets [[$output getNet] getName]
         }
-        set inst [$iterm getInst]
-        set pin  [[$iterm getMTerm] getName]
-        if {[regexp {^SDF} [[$inst getMaster] getName]] && $pin eq "SI"} {
-            continue
-        }
-        set output [$inst findITerm Y]
-        if {![regexp {^INV} [[$inst getMaster] getName]] || $output eq "NULL" || [$output getNet] eq "NULL"} {
-            error "eco: op_last\[$source\] reaches [$inst getName]/$pin in complement"
-        }
-        if {[net_value [[$output getNet] getName]] != $last_value} {
-            error "eco: [$inst getName] does not give op_last\[$source\]"
-        }
-        lappend true_nets [[$output getNet] getName]
     }
     if {[llength $true_nets] != 1} {
         error "eco: op_last\[$source\] has [llength $true_nets] inverters, one expected"
