@@ -180,7 +180,11 @@ set route(layer_adjustment)         {M2-M5 0.20 M6-M7 0}
 set route(congestion_iterations)    50
 set route(repair_timing)            1
 set route(setup_margin)             10
-set route(hold_margin)              10
+# The top's own input paths lost 12 ps of hold at FF from the repaired
+# global routes (+10.0 ps) to flat timing on the extracted routes (-2.1 ps,
+# release 1.3's first layout), so repair aims higher here than in the
+# partitions.
+set route(hold_margin)              20
 set route(end_iteration)            64
 
 # ----------------------------------------------------------------------------

@@ -127,9 +127,15 @@ puts $figures "spef_warnings [llength $spef_warnings]"
 puts $figures "unannotated_drivers [llength $unannotated]"
 puts $figures "partly_annotated_drivers [llength $partial]"
 puts $figures "gate_enables [llength $enables]"
+# Shift holds every enable constant, so it may time no path to them
+set worst {}
 if {$enables ne {}} {
     set worst [lindex [find_timing_paths -path_delay max -to $enables -group_path_count 1 -sort_by_slack] 0]
+}
+if {$worst ne {}} {
     puts $figures "gate_enable_setup_wns_ps [format %.1f [get_property $worst slack]]"
+} else {
+    puts $figures "gate_enable_paths 0"
 }
 
 # Worst ten of each side over every path group, one line each
