@@ -7,7 +7,9 @@ began, three later cases were worked through the specification, and the
 testbench found one more on the RTL. The base's closure added five findings on
 its outlines, grid, scan capture and tests (C1 to C3, T1 and T2). The spare
 cells and the release_disable change were reviewed like the plan (G1 to G5),
-and the release of both revisions added four findings (P1 to P4). The final
+and the release of both revisions added four findings (P1 to P4). The power
+recovery of release 1.3, which gates each macro's write clock, was reviewed
+the same way (H1 to H7). The final
 revision's specification was reviewed the same way as the plan, and its
 findings (F1 to F9) and the five cases raised on its section 14 (L1 to L5)
 stand before those. Each finding is listed below with its
@@ -489,6 +491,76 @@ runs are named by their plusarg.
      - Both benches build the same fixed programs, and workload_few compares
        them with six warps, where banks sleep in mid-warp.
      - workload in every sign-off run, and make workload-few
+   * - H1
+     - Gating each macro per access removed the clocked edges of a wake. A
+       wake commanded in cycle T raises the awake flags at T+2 and T+3 and
+       reaches the macro at T+6, so with an enable of awake and access the
+       access edge would be the macro's first, against the WAKE_CYCLES edges
+       of section 5.4 of the specification.
+     - Serious
+     - The read clock keeps running from the awake flag. Each write gate also
+       opens for the WAKE_CYCLES edges after the flag rises, from a counter in
+       the bank (specification, section 5.6).
+     - The assertion write_gate_passes_wake, which fails on the fault
+       write_gate_wake (make case-faults). The bench's macro watch counts read
+       clock edges only, so it passes on that fault and does not cover the
+       write clock's wake edges.
+   * - H2
+     - Gating the read clocks per access broke the staging rule. At the first
+       read after an idle cycle the read clocks of one bank in every slice
+       would start at one edge, up to 24 physical banks, about seven times
+       the current step that two physical banks a cycle allow.
+     - Serious
+     - Read clocks are gated by sleep alone. Only write clocks are gated per
+       write, which adds at most 8 write clock pins a cycle, so the largest
+       step is 16 pins against 8 (specification, section 5.6).
+     - The bench's start count in every run, and make clock-step (run 026)
+   * - H3
+     - A register group with a synchronous reset behind a clock gate whose
+       enable is its load alone keeps its values through a core reset, so
+       the live table's 768 bits would survive a reset in mid-traffic.
+     - Serious
+     - No register group is gated in this release.
+     - The RTL, in which the only clock gates are the 24 bank gates and the
+       48 write gates, and reset from X on the routed netlists (run 026)
+   * - H4
+     - scan_en in the gate enables was the slice's worst setup path (+38.3 ps
+       at SS in run 025) under its 850 ps input budget, and more gates with
+       later clocks would have made it negative.
+     - Moderate
+     - The partitions' functional constraints hold scan_en at 0, as the top's
+       do, and each write gate's enable is the OR of two flip-flops.
+     - The slice's sign-off timing and the gate enable report of every level
+       (run 026)
+   * - H5
+     - The locked bench counts a macro start whenever a read clock runs after
+       a cycle without an edge, so per-access read gating would fail its
+       start count in every run, and the power check needs a passing workload.
+     - Serious
+     - As H2: read clocks are unchanged, so the bench's rules hold as written.
+       The bench, its patches, its cases and the macro model are unchanged.
+     - Every bench run, and the workload figures of run 026, which equal
+       release 1.2's
+   * - H6
+     - Removing the hold multiplexers of gated register groups would lower the
+       slice's utilization in the fixed outline from 51 % to about 45 %,
+       which the floorplan check rejects, and the collector slots' multiplexer
+       output also feeds the output FIFO.
+     - Moderate
+     - As H3, no register group is gated. Each slice gains 12 write gates
+       and 30 flip-flops for their enables, and its utilization in the held
+       outline rises from 51.0 % to 51.2 %.
+     - make check-floorplan (run 026)
+   * - H7
+     - Synthesising release_disable into the final top would fold its reset
+       value, so its own tie cell would vanish, and would put its flip-flop on
+       a scan chain.
+     - Moderate
+     - The change stays the scripted metal-only stage on the new routed final
+       top, with its own tie cell and its flip-flop off the chains. The stage
+       now follows repair buffers on op_last's complement.
+     - make signoff-eco, the frozen check of the changed top and the scan
+       chain check (run 026)
 
 The models' counterexamples became directed cases in tests/cases, and the cases
 run replays each of them (T2). The table gives, beside it, the run that covers

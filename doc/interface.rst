@@ -48,6 +48,10 @@ The scan ports have 625 ps in the functional mode and 2.5 ns in the shift mode,
 in which both clocks run at 10 ns. Their inputs are driven by BUFx4_ASAP7_75t_R
 and their outputs loaded with 4 fF.
 
+Release 1.3 gates each register-file macro's write clock per write inside the
+slices (Operand Register File Specification, section 5.6). It changes no port,
+budget or register, and every port behaves as in release 1.2, cycle for cycle.
+
 2 Operation Word
 ================
 

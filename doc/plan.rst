@@ -311,7 +311,8 @@ flag falls. In the final revision a register also stops being live at its last
 read, so a bank index can sleep while its warps still run (section 14.4).
 
 While scan_en is high, every bank clock gate is closed and the macro enables
-are held low, whatever the bank state.
+are held low, whatever the bank state. The write gates of section 5.6 hang
+behind the bank gate, so they pass no edge either.
 
 5.5 Result credits
 ------------------
@@ -329,6 +330,39 @@ A credit returned when the result is commanded is safe, because the buffer pops
 two edges before the earliest result sent on that credit is pushed (case
 message_credit). A later pop, or an earlier push, would need the credit to be
 returned at the pop.
+
+5.6 Write clock gates
+---------------------
+
+Each macro's write clock has its own clock gate, an orf_clock_gate behind the
+bank gate. The read clock takes the bank gate directly, so it runs from the
+rise of the awake flag until the bank sleeps, as before. The write gate passes
+the bank clock for two kinds of edge.
+
+* An edge that samples a write enabling at least one of the macro's two lanes.
+  The slice registers this decode from the command, one flip-flop a macro
+  (cmd_wb_go), at the same edge as cmd_wb_valid, so it is high exactly when
+  the macro's write enable is.
+* The WAKE_CYCLES edges after the bank's awake flag rises. A counter in the
+  bank opens a window with the flag, so a macro leaving its sleep mode sees
+  the same clocked edges on both clocks as in section 5.4.
+
+The enable is the OR of those two registers, one gate from a flip-flop. The
+macros' enables, addresses and data keep their timing, and no port or
+register sees any difference, cycle for cycle. The bench's workload figures
+are unchanged (section 16.3, run 026). Two assertions in orf_bank require
+each gate to be open for every write to its macro and for every wake edge
+while the bank is awake. The faults write_gate_wake and write_gate_lane drop
+the wake term and one lane term, and each assertion fails on its fault (make
+case-faults).
+
+A write adds at most one logical bank, whose lo and hi write clocks in four
+slices are 8 pins. A staged wake adds 4 macros with both clocks, 8 pins, so
+the largest increase of clocked macro clock pins from one cycle to the next
+is 16, against 8 with a shared clock. At 1.345 pJ per transition, rise and
+fall in each cycle, that is 43.0 pJ more in a cycle, or 49.2 mA averaged
+over the 1.25 ns cycle at 0.70 V. make clock-step measures the largest step on
+the sign-off workload from the simulation (section 16.3).
 
 6 Throughput
 ============
@@ -431,8 +465,14 @@ The other timing exceptions are these, each with its reason.
   period. The raw reg_rst_n pin gates rp_ack and is timed against reg_clk like
   the rest of the register port, because one clk period cannot hold the port's
   output budget. Into their synchronizers both pins carry one clk period.
-* scan_en is held low in the functional mode and high in shift, and it enters
-  the slices unregistered (section 3).
+* scan_en is held low in the functional mode and high in shift, at the top
+  and in each partition's own constraints, and it enters the slices
+  unregistered (section 3). Its 850 ps budget would otherwise reach the clock
+  gate enables, where it set the slice's worst path (+38.3 ps at SS in run
+  025) on a transition that never happens in operation. The port keeps its
+  input delay, so the constraint checks still find it. Because shift holds it
+  high, its own transitions are timed in neither mode, as at the top since
+  the first release.
 
 8 Cells and Utilization
 =======================
@@ -748,9 +788,15 @@ slices have equal internal latency, and the top balances the scheduler and its
 own registers to them.
 
 Each bank has one orf_clock_gate (ICGx1_ASAP7_75t_R with its test enable tied
-low) that clocks both macros. Its enable is awake and not scan_en. These 24
-gates are the only clock gates unless synthesis adds more, and no flip-flop
-sits behind one. reg_clk enters at the south edge and clocks only the register
+low) that clocks both macros' read clocks and the bank's two write gates. Its
+enable is awake and not scan_en. Each macro's write gate is a second
+orf_clock_gate behind it (section 5.6), so a write clock pin sees two gates
+between it and the slice's tree and a read clock pin one. These 72 gates are
+the only clock gates unless synthesis adds more, and no flip-flop sits behind
+one. Placement puts each write gate in the channel in front of its macro's
+wclk pin, and the tree builder balances the gated branches with the
+flip-flops. The clock gating checks of every gate are part of the timing at
+every level. reg_clk enters at the south edge and clocks only the register
 port's own flip-flops and its reset synchronizer.
 
 11 Power Grid
@@ -1249,8 +1295,10 @@ sleep_burst runs warp 0 alone, and there a bank whose last live register is
 released sleeps at once and wakes again for the next result, which the base
 cannot do until the warp exits (section 16.2). In the run workload_few, six
 warps on the same operations in both revisions, the final revision keeps 4.62
-banks awake against 5.88 and its macros take an estimated 13 % less energy
-an operand set, at 9 % less throughput (section 16.2).
+banks awake against 5.88 and its macros take an estimated 6 % less energy
+an operand set, at 9 % less throughput (section 16.2). The gap was 13 % with
+the shared macro clock of release 1.2, because every wake also opens the
+write gates, while the base's write clocks run only for writes.
 
 14.9 Release Disable
 --------------------
@@ -1809,11 +1857,17 @@ live registers while its warps still run. ``make workload-few`` runs it on the
 base and on final sources made from eco/ in its own folder, and
 scripts/workload_figures.py prints both revisions' figures and an estimate of
 the macros' power from the internal energies of their Liberty view and the
-activity that the macro models count. On the same 900 operations the base
-gives 0.485 operand sets per cycle with 5.88 banks awake and 6 wakes, and the
-final revision 0.440 with 4.62 banks awake and 247 wakes, 878 releases and 16
-macro writes fewer. The estimate is 204.2 mW against 160.6 mW, or 527 against
-456 pJ an operand set.
+activity that the macro models count. Since release 1.3 the clock term
+charges each macro for the rclk and wclk edges that the clock probe
+(tests/probe/macro_clock_probe.sv) counts on its own pins in the window, so
+the write gates' saving shows. On the same 900 operations the base gives 0.485
+operand sets per cycle with 5.88 banks awake and 6 wakes, and the final
+revision 0.440 with 4.62 banks awake and 247 wakes, 878 releases and 16 macro
+writes fewer. The base's macros see 87,384 rclk and 7,312 wclk edges in its
+window of 1,857 cycles, the final revision's 75,656 and 13,044 in 2,046, since
+each wake opens the write gates for four edges. The estimate is 111.4 mW
+against 94.7 mW, or 287 against 269 pJ an operand set. With the shared clock
+of release 1.2 it was 204.2 mW against 160.6 mW (run 024).
 
 A case's "write-back held" lines are read and not acted on, because which
 entry takes the write-back port in a cycle depends on entry numbers that the
