@@ -153,7 +153,8 @@ module orf_bank
 
   // Each write gate passes every edge that samples a write to its macro,
   // and the WAKE_CYCLES edges after the awake flag rises while the bank
-  // stays awake. The history is kept here for the check alone.
+  // stays awake, and no other edge. The history is kept here for the check
+  // alone.
   logic                   awake_before;
   logic [WAKE_CYCLES-2:0] rose_before;
   logic                   rose;
@@ -174,6 +175,10 @@ module orf_bank
       if (rst_n && active && (rose || |rose_before)) begin
         write_gate_passes_wake: assert (write_gate_enable[h])
           else $error("write gate %0d closed for a wake edge", h);
+      end
+      if (rst_n && active && write_gate_enable[h]) begin
+        write_gate_passes_no_other: assert (write_enable[h] || rose || |rose_before)
+          else $error("write gate %0d open for an edge without a write or wake", h);
       end
     end
   end
