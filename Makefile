@@ -113,6 +113,11 @@ $(filter %_8_final.png,$(PICTURES)): doc/pictures/%_8_final.png: $(BUILD)/%/8_fi
 	mkdir -p doc/pictures
 	$(call picture,$*,8_final,$@)
 
+# The slice's placed picture with its clock gates marked
+doc/pictures/orf_slice_5_place_gates.png: $(BUILD)/orf_slice/5_place.def scripts/layout_picture.tcl
+	mkdir -p doc/pictures
+	PICTURE_GATES=1 $(call picture,orf_slice,5_place,$@)
+
 picture-%: $(BUILD)/%/$(PICTURE_STAGE).def
 	mkdir -p doc/pictures
 	$(call picture,$*,$(PICTURE_STAGE),doc/pictures/$*_$(PICTURE_STAGE).png)

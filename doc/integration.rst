@@ -282,3 +282,15 @@ inside a slice (run 017, base revision). The block draws 363 mW in the workload
 run at the TT corner, each slice about 88 mW. The final revision measured 0.91 %
 and 0.72 % and draws 359 mW (run 020). Both figures rest on the macro's typical view
 and are estimates.
+
+Release 1.3 gates each macro's write clock per write (Operand Register File
+Specification, section 5.6), so the block's clock load changes from cycle to
+cycle more than before. The chip's supply must allow for the largest rise of
+clocked macro clock pins from one cycle to the next, which the design bounds
+at 16 pins, a staged wake of two physical banks and a write after an idle
+cycle. At 1.345 pJ a transition, rise and fall, that is 43.0 pJ more in one
+cycle, or 49.2 mA averaged over the 1.25 ns cycle at 0.70 V, against 8 pins
+and 24.6 mA in release 1.2. In simulation (make clock-step, run 026) the
+sign-off workload reaches 12 pins (36.9 mA) on both revisions, and the
+six-warp run reaches the full 16 pins on the final revision, 59 times. Bank
+starts stay at two physical banks a cycle.

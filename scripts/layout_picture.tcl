@@ -11,6 +11,29 @@ read_def $::env(PICTURE_DEF)
 set block [ord::get_db_block]
 set view  $::env(PICTURE_VIEW)
 set units $::env(PICTURE_UNITS)
+set gates [expr {[info exists ::env(PICTURE_GATES)] && $::env(PICTURE_GATES)}]
+
+# ----------------------------------------------------------------------------
+# Clock gates
+# ----------------------------------------------------------------------------
+
+# A write gate drives a macro's wclk, through the tree's buffer if any; a
+# bank gate drives the read clocks
+set write_gates {}
+set bank_gates  {}
+if {$gates} {
+    foreach inst [$block getInsts] {
+        if {![string match ICG* [[$inst getMaster] getName]]} {
+            continue
+        }
+        if {[string match *write_gate* [$inst getName]]} {
+            lappend write_gates $inst
+        } else {
+            lappend bank_gates $inst
+        }
+    }
+    puts "clock gates: [llength $write_gates] write, [llength $bank_gates] bank"
+}
 
 # ----------------------------------------------------------------------------
 # Units of the top
@@ -134,7 +157,7 @@ set die    [ord::get_die_area]
 set width  [expr {[lindex $die 2] - [lindex $die 0]}]
 set height [expr {[lindex $die 3] - [lindex $die 1]}]
 set margin [expr {0.02 * $width}]
-set legend [expr {$units ? 0.15 * $height : 0}]
+set legend [expr {$units ? 0.15 * $height : ($gates ? 0.08 * $height : 0)}]
 set area   [list [expr {[lindex $die 0] - $margin}] [expr {[lindex $die 1] - $margin - $legend}] \
                  [expr {[lindex $die 2] + $margin}] [expr {[lindex $die 3] + $margin}]]
 set resolution [expr {([lindex $area 2] - [lindex $area 0]) / ($::env(PICTURE_WIDTH) + 0.5)}]
@@ -182,6 +205,29 @@ gui::show {
                 "$unit_title($key), $unit_count($key) cells"
             incr index
         }
+    }
+
+    if {$gates} {
+        foreach inst $write_gates {
+            gui::highlight_inst [$inst getName] 1
+            set box [$inst getBBox]
+            set x [expr {([$box xMin] + [$box xMax]) / 2.0 / [$block getDbUnitsPerMicron]}]
+            set y [expr {([$box yMin] + [$box yMax]) / 2.0 / [$block getDbUnitsPerMicron]}]
+            add_label -position [list $x $y] -anchor "center" -color #ffff00 -size 16 "\u25c6"
+        }
+        foreach inst $bank_gates {
+            gui::highlight_inst [$inst getName] 0
+            set box [$inst getBBox]
+            set x [expr {([$box xMin] + [$box xMax]) / 2.0 / [$block getDbUnitsPerMicron]}]
+            set y [expr {([$box yMin] + [$box yMax]) / 2.0 / [$block getDbUnitsPerMicron]}]
+            add_label -position [list $x $y] -anchor "center" -color #00ff00 -size 16 "\u25cf"
+        }
+        set y [expr {[lindex $die 1] - $margin - $legend / 2}]
+        set x [lindex $die 0]
+        add_label -position [list $x $y] -anchor "left center" -color #ffff00 -size 14 \
+            "\u25c6 write gates, [llength $write_gates]"
+        add_label -position [list [expr {$x + $width / 2}] $y] -anchor "left center" -color #00ff00 -size 14 \
+            "\u25cf bank gates, [llength $bank_gates]"
     }
 
     file delete -force $::env(PICTURE_OUT)
