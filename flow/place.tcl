@@ -198,6 +198,24 @@ global_connect
 # repair_design builds its tree.
 if {[info exists place(port_buffers)] && $place(port_buffers)} {
     buffer_ports
+
+    # Timing repair at the tree once folded op_valid's buffer into an AND2,
+    # which left the pin on logic, so the port buffers are kept as placed
+    set kept 0
+    foreach bterm [$block getBTerms] {
+        set net [$bterm getNet]
+        if {$net eq "NULL" || [$bterm getSigType] ne "SIGNAL"} {
+            continue
+        }
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[regexp {^BUF} [[$inst getMaster] getName]]} {
+                $inst setDoNotTouch 1
+                incr kept
+            }
+        }
+    }
+    puts "port buffers kept: $kept"
 }
 
 # A region keeps other cells out, so the buffers of ports whose pins lie
