@@ -114,6 +114,9 @@ $(filter %_8_final.png,$(PICTURES)): doc/pictures/%_8_final.png: $(BUILD)/%/8_fi
 	$(call picture,$*,8_final,$@)
 
 # The slice's placed picture with its clock gates marked
+.PHONY: picture-gates
+picture-gates: doc/pictures/orf_slice_5_place_gates.png
+
 doc/pictures/orf_slice_5_place_gates.png: $(BUILD)/orf_slice/5_place.def scripts/layout_picture.tcl
 	mkdir -p doc/pictures
 	PICTURE_GATES=1 $(call picture,orf_slice,5_place,$@)
