@@ -185,6 +185,12 @@ set route(setup_margin)             10
 # release 1.3's first layout), so repair aims higher here than in the
 # partitions.
 set route(hold_margin)              20
+# At that margin the repair stopped at its buffer limit (RSZ-0508, 2,907
+# hold buffers, release 1.3's release checkout) with op_data[33] to
+# u_intake.op_id[6] left at +5.8 ps, -2.7 ps in flat timing at FF. The
+# limit, a share of the top's instances, is raised so that every endpoint
+# reaches the margin.
+set route(hold_buffer_percent)      50
 set route(end_iteration)            64
 
 # ----------------------------------------------------------------------------
