@@ -504,7 +504,11 @@ runs are named by their plusarg.
      - The assertion write_gate_passes_wake, which fails on the fault
        write_gate_wake (make case-faults). The bench's macro watch counts read
        clock edges only, so it passes on that fault and does not cover the
-       write clock's wake edges.
+       write clock's wake edges. The slice's sign-off mutants 10, 24, 93 and
+       102, on the wake counter, survive the bench for the same reason; the
+       faults write_gate_wake_short, write_gate_wake_single and
+       write_gate_wake_held copy them into every bank, and the write gate
+       assertions fail on each (make case-faults, run 026).
    * - H2
      - Gating the read clocks per access broke the staging rule. At the first
        read after an idle cycle the read clocks of one bank in every slice

@@ -350,11 +350,15 @@ the bank clock for two kinds of edge.
 The enable is the OR of those two registers, one gate from a flip-flop. The
 macros' enables, addresses and data keep their timing, and no port or
 register sees any difference, cycle for cycle. The bench's workload figures
-are unchanged (section 16.3, run 026). Two assertions in orf_bank require
+are unchanged (section 16.3, run 026). Three assertions in orf_bank require
 each gate to be open for every write to its macro and for every wake edge
-while the bank is awake. The faults write_gate_wake and write_gate_lane drop
-the wake term and one lane term, and each assertion fails on its fault (make
-case-faults).
+while the bank is awake, and closed for every other edge. The faults
+write_gate_wake and write_gate_lane drop the wake term and one lane term,
+write_gate_any_lane opens the lo gates for every write-back to their bank, and
+write_gate_wake_short, write_gate_wake_single and write_gate_wake_held
+shorten, cut and hold open the wake window; an assertion fails on each (make
+case-faults). The bench's macro watch counts read clock edges only and
+passes on the wake faults, whose mutants survive its runs (section 16.2).
 
 A write adds at most one logical bank, whose lo and hi write clocks in four
 slices are 8 pins. A staged wake adds 4 macros with both clocks, 8 pins, so
@@ -736,17 +740,18 @@ within half a pitch. The script then adds a group at the standard cell
 farthest from every group until none is farther than 25 um, and reports the
 largest distance that remains. The top's north strip is a region that keeps
 other cells out, so it gets a group of its own at each end, inside the
-region. The counts below come from the release run (run 025), where the
-final top's differ from the base's.
+region. The counts below come from release 1.3's run (run 026), where the
+final top's differ from the base's. Release 1.2's (run 025) had 37 and 35
+groups at the tops and a largest distance of 18.1 um in the slice.
 
 =============  =====  ======  =====  ========================  ===========
 Level          Pitch  Groups  Cells  Share of the level's      Largest
                                      cells                     distance
 =============  =====  ======  =====  ========================  ===========
-orf_slice      20 um  20      280    0.9 %                     18.1 um
+orf_slice      20 um  20      280    0.9 %                     18.5 um
 orf_sched      20 um  6       84     0.7 %                     21.1 um
-orf            36 um  37      518    0.4 % (5.5 % of own)      24.9 um
-orf, final     36 um  35      490    0.4 % (4.0 % of own)      24.7 um
+orf            36 um  36      504    0.4 % (5.4 % of own)      24.7 um
+orf, final     36 um  36      504    0.4 % (4.2 % of own)      24.6 um
 =============  =====  ======  =====  ========================  ===========
 
 The top's own cells are spread thinly over the south band, the band channel
@@ -812,9 +817,36 @@ in the top, because the two levels' drops add. Sign-off computes it at the
 typical corner, 0.70 V.
 
 The sign-off command takes each macro at 2.0 mW, added to the power that the
-macro's Liberty gives for its clock activity (about 4.3 mW for an awake macro).
-A slice draws 90.4 mW in the workload run (run 017). Both figures rest on the
-typical macro Liberty and are estimates.
+macro's Liberty gives for its activity, 1.345 pJ on every transition of rclk
+and of wclk. Its power run covers the whole workload run, warm-up included, in
+which banks still sleep, so the read clocks run in 92 % of the cycles. The
+table splits the power of the slice and of the block (make power-split), in
+release 1.2 (run 025) and with the write gates of section 5.6 (run 026). The
+clock tree is every cell whose output drives a clock net, the clock gates
+among them, and leakage is the standard cells' own, since the macros' leakage
+is part of their other power. All figures rest on the typical macro Liberty
+and are estimates.
+
+=====================  ==========  ==========  ==========  ==========
+Power, mW              Slice 1.2   Slice 1.3   Block 1.2   Block 1.3
+=====================  ==========  ==========  ==========  ==========
+macro clock pins       47.25       26.73       189.00      106.94
+other macro power      25.96       25.95       103.84      103.81
+clock tree             2.67        2.61        12.86       12.72
+registers              6.55        6.59        30.73       30.90
+combinational          4.37        4.38        20.34       20.81
+leakage                0.03        0.00        0.11        0.06
+total                  86.83       66.27       356.88      275.23
+=====================  ==========  ==========  ==========  ==========
+
+The write clocks took 23.6 mW of a slice in release 1.2, the same as the read
+clocks, and take 3.1 mW now, for the writes and the wake edges. The goals of
+this release are at most 66 mW for the slice and 270 mW for each top, and
+were set from write clocks of 25.8 mW a slice, every bank awake in every
+cycle. On the whole workload run the slice reaches 66.27 mW and the tops
+275.23 mW (base), so both goals stay open (signoff/pending). The read clocks
+and register groups, which hold the rest of the clocked power, are not gated
+in this release.
 
 The M7 straps are sized as follows.
 
@@ -1930,23 +1962,26 @@ twelve plusargs of design.json.
 
 Coverage of the final revision reaches its limits at every level, with the
 exclusion that the base already holds for the flag read only by the
-scheduler's assertion on bank reads and write-backs. The final bench catches
-the mutants below. The counts of the top and the slice come from the bench
-before the older operation of the dead entry's first two rounds was added,
-and those of the scheduler from the bench as it stands, with the fifth round
-of the dead entry.
+scheduler's assertion on bank reads and write-backs. The sign-off mutant
+draws of release 1.3 (run 026) give the counts below, each against limits of
+85 % and 70 %. A draw depends on the design, so its numbers differ from those
+of release 1.2, in which the slice caught 30 of 30 and 20 of 20 and the top
+28 of 30 and 17 of 20.
 
-=========  ==========  ==============
-Level      Whole draw  Control draw
-=========  ==========  ==============
-orf        28 of 30    17 of 20
-orf_sched  30 of 30    19 of 20
-orf_slice  30 of 30    20 of 20
-=========  ==========  ==============
+================  ==========  ==============
+Level             Whole draw  Control draw
+================  ==========  ==============
+orf               28 of 30    15 of 20
+orf_sched         30 of 30    19 of 20
+orf_slice         28 of 30    18 of 20
+orf_sched, final  30 of 30    19 of 20
+orf, final        28 of 30    15 of 20
+================  ==========  ==============
 
 The mutants that survive are listed below, by the number of their draw, with
-the reason that no legal input shows them at the ports or registers. Every
-level meets its mutant limits with them.
+the reason that no legal input shows them at the ports or registers, or, for
+the write gates, the test that shows them. Every level meets its mutant
+limits with them.
 
 =====  ==========================================  ================================================
 Level  Mutant                                      Reason
@@ -1955,12 +1990,28 @@ sched  109: tag match not set on a push in the     the pushed result was accepte
        allocation cycle                            operation, whose read may or may not see it
                                                    (Operand Register File Interface, section 9),
                                                    and a stale match only delays the read
+slice  10: the wake counter's bit 0 left out of    the write gates lose a wake edge, which the
+       its zero test                               locked bench does not watch (the macro model
+                                                   does nothing on a write clock edge without a
+                                                   write); fault write_gate_wake_short copies it
+                                                   and write_gate_passes_wake fails (section 5.6)
+slice  24 and 102: the wake counter's bit 1        the window never closes and the write gates
+       stuck at 1                                  pass every edge, which costs power alone; fault
+                                                   write_gate_wake_held copies it and
+                                                   write_gate_passes_no_other fails
+slice  93: the wake counter's zero test stuck at   the window closes after its first edge; fault
+       0                                           write_gate_wake_single copies it and
+                                                   write_gate_passes_wake fails
 orf    5: wake base bit 3 stuck high for five      five requests need five banks asleep, while a
        requests in one cycle                       base of 7 or more needs two of the six still
                                                    waking
-orf    30: entry 0 taken as valid when the         entry 0 then counts as clean only while it is
-       directory finds the clean entries           invalid, and an invalid entry is the victim
-                                                   before any clean one and lets the result move,
+orf    32: slice 2 result command valid not        it differs only at the first edge of a core
+       reset                                       reset, where it writes a cache entry that the
+                                                   reset invalidates and pops a buffer held in
+                                                   reset
+orf    30, final revision only: entry 0 taken      entry 0 then counts as clean only while it is
+       as valid when the directory finds the       invalid, and an invalid entry is the victim
+       clean entries                               before any clean one and lets the result move,
                                                    so no choice and no wait changes
 orf    91: slice 0 collector 1 hit without         the scheduler sends alloc_coll as zero in every
        alloc_valid                                 cycle without an allocation
@@ -1969,7 +2020,17 @@ orf    92: OPS counter bit 28 stuck low            it shows after 2\ :sup:`28` o
 orf    95: collector 2 chosen while collectors 0   every unit that acts on the choice also needs
        and 1 are busy                              alloc_valid, and with it the choice is
                                                    collector 2 anyway
+orf    104 and 105: the wake counter reloaded on   the scheduler wakes only a bank that is asleep
+       a wake to a bank that is already awake      (its sequencer asserts so) and each slice sees
+                                                   one wake a bank, so a bank never takes a wake
+                                                   while awake; the same fault in every bank left
+                                                   every gate edge unchanged in eight bench runs
 =====  ==========================================  ================================================
+
+The slice's survivors differ only in the write gates' edges. The mutant runs
+judge the bench alone, without the RTL's assertions, and the locked bench
+watches read clock edges but not write clock edges, so the tests that show
+them are the faults of section 5.6 with the assertions (make case-faults).
 
 Two survivors of a first draw on the final revision led to stronger tests.
 The top's mutant 12, which kept cache entry 6 from ever dying, showed that
@@ -2024,6 +2085,7 @@ Run    Content
 024    one workload for both revisions, the scheduler's mutant 20 and the
        release_disable bench
 025    releases 1.1 and 1.2, with the release_disable metal change
+026    release 1.3, the macros' write clocks gated per write
 =====  ====================================================================
 
 The base revision's RTL is frozen at commit a59a975, and changed once after
