@@ -60,3 +60,9 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 025,orf_sched (final),sign-off,78.4,0.0,10.5,1,0,2202.8
 025,orf (final),sign-off,104.2,0.0,5.7,4,0,1961.9
 025,orf (final with release_disable),sign-off,104.1,0.0,5.5,4,0,1961.9
+026,orf_slice,sign-off,116.9,0.0,9.1,0,0,5109.2
+026,orf_sched,sign-off,94.2,0.0,8.6,0,0,2125.3
+026,orf,sign-off,106.6,0.0,11.2,1,0,1837.9
+026,orf_sched (final),sign-off,89.8,0.0,11.5,0,0,2202.4
+026,orf (final),sign-off,129.5,0.0,8.6,6,0,2130.0
+026,orf (final with release_disable),sign-off,129.5,0.0,8.6,6,0,2130.0

@@ -6,20 +6,20 @@ orf,bench_macro_reads,64600
 orf,bench_macro_writes,27616
 orf,bench_ops_per_cycle,0.745
 orf,bench_releases,0
-orf,cell_area_um2,1626.44
+orf,cell_area_um2,1837.85
 orf,core_area_um2,70202.3
 orf,die_area_um2,70710.1
 orf,excepted_endpoints,440
 orf,exceptions,16
-orf,hold_slack_ns,0.010477
+orf,hold_slack_ns,0.011199
 orf,max_delays_ns,1.25
 orf,period_ns,1.25
-orf,power_mw,356.882
-orf,setup_slack_ns,0.120886
-orf,synth_cells,5580
+orf,power_mw,275.227
+orf,setup_slack_ns,0.106619
+orf,synth_cells,5591
 orf,throughput_margin,0.045
 orf,timed_endpoints,13702
-orf,wire_length_um,151593
+orf,wire_length_um,151560
 orf_final,bench_awake_banks,6
 orf_final,bench_collectors,3
 orf_final,bench_cycles,4927
@@ -27,77 +27,20 @@ orf_final,bench_macro_reads,64600
 orf_final,bench_macro_writes,27616
 orf_final,bench_ops_per_cycle,0.745
 orf_final,bench_releases,2720
-orf_final,cell_area_um2,1961.86
+orf_final,cell_area_um2,2129.96
 orf_final,core_area_um2,70202.3
 orf_final,die_area_um2,70710.1
 orf_final,excepted_endpoints,440
 orf_final,exceptions,16
-orf_final,hold_slack_ns,0.005665
+orf_final,hold_slack_ns,0.008574
 orf_final,max_delays_ns,1.25
 orf_final,period_ns,1.25
-orf_final,power_mw,357.145
-orf_final,setup_slack_ns,0.104159
-orf_final,synth_cells,7886
+orf_final,power_mw,275.377
+orf_final,setup_slack_ns,0.129542
+orf_final,synth_cells,7887
 orf_final,throughput_margin,0.045
 orf_final,timed_endpoints,14126
-orf_final,wire_length_um,180055
-orf_sched,bench_awake_banks,6
-orf_sched,bench_collectors,3
-orf_sched,bench_cycles,4847
-orf_sched,bench_macro_reads,64600
-orf_sched,bench_macro_writes,27616
-orf_sched,bench_ops_per_cycle,0.745
-orf_sched,bench_releases,0
-orf_sched,cell_area_um2,2131.71
-orf_sched,core_area_um2,2928.13
-orf_sched,die_area_um2,2928.13
-orf_sched,excepted_endpoints,0
-orf_sched,exceptions,1
-orf_sched,hold_slack_ns,0.010106
-orf_sched,period_ns,1.25
-orf_sched,power_mw,5.13461
-orf_sched,setup_slack_ns,0.070594
-orf_sched,synth_cells,11087
-orf_sched,timed_endpoints,15513
-orf_sched,wire_length_um,78929
-orf_sched_final,bench_awake_banks,6
-orf_sched_final,bench_collectors,3
-orf_sched_final,bench_cycles,4927
-orf_sched_final,bench_macro_reads,64600
-orf_sched_final,bench_macro_writes,27616
-orf_sched_final,bench_ops_per_cycle,0.745
-orf_sched_final,bench_releases,2720
-orf_sched_final,cell_area_um2,2202.79
-orf_sched_final,core_area_um2,2928.13
-orf_sched_final,die_area_um2,2928.13
-orf_sched_final,excepted_endpoints,0
-orf_sched_final,exceptions,1
-orf_sched_final,hold_slack_ns,0.010501
-orf_sched_final,period_ns,1.25
-orf_sched_final,power_mw,5.29286
-orf_sched_final,setup_slack_ns,0.078346
-orf_sched_final,synth_cells,11396
-orf_sched_final,timed_endpoints,16009
-orf_sched_final,wire_length_um,85068.2
-orf_slice,bench_awake_banks,6
-orf_slice,bench_collectors,3
-orf_slice,bench_cycles,4847
-orf_slice,bench_macro_reads,64600
-orf_slice,bench_macro_writes,27616
-orf_slice,bench_ops_per_cycle,0.745
-orf_slice,bench_releases,0
-orf_slice,cell_area_um2,5134.3
-orf_slice,core_area_um2,9537.16
-orf_slice,die_area_um2,11445.7
-orf_slice,excepted_endpoints,0
-orf_slice,exceptions,1
-orf_slice,hold_slack_ns,0.005757
-orf_slice,period_ns,1.25
-orf_slice,power_mw,86.8254
-orf_slice,setup_slack_ns,0.038301
-orf_slice,synth_cells,26447
-orf_slice,timed_endpoints,34518
-orf_slice,wire_length_um,303898
+orf_final,wire_length_um,180927
 orf_final_eco,bench_awake_banks,6
 orf_final_eco,bench_collectors,3
 orf_final_eco,bench_cycles,4927
@@ -105,17 +48,74 @@ orf_final_eco,bench_macro_reads,64600
 orf_final_eco,bench_macro_writes,27616
 orf_final_eco,bench_ops_per_cycle,0.745
 orf_final_eco,bench_releases,2720
-orf_final_eco,cell_area_um2,1961.86
+orf_final_eco,cell_area_um2,2129.96
 orf_final_eco,core_area_um2,70202.3
 orf_final_eco,die_area_um2,70710.1
 orf_final_eco,excepted_endpoints,444
 orf_final_eco,exceptions,16
-orf_final_eco,hold_slack_ns,0.005523
+orf_final_eco,hold_slack_ns,0.008606
 orf_final_eco,max_delays_ns,1.25
 orf_final_eco,period_ns,1.25
-orf_final_eco,power_mw,357.147
-orf_final_eco,setup_slack_ns,0.104137
-orf_final_eco,synth_cells,8041
+orf_final_eco,power_mw,275.38
+orf_final_eco,setup_slack_ns,0.129542
+orf_final_eco,synth_cells,7899
 orf_final_eco,throughput_margin,0.045
 orf_final_eco,timed_endpoints,14128
-orf_final_eco,wire_length_um,180593
+orf_final_eco,wire_length_um,181495
+orf_sched,bench_awake_banks,6
+orf_sched,bench_collectors,3
+orf_sched,bench_cycles,4847
+orf_sched,bench_macro_reads,64600
+orf_sched,bench_macro_writes,27616
+orf_sched,bench_ops_per_cycle,0.745
+orf_sched,bench_releases,0
+orf_sched,cell_area_um2,2125.3
+orf_sched,core_area_um2,2928.13
+orf_sched,die_area_um2,2928.13
+orf_sched,excepted_endpoints,0
+orf_sched,exceptions,2
+orf_sched,hold_slack_ns,0.008649
+orf_sched,period_ns,1.25
+orf_sched,power_mw,5.12743
+orf_sched,setup_slack_ns,0.094227
+orf_sched,synth_cells,11145
+orf_sched,timed_endpoints,12668
+orf_sched,wire_length_um,79914.6
+orf_sched_final,bench_awake_banks,6
+orf_sched_final,bench_collectors,3
+orf_sched_final,bench_cycles,4927
+orf_sched_final,bench_macro_reads,64600
+orf_sched_final,bench_macro_writes,27616
+orf_sched_final,bench_ops_per_cycle,0.745
+orf_sched_final,bench_releases,2720
+orf_sched_final,cell_area_um2,2202.37
+orf_sched_final,core_area_um2,2928.13
+orf_sched_final,die_area_um2,2928.13
+orf_sched_final,excepted_endpoints,0
+orf_sched_final,exceptions,2
+orf_sched_final,hold_slack_ns,0.011476
+orf_sched_final,period_ns,1.25
+orf_sched_final,power_mw,5.22264
+orf_sched_final,setup_slack_ns,0.089767
+orf_sched_final,synth_cells,11414
+orf_sched_final,timed_endpoints,13078
+orf_sched_final,wire_length_um,86716.2
+orf_slice,bench_awake_banks,6
+orf_slice,bench_collectors,3
+orf_slice,bench_cycles,4847
+orf_slice,bench_macro_reads,64600
+orf_slice,bench_macro_writes,27616
+orf_slice,bench_ops_per_cycle,0.745
+orf_slice,bench_releases,0
+orf_slice,cell_area_um2,5109.21
+orf_slice,core_area_um2,9537.16
+orf_slice,die_area_um2,11445.7
+orf_slice,excepted_endpoints,0
+orf_slice,exceptions,2
+orf_slice,hold_slack_ns,0.009145
+orf_slice,period_ns,1.25
+orf_slice,power_mw,66.2748
+orf_slice,setup_slack_ns,0.11688
+orf_slice,synth_cells,26536
+orf_slice,timed_endpoints,28242
+orf_slice,wire_length_um,307772
