@@ -69,12 +69,14 @@ revision's utilization of 51.0 % (slice) and 56.9 % (scheduler) against about
 3 Release 1.2
 =============
 
-Commit 969fd3b, tagged v1.2. The final revision carries CTRL bit 1,
-release_disable, as a metal change of the routed final top of release 1.1
-(specification, section 14.9), and its ID reads 0x0F0A0102. The base and the
-final revision's partitions are those of release 1.1. The change was signed
-off on the release 1.1 build by a clean checkout of 969fd3b, which rebuilt no
-stage of either revision (run 025).
+Commit 969fd3b, tagged v1.2, on the layouts of release 1.1 (commit fac2e95).
+The final revision carries CTRL bit 1, release_disable, as a metal change of
+the routed final top of release 1.1 (specification, section 14.9), and its ID
+reads 0x0F0A0102. The base and the final revision's partitions are those of
+release 1.1. The change was signed off on the release 1.1 build by a clean
+checkout of commit d6cd307, which differs from 969fd3b in documents and run
+records only, and rebuilt no stage of either revision (run 025, whose record
+names 969fd3b for that checkout).
 
 ==============  ==============================================================
 Level           Final with release_disable
@@ -90,3 +92,44 @@ Open in release 1.2: the placement tool row, the frozen check's figure
 cells_added of 2 on a change that adds no instance, and the sign-off of the
 change as one ``make signoff-final`` run from a clean checkout, which was
 made in two checkouts sharing one build instead.
+
+4 Release 1.3
+=============
+
+Commit 1dcf25d, tagged v1.3, signed off from one clean checkout of that
+commit with build/ linked to an empty cache folder: ``make signoff``, ``make
+signoff-final``, which built and signed off the release_disable change in the
+same run, and both hand-offs (run 026). Each register-file macro's write
+clock is gated per write and for the wake edges (specification, section 5.6);
+ports, behaviour cycle for cycle, outline, pins, macro placement, spare-cell
+rules and the release_disable change are those of release 1.2, and the
+frame check compares every level with release 1.2's layouts. Both tops were
+laid out anew on the changed slice.
+
+==========  ==========================================  ==========================================
+Level       Base                                        Final
+==========  ==========================================  ==========================================
+orf_slice   SIGNOFF OPEN, goal power_mw 66.27 mW        the base's
+            (at most 66), +116.9 / +9.1 ps
+orf_sched   SIGNOFF PASS, +94.2 / +8.6 ps               SIGNOFF PASS, +89.8 / +11.5 ps
+orf         SIGNOFF OPEN, goal power_mw 275.23 mW       SIGNOFF OPEN, goal power_mw 275.38 mW and
+            (at most 270) and tool row                  tool row placement:legal, +129.5 / +8.6
+            placement:legal, +106.6 / +11.2 ps          ps; with release_disable the same,
+                                                        frozen with 0 changes
+flat top    +97.2 / +15.0 ps SS, +6.9 ps hold FF        +67.8 / +30.4 ps SS, +7.8 ps hold FF
+                                                        (+8.0 ps with the change)
+global      1 cell before repair                        6 cells before repair
+route
+IR drop     0.691 % VDD at the top                      0.691 % VDD at the top
+power       275.2 mW (estimate; 356.9 in 1.2)           275.4 mW (estimate; 357.1 in 1.2)
+throughput  0.745 at three collectors                   0.745 at three collectors
+==========  ==========================================  ==========================================
+
+Open in release 1.3: the power goals of 66 mW at the slice and 270 mW at the
+tops (66.27 mW at the slice, 275.2 to 275.4 mW at the tops), which assumed
+every bank awake for the whole workload run; the tops' placement tool rows;
+the final hand-off's flat_SS check, 5.2 ps on one port against 5.0 ps;
+the final top's global route overflow of 6 cells before repair, against
+about 5; the slice's mutants on the write gates' wake counter, which the
+locked bench does not see and the faults of the specification's section 5.6
+show.
