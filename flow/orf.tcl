@@ -132,6 +132,9 @@ set place(density)                  0.40
 # The band channel's blockage steers only the global placement
 set place(release_blockages)        1
 set place(port_buffers)             1
+# Each port buffer is moved beside its pin after global placement, so that
+# the pin's net is a stub and the views and flat timing agree at the ports
+set place(port_buffers_at_pins)     1
 
 # The live table's decode and summary lie in a region of their own, west of
 # the intake. Spread round the scheduler, its lanes overflowed global route

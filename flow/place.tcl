@@ -251,6 +251,10 @@ global_placement -timing_driven -routability_driven -density $place(density)
 
 source [file join [file dirname [info script]] place_write_gates.tcl]
 
+if {[info exists place(port_buffers_at_pins)] && $place(port_buffers_at_pins)} {
+    source [file join [file dirname [info script]] place_port_buffers.tcl]
+}
+
 # Partial blockages that only steer the global placement go before
 # legalization, whose check refuses the fixed taps under them
 if {[info exists place(release_blockages)] && $place(release_blockages)} {
