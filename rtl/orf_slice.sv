@@ -122,16 +122,27 @@ module orf_slice
   // Command fields
   // --------------------------------------------------------------------------
 
+  // The write-back fields and the cache read entry hold while their valid
+  // is low, so that the write-back data bus to the six banks and the cache
+  // read register follow no field that no access uses. In reset they load
+  // as every other field does.
   always_ff @(posedge clk) begin
-    cmd_wb_lanes      <= command.wb_lanes;
-    cmd_wb_row        <= command.wb_row;
-    cmd_wb_bank       <= command.wb_bank;
-    cmd_wb_entry      <= command.wb_entry;
+    if (!slice_rst_n || command.wb_valid) begin
+      cmd_wb_lanes    <= command.wb_lanes;
+      cmd_wb_row      <= command.wb_row;
+      cmd_wb_bank     <= command.wb_bank;
+      cmd_wb_entry    <= command.wb_entry;
+    end
+    if (!slice_rst_n || command.crd_valid) begin
+      cmd_crd_entry   <= command.crd_entry;
+    end
+  end
+
+  always_ff @(posedge clk) begin
     cmd_res_lanes     <= command.res_lanes;
     cmd_res_entry     <= command.res_entry;
     cmd_crd_src       <= command.crd_src;
     cmd_crd_coll      <= command.crd_coll;
-    cmd_crd_entry     <= command.crd_entry;
     cmd_rd_src        <= command.rd_src;
     cmd_rd_coll       <= command.rd_coll;
     cmd_rd_row        <= command.rd_row;
