@@ -123,6 +123,17 @@ and stat\_. They carry both revisions' signals from the start. The only
 final-only signals are rel_last_valid and rel_last_addr, which the base's
 scheduler ties off, and the slices are the same in both revisions.
 
+A slice loads its command fields in every cycle, except the write-back
+fields (bank, row, lanes and cache entry) and the cache read entry, which load
+only with their own valid and in reset. The write-back entry selects the
+cache word that drives the 128-bit write-back data bus to all six banks, and
+the cache read entry the word that the cache read register takes in every
+cycle, so a field that followed the scheduler's idle commands toggled these
+long buses in cycles that no access uses. Holding them took the slice from
+66.27 to 65.93 mW on the workload run (runs 026 and 027). The held fields are
+read only together with their valid, so no port sees any difference, cycle
+for cycle, and the bench's workload figures are unchanged.
+
 4 Pipeline
 ==========
 
@@ -569,6 +580,18 @@ there. Only a north strip region, between the data pins of slices 0 and 1,
 holds the 37 result tag, credit and pop registers together with the buffers of
 the tag, credit and ready pins, because a region keeps out every other cell and
 larger regions cost slack (run 007).
+
+Every other port buffer of the top stands beside its pin. After global
+placement each buffer that a pin alone drives or loads moves to the nearest
+row position to its pin, and legalization puts it on the nearest free sites.
+Left where the global placement put them, near the logic that they feed, the
+west input buffers stood up to 97 um inside the edge, so that the pin's net
+was a long wire into one buffer. The top's timing view lumps that wire into
+the pin, where flat timing sees it behind its resistance, and in the final
+hand-off the two parted by 5.2 ps at op_data[41], over the 5.0 ps allowed
+(run 026). With the buffers beside their pins the long wires lie inside the
+block behind a buffer, the final hand-off passes, and the tops need about
+2,100 fewer cells, most of them hold buffers on the input paths (run 027).
 
 The table gives the sizes of the base revision's outlines (runs 011 to 013). The
 final revision keeps them exactly.
