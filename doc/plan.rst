@@ -871,6 +871,12 @@ cycle. On the whole workload run the slice reaches 66.27 mW and the tops
 and register groups, which hold the rest of the clocked power, are not gated
 in this release.
 
+With the slice's write-back fields and cache read entry held (section 3) and
+the top's port buffers beside their pins (section 9.1), the slice draws
+65.93 mW, within its goal, its combinational power falling from 4.38 to
+4.03 mW, and the tops 273.40 mW (base) and 273.64 mW (final), the top's own
+cells needing fewer hold buffers (run 027). The tops' goal stays open.
+
 The M7 straps are sized as follows.
 
 * The width is 0.544 um, the widest that the M7 width table allows. The
@@ -2109,6 +2115,8 @@ Run    Content
        release_disable bench
 025    releases 1.1 and 1.2, with the release_disable metal change
 026    release 1.3, the macros' write clocks gated per write
+027    held slice fields and top port buffers; the release_disable stage
+       stopped on the new final top
 =====  ====================================================================
 
 The base revision's RTL is frozen at commit a59a975, and changed once after

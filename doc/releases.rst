@@ -133,3 +133,27 @@ the final top's global route overflow of 6 cells before repair, against
 about 5; the slice's mutants on the write gates' wake counter, which the
 locked bench does not see and the faults of the specification's section 5.6
 show.
+
+5 Release candidate 1.3.1, not released
+=======================================
+
+Commit 2a4b07e, run from one clean checkout (run 027), holds the slice's
+held write-back fields and cache read entry (specification, section 3) and
+the top's port buffers beside their pins (section 9.1). It is not a release:
+the release_disable stage stopped on the new final top, whose gate in front
+of cfg_sleep_enable synthesis built from the complements of the CTRL strobe
+and hold, so the changed final top and the final hand-off were not made.
+
+==========  ==========================================  ==========================================
+Level       Base                                        Final
+==========  ==========================================  ==========================================
+orf_slice   SIGNOFF PASS, 65.93 mW, +61.4 / +12.3 ps    the base's
+orf_sched   SIGNOFF PASS, +94.2 / +8.6 ps               SIGNOFF PASS, +89.8 / +11.5 ps
+orf         SIGNOFF OPEN, goal power_mw 273.40 mW       SIGNOFF OPEN, goal power_mw 273.64 mW and
+            (at most 270) and tool row                  tool row placement:legal, +95.9 / +15.3
+            placement:legal, +99.9 / +16.5 ps           ps; with release_disable not made
+flat top    +97.2 / +40.0 ps SS, +10.5 ps hold FF       not run (the run stopped at the change)
+global      3 cells before repair                       2 cells before repair
+route
+hand-off    every check passes (flat_SS 4.0 ps)         not made
+==========  ==========================================  ==========================================

@@ -6,20 +6,20 @@ orf,bench_macro_reads,64600
 orf,bench_macro_writes,27616
 orf,bench_ops_per_cycle,0.745
 orf,bench_releases,0
-orf,cell_area_um2,1837.85
+orf,cell_area_um2,1639.55
 orf,core_area_um2,70202.3
 orf,die_area_um2,70710.1
 orf,excepted_endpoints,440
 orf,exceptions,16
-orf,hold_slack_ns,0.011199
+orf,hold_slack_ns,0.01647
 orf,max_delays_ns,1.25
 orf,period_ns,1.25
-orf,power_mw,275.227
-orf,setup_slack_ns,0.106619
-orf,synth_cells,5591
+orf,power_mw,273.398
+orf,setup_slack_ns,0.099935
+orf,synth_cells,5588
 orf,throughput_margin,0.045
 orf,timed_endpoints,13702
-orf,wire_length_um,151560
+orf,wire_length_um,151801
 orf_final,bench_awake_banks,6
 orf_final,bench_collectors,3
 orf_final,bench_cycles,4927
@@ -27,20 +27,20 @@ orf_final,bench_macro_reads,64600
 orf_final,bench_macro_writes,27616
 orf_final,bench_ops_per_cycle,0.745
 orf_final,bench_releases,2720
-orf_final,cell_area_um2,2129.96
+orf_final,cell_area_um2,2005.86
 orf_final,core_area_um2,70202.3
 orf_final,die_area_um2,70710.1
 orf_final,excepted_endpoints,440
 orf_final,exceptions,16
-orf_final,hold_slack_ns,0.008574
+orf_final,hold_slack_ns,0.015272
 orf_final,max_delays_ns,1.25
 orf_final,period_ns,1.25
-orf_final,power_mw,275.377
-orf_final,setup_slack_ns,0.129542
-orf_final,synth_cells,7887
+orf_final,power_mw,273.64
+orf_final,setup_slack_ns,0.09588
+orf_final,synth_cells,8037
 orf_final,throughput_margin,0.045
 orf_final,timed_endpoints,14126
-orf_final,wire_length_um,180927
+orf_final,wire_length_um,181572
 orf_final_eco,bench_awake_banks,6
 orf_final_eco,bench_collectors,3
 orf_final_eco,bench_cycles,4927
@@ -107,15 +107,15 @@ orf_slice,bench_macro_reads,64600
 orf_slice,bench_macro_writes,27616
 orf_slice,bench_ops_per_cycle,0.745
 orf_slice,bench_releases,0
-orf_slice,cell_area_um2,5109.21
+orf_slice,cell_area_um2,5129.43
 orf_slice,core_area_um2,9537.16
 orf_slice,die_area_um2,11445.7
 orf_slice,excepted_endpoints,0
 orf_slice,exceptions,2
-orf_slice,hold_slack_ns,0.009145
+orf_slice,hold_slack_ns,0.012328
 orf_slice,period_ns,1.25
-orf_slice,power_mw,66.2748
-orf_slice,setup_slack_ns,0.11688
-orf_slice,synth_cells,26536
+orf_slice,power_mw,65.9257
+orf_slice,setup_slack_ns,0.06139
+orf_slice,synth_cells,26649
 orf_slice,timed_endpoints,28242
-orf_slice,wire_length_um,307772
+orf_slice,wire_length_um,300462
