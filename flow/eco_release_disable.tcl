@@ -215,12 +215,12 @@ proc um {point} {
     format "%.1f, %.1f" [expr {[lindex $point 0] / double($::dbu)}] [expr {[lindex $point 1] / double($::dbu)}]
 }
 
-# Of the nets that compute the value, the one whose driver lies nearest the
-# point. Two at the same distance make the tap ambiguous.
-proc nearest_net {label names value point} {
+# Of the nets that compute one of the values, the one whose driver lies
+# nearest the point. Two at the same distance make the tap ambiguous.
+proc nearest_net {label names values point} {
     set found {}
     foreach name $names {
-        if {[net_value $name] != $value} {
+        if {[net_value $name] ni $values} {
             continue
         }
         set driver [output_iterm [$::block findNet $name]]
@@ -273,17 +273,15 @@ set ctrl_value [expr {$core_reset & $access & $write & [address_is 1]}]
 # Taps of the register port
 # ----------------------------------------------------------------------------
 
-# The CTRL strobe and hold are inputs of the gate in front of the sleep
-# enable, which the new bit repeats
-set sleep_gate [[output_iterm [$block findNet [pin_net $sleep_enable D]]] getInst]
-set gate_nets {}
-foreach iterm [$sleep_gate getITerms] {
-    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-        lappend gate_nets [[$iterm getNet] getName]
-    }
-}
-set tap(ctrl_write) [nearest_net ctrl_write $gate_nets $ctrl_value $port_point]
-set tap(ctrl_hold)  [nearest_net ctrl_hold $gate_nets [expr {$core_reset & ~$ctrl_value & $mask}] $port_point]
+# The CTRL strobe and hold come from the cone of the sleep enable's D,
+# which the new bit repeats. Synthesis may build that cone as an AOI22 of
+# strobe and hold or as an OA22 whose strobe stands one gate deeper, with
+# no hold net at all. The hold term may therefore be the strobe's
+# complement: the new bit's AND with the core reset makes both serve.
+set sleep_cone [dict keys [cone_nets [pin_net $sleep_enable D]]]
+set tap(ctrl_write) [nearest_net ctrl_write $sleep_cone [list $ctrl_value] $port_point]
+set tap(ctrl_hold)  [nearest_net ctrl_hold $sleep_cone \
+    [list [expr {$core_reset & ~$ctrl_value & $mask}] [expr {~$ctrl_value & $mask}]] $port_point]
 
 set tap(wdata1_n)   [pin_net [register u_regport.port_wdata\[1\]] QN]
 set tap(clock_leaf) [pin_net $sleep_enable CLK]
