@@ -562,9 +562,11 @@ runs are named by their plusarg.
      - Moderate
      - The change stays the scripted metal-only stage on the new routed final
        top, with its own tie cell and its flip-flop off the chains. The stage
-       now follows repair buffers on op_last's complement.
+       now follows repair buffers on op_last's complement, and takes the
+       CTRL strobe and hold from the whole cone of the sleep enable, the
+       hold also as the strobe's complement (run 027 stopped without it).
      - make signoff-eco, the frozen check of the changed top and the scan
-       chain check (run 026)
+       chain check (runs 026 and 028)
 
 The models' counterexamples became directed cases in tests/cases, and the cases
 run replays each of them (T2). The table gives, beside it, the run that covers

@@ -279,11 +279,12 @@ The block keeps its static IR drop within 3 % of the supply measured from the
 landings, 0.8 % inside a partition and 2.2 % in the top. Sign-off fed from
 the M7 pins measured 0.92 % on VDD and 0.73 % on VSS in the top and 0.35 %
 inside a slice (run 017, base revision). In release 1.3 (run 026) the top
-measured 0.69 % on VDD and the slice 0.25 %. The block draws 275.2 mW in the
-workload run at the TT corner, each slice 66.3 mW, and the final revision
-275.4 mW, against 356.9 and 357.1 mW in release 1.2, since each macro's write
-clock now runs only for writes and wakes. Both figures rest on the macro's
-typical view and are estimates.
+measured 0.69 % on VDD and the slice 0.25 %. In release 1.3.1 (run 028) the
+block draws 273.4 mW in the workload run at the TT corner, each slice 65.9 mW,
+and the final revision 273.6 mW with or without release_disable, against
+356.9 and 357.1 mW in release 1.2, since each macro's write clock now runs
+only for writes and wakes. The figures rest on the macro's typical view and
+are estimates.
 
 Release 1.3 gates each macro's write clock per write (Operand Register File
 Specification, section 5.6), so the block's clock load changes from cycle to

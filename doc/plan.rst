@@ -875,7 +875,8 @@ With the slice's write-back fields and cache read entry held (section 3) and
 the top's port buffers beside their pins (section 9.1), the slice draws
 65.93 mW, within its goal, its combinational power falling from 4.38 to
 4.03 mW, and the tops 273.40 mW (base) and 273.64 mW (final), the top's own
-cells needing fewer hold buffers (run 027). The tops' goal stays open.
+cells needing fewer hold buffers (run 027), and so they do in release 1.3.1
+(run 028). The tops' goal stays open.
 
 The M7 straps are sized as follows.
 
@@ -1411,7 +1412,12 @@ repeater to the intake      buffer                                       on the 
 The flip-flop holds release_disable, and CTRL bit 1 reads it back. Its data
 input is the AOI22 of a CTRL write of port_wdata[1] or a hold of its own
 output, ANDed with the core reset ORed with a spare TIELO of its own, so that
-the reset value is that tie's level. A later metal change can move that input
+the reset value is that tie's level. The CTRL write strobe is taken from the
+combinational cone of cfg_sleep_enable's D pin, and the hold term is either
+the strobe's complement or the strobe's complement ANDed with the core reset,
+whichever net of that cone lies nearest: behind the AND with the core reset
+both give the same next state, and synthesis may build the cone either way
+(release 1.3.1, run 028). A later metal change can move that input
 to the group's spare TIEHI and make the fallback the default. The flip-flop's
 scan enable and scan input stay on its group's tie net, so it is on no scan
 chain, and it is listed as a non-scan flip-flop of the changed revision. Bit
@@ -2117,6 +2123,8 @@ Run    Content
 026    release 1.3, the macros' write clocks gated per write
 027    held slice fields and top port buffers; the release_disable stage
        stopped on the new final top
+028    release 1.3.1, the release_disable stage finding the CTRL strobe in
+       the whole cone of the sleep enable
 =====  ====================================================================
 
 The base revision's RTL is frozen at commit a59a975, and changed once after

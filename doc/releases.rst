@@ -157,3 +157,41 @@ global      3 cells before repair                       2 cells before repair
 route
 hand-off    every check passes (flat_SS 4.0 ps)         not made
 ==========  ==========================================  ==========================================
+
+6 Release 1.3.1
+===============
+
+Commit 4f452ad, tagged v1.3.1, signed off from one clean checkout of that
+commit with build/ linked to an empty cache folder: ``make signoff``, ``make
+signoff-final``, which built and signed off the release_disable change in the
+same run, and both hand-offs (run 028). It holds the design of release
+candidate 1.3.1 and a release_disable stage that looks for the CTRL strobe in
+the whole cone of the sleep enable and takes the strobe's complement as the
+hold term (specification, section 14.9). Ports, behaviour cycle for cycle,
+outline, pins, macro placement and spare-cell rules are those of release 1.2,
+and the frame check compares every level with release 1.2's layouts.
+
+==========  ==========================================  ==========================================
+Level       Base                                        Final
+==========  ==========================================  ==========================================
+orf_slice   SIGNOFF PASS, 65.93 mW, +61.4 / +12.3 ps    the base's
+orf_sched   SIGNOFF PASS, +94.2 / +8.6 ps               SIGNOFF PASS, +89.8 / +11.5 ps
+orf         SIGNOFF OPEN, goal power_mw 273.40 mW       SIGNOFF OPEN, goal power_mw 273.64 mW and
+            (at most 270) and tool row                  tool row placement:legal, +95.9 / +15.3
+            placement:legal, +99.9 / +16.5 ps           ps; with release_disable the
+                                                        same, frozen with 0 changes
+flat top    +97.2 / +40.0 ps SS, +10.5 ps hold FF       +67.8 / +36.2 ps SS, +12.2 ps hold FF
+                                                        (the same with the change)
+global      3 cells before repair                       2 cells before repair
+route
+IR drop     0.687 % VDD at the top                      0.687 % VDD at the top
+power       273.4 mW (estimate; 356.9 in 1.2)           273.6 mW (estimate; 357.1 in 1.2)
+throughput  0.745 at three collectors                   0.745 at three collectors
+hand-off    every check passes (flat_SS 4.0 ps)         every check passes (flat_SS 4.1 ps)
+==========  ==========================================  ==========================================
+
+Open in release 1.3.1: the power goal of 270 mW at the tops (273.4 to
+273.6 mW), whose remaining 3.4 mW lie outside the write clocks that this
+release gates; the tops' placement tool rows; the slice's mutants on the
+write gates' wake counter, which the locked bench does not see and the
+faults of the specification's section 5.6 show.

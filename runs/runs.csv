@@ -71,3 +71,9 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 027,orf,sign-off,99.9,0.0,16.5,3,0,1639.6
 027,orf_sched (final),sign-off,89.8,0.0,11.5,4,0,2202.4
 027,orf (final),sign-off,95.9,0.0,15.3,2,0,2005.9
+028,orf_slice,sign-off,61.4,0.0,12.3,1,0,5129.4
+028,orf_sched,sign-off,94.2,0.0,8.6,2,0,2125.3
+028,orf,sign-off,99.9,0.0,16.5,3,0,1639.6
+028,orf_sched (final),sign-off,89.8,0.0,11.5,4,0,2202.4
+028,orf (final),sign-off,95.9,0.0,15.3,2,0,2005.9
+028,orf (final with release_disable),sign-off,95.9,0.0,15.3,2,0,2005.9
