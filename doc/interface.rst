@@ -318,14 +318,25 @@ The warp scheduler sees op_ready fall at once. The lanes see opd_valid fall at
 once, possibly without a transfer, and must discard any operand set not taken.
 The result sender is reset with the block and starts again at zero credits.
 
-On the register port, a core reset that spans four rising reg_clk edges makes
-rp_ack fall within those edges, and rp_ack stays low until the core reset ends.
-If rp_req is high when it ends, the access is performed then, even if it had
-been performed before the reset, and is acknowledged as usual. A write that is
+On the register port, a core reset ends the core side's part of any access in
+progress. If rp_ack is high, it falls by the fifth rising reg_clk edge after
+rst_n falls, also while rp_req is still high, and it stays low until an access
+is performed after the reset. rp_ack never rises while rp_req is low, and it
+never rises for a request that was dropped before it was performed after the
+reset.
+
+The core side takes up the register port again at the end of the core reset
+interval (the third rising clk edge after rst_n rises). If the acknowledge of an
+access from before the reset has not yet fallen on the reg_clk side by then,
+the core side waits for that, at the latest until the reg_clk edge at which
+rp_ack falls. A request counts as held across the reset if the last rising
+reg_clk edge before that point samples rp_req high, and a reg_clk edge less
+than one clk period before the point may count either way. A held request is
+performed after the reset, even if it was performed before, and rp_ack rises
+for it as in section 6 with rp_rdata from the new access. A write that is
 requested across a core reset therefore takes effect after it, and a read
-returns a value from after it. A shorter core reset need not reach the register
-port, and an access in progress may then be performed a second time without
-rp_ack falling.
+returns a value from after it. A request raised after that point, with rp_ack
+low, is acknowledged at its third edge as in section 6 with its own read data.
 
 8.4 Register port reset alone
 -----------------------------

@@ -25,12 +25,17 @@ module orf_regport
 );
 
   logic        port_req;
+  logic        port_req_held;
+  logic        port_armed;
+  logic        port_ack_rise;
   logic        port_write;
   logic [7:0]  port_addr;
   logic [31:0] port_wdata;
   logic        port_ack_sync;
   logic        core_req;
   logic        core_ack;
+  logic        core_ack_echo;
+  logic        core_resync;
   logic        access;
   logic        write_access;
   logic [31:0] read_value;
@@ -46,9 +51,11 @@ module orf_regport
 
   always_ff @(posedge reg_clk) begin
     if (!reg_rst_n) begin
-      port_req <= 1'b0;
+      port_req      <= 1'b0;
+      port_req_held <= 1'b0;
     end else begin
-      port_req <= rp_req;
+      port_req      <= rp_req;
+      port_req_held <= port_req;
     end
   end
 
@@ -76,14 +83,37 @@ module orf_regport
     .sync_out (core_req)
   );
 
+  // The port side's synchronized acknowledge comes back to the core side
+  orf_sync #(
+    .WIDTH       (1),
+    .RESET_VALUE (1'b1)
+  ) u_ack_echo_sync (
+    .clk      (clk),
+    .rst_n    (rst_n),
+    .async_in (port_ack_sync),
+    .sync_out (core_ack_echo)
+  );
+
+  // A core reset clears core_ack while an earlier high may still be in the
+  // port side's synchronizer. The first access after the reset waits until
+  // the port side shows the acknowledge low, so read data never changes
+  // under a capture that a stale acknowledge starts.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      core_resync <= 1'b1;
+    end else if (!core_ack_echo) begin
+      core_resync <= 1'b0;
+    end
+  end
+
   // One access per rising edge of the synchronized request
-  assign access       = core_req && !core_ack;
+  assign access       = core_req && !core_ack && !(core_resync && core_ack_echo);
   assign write_access = access && port_write;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       core_ack <= 1'b0;
-    end else begin
+    end else if (access || !core_req) begin
       core_ack <= core_req;
     end
   end
@@ -164,15 +194,28 @@ module orf_regport
     .sync_out (port_ack_sync)
   );
 
-  // Read data is taken on the rising synchronized acknowledge, and rp_ack
-  // follows one edge later so that it never leads the data.
+  // An acknowledge belongs to the request only if it was seen low after the
+  // request was sampled twice, since a core reset can leave the core side
+  // performing a request that the pins have already dropped.
+  always_ff @(posedge reg_clk) begin
+    if (!reg_rst_n) begin
+      port_armed <= 1'b0;
+    end else begin
+      port_armed <= port_req && !port_ack_rise && (port_armed || (port_req_held && !port_ack_sync));
+    end
+  end
+
+  assign port_ack_rise = port_armed && port_ack_sync && port_req && rp_req && !rp_ack;
+
+  // Read data is taken as rp_ack rises, and rp_ack falls with the
+  // synchronized acknowledge
   always_ff @(posedge reg_clk) begin
     if (!reg_rst_n) begin
       rp_ack   <= 1'b0;
       rp_rdata <= '0;
     end else begin
-      rp_ack <= port_ack_sync;
-      if (port_ack_sync && !rp_ack) begin
+      rp_ack <= port_ack_rise || (rp_ack && port_ack_sync);
+      if (port_ack_rise) begin
         rp_rdata <= core_rdata;
       end
     end

@@ -54,8 +54,8 @@ reason = "each reset pin is asserted asynchronously and released through its own
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_regport.port_req", "u_regport.core_ack"]
-reason = "the register port's request and acknowledge cross through two-flop synchronizers"
+from   = ["u_regport.port_req", "u_regport.core_ack", "u_regport.u_ack_sync.sync_out"]
+reason = "the register port's request, its acknowledge and the acknowledge's echo cross through two-flop synchronizers"
 
 [[crossing]]
 scheme = "qualified"
