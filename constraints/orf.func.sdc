@@ -130,8 +130,9 @@ set_false_path -hold -from [get_ports reg_rst_n] -to [all_registers -data_pins]
 # Register port crossings
 # ----------------------------------------------------------------------------
 
-# Request into a two-flop synchronizer, and address and write data held
-# stable while the synchronized request qualifies them: one clk period
+# Request and the acknowledge's echo into two-flop synchronizers, and
+# address and write data held stable while the synchronized request
+# qualifies them: one clk period
 set_max_delay -ignore_clock_latency 1250 -from [get_clocks reg_clk] -to [get_clocks clk]
 
 # Request synchronizer and qualified address and write data: no hold check
@@ -139,7 +140,9 @@ set_max_delay -ignore_clock_latency 1250 -from [get_clocks reg_clk] -to [get_clo
 set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
 
 # Acknowledge into a two-flop synchronizer, and read data held stable until
-# the synchronized acknowledge takes it: one clk period
+# the synchronized acknowledge takes it: one clk period. After a core reset
+# the core side waits for the echo to fall before the next access, so a
+# stale acknowledge never takes read data that is changing.
 set_max_delay -ignore_clock_latency 1250 -from [get_clocks clk] -to [get_clocks reg_clk]
 
 # Acknowledge synchronizer and qualified read data: no hold check between

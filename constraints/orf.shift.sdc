@@ -29,9 +29,10 @@ set_timing_derate -late  -cell_delay 1.10 [get_lib_cells */fakeregfile_128x64]
 # Mode
 # ----------------------------------------------------------------------------
 
-# Shift: every scan flop takes its scan input, and the bank clock gates and
-# macro enables are held off, so the arrays neither write nor wake
-set_case_analysis 1 [get_ports scan_en]
+# scan_en is left free, so that both of its transitions are timed within
+# the 10 ns cycle into the scan flip-flops, the clock gates' test enables,
+# the bank clock gates and the awake flags' clears. A capture is one clk
+# edge with scan_en low between two shift edges.
 
 # The tester holds both resets inactive while it shifts. Held, the pins need
 # no bound of one clk period into outputs with a 2.5 ns budget.
@@ -86,8 +87,9 @@ set_output_delay {*}$port -min 0    [get_ports {rp_ack rp_rdata[*]}]
 # Register port crossings
 # ----------------------------------------------------------------------------
 
-# Request into a two-flop synchronizer, and address and write data held
-# stable while the synchronized request qualifies them: one clk period
+# Request and the acknowledge's echo into two-flop synchronizers, and
+# address and write data held stable while the synchronized request
+# qualifies them: one clk period
 set_max_delay -ignore_clock_latency 1250 -from [get_clocks reg_clk] -to [get_clocks clk]
 
 # Request synchronizer and qualified address and write data: no hold check
@@ -95,7 +97,9 @@ set_max_delay -ignore_clock_latency 1250 -from [get_clocks reg_clk] -to [get_clo
 set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
 
 # Acknowledge into a two-flop synchronizer, and read data held stable until
-# the synchronized acknowledge takes it: one clk period
+# the synchronized acknowledge takes it: one clk period. After a core reset
+# the core side waits for the echo to fall before the next access, so a
+# stale acknowledge never takes read data that is changing.
 set_max_delay -ignore_clock_latency 1250 -from [get_clocks clk] -to [get_clocks reg_clk]
 
 # Acknowledge synchronizer and qualified read data: no hold check between

@@ -2,7 +2,8 @@
 # orf_sched.shift.sdc  Bank scheduler partition, scan shift mode
 # ============================================================================
 
-# In the 10 ns shift cycle every port takes the die's budget of 2500 ps.
+# In the 10 ns shift cycle every port takes the die's budget of 2500 ps,
+# and scan_en also the top's tree.
 
 # ----------------------------------------------------------------------------
 # Clocks
@@ -26,8 +27,9 @@ set_timing_derate -late  -net_delay  1.05
 # Mode
 # ----------------------------------------------------------------------------
 
-# Shift: every scan flop takes its scan input
-set_case_analysis 1 [get_ports scan_en]
+# scan_en is left free, so that both of its transitions are timed within
+# the 10 ns cycle into every load. A capture is one clk edge with scan_en
+# low between two shift edges.
 
 # ----------------------------------------------------------------------------
 # Drivers and loads
@@ -52,5 +54,9 @@ set core [at_mean_arrival clk]
 
 set_input_delay  {*}$core -max 2500 [all_inputs -no_clocks]
 set_input_delay  {*}$core -min 0    [all_inputs -no_clocks]
+
+# scan_en reaches the pin through the top's tree, which may take 1000 ps
+set_input_delay  {*}$core -max 3500 [get_ports scan_en]
+
 set_output_delay {*}$core -max 2500 [all_outputs]
 set_output_delay {*}$core -min 0    [all_outputs]

@@ -54,7 +54,7 @@ write_figures 6_cts.tree
 
 repair_electrical
 repair_timing -setup -setup_margin $cts(setup_margin)
-repair_timing -hold -hold_margin $cts(hold_margin)
+repair_hold $cts(hold_margin)
 
 detailed_placement
 check_placement -verbose

@@ -13,7 +13,7 @@ set common(clock_layers)            M4-M7
 # of sign-off read up to 2 ps over the limit where the flow read under it
 set common(slew_margin)             10
 
-# Held low by the SDC, and freed for electrical repair
+# Held low by the functional SDC, and freed for electrical and hold repair
 set common(case_ports)              scan_en
 
 # Straps: width, spacing of the VSS and VDD pair, pitch, offset of VSS.

@@ -13,6 +13,9 @@ set common(clock_layers)            M4-M6
 # of sign-off read up to 2 ps over the limit where the flow read under it
 set common(slew_margin)             10
 
+# Held low by the functional SDC, and freed for electrical and hold repair
+set common(case_ports)              scan_en
+
 # Straps: width, spacing of the VSS and VDD pair, pitch, offset of VSS.
 # The macros' supply stripes run on M4 and reach M5 only where a pair
 # crosses them. At a 5.4 um pitch an 8.36 um macro got one pair or two, and

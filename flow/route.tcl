@@ -84,11 +84,11 @@ if {$route(repair_timing)} {
     global_route -start_incremental
     repair_electrical
     repair_timing -setup -setup_margin $route(setup_margin)
-    set hold_repair [list -hold -hold_margin $route(hold_margin)]
+    set hold_repair {}
     if {[info exists route(hold_buffer_percent)]} {
         lappend hold_repair -max_buffer_percent $route(hold_buffer_percent)
     }
-    repair_timing {*}$hold_repair
+    repair_hold $route(hold_margin) {*}$hold_repair
     detailed_placement
     check_placement -verbose
     tee -variable ::global_log -quiet [list global_route -end_incremental -verbose \

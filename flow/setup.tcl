@@ -111,6 +111,20 @@ proc repair_electrical {} {
     }
 }
 
+# Hold repair, then again with the ports that the SDC holds by case
+# analysis set free, because the shift mode times the scan enable's paths
+# and the functional SDC leaves them out. Hold does not depend on the
+# period, so the functional clocks serve for both.
+proc repair_hold {margin args} {
+    repair_timing -hold -hold_margin $margin {*}$args
+    if {[info exists ::common(case_ports)]} {
+        set held [get_ports $::common(case_ports)]
+        unset_case_analysis $held
+        repair_timing -hold -hold_margin $margin {*}$args
+        set_case_analysis 0 $held
+    }
+}
+
 proc write_stage {stage} {
     write_db  $::build/$stage.odb
     write_def $::build/$stage.def
