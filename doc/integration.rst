@@ -110,8 +110,9 @@ These inputs have no arc in a view:
 
 * scan_en, which the functional mode holds low. Shift timing is judged on the
   netlist and parasitics with the shift SDC.
-* The 38 bits of op_data and res_tag that the block never reads (the last-use
-  bits and the reserved bits).
+* The bits of op_data and res_tag that the block never reads. These are the 38
+  last-use and reserved bits in the base revision and the 35 reserved bits in
+  the final revision, whose views check op_data[25:23].
 
 A view holds no path exception. The paths from rst_n and reg_rst_n, which
 the block's SDC bounds by set_max_delay with clock latency ignored, are timed

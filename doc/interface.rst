@@ -116,7 +116,9 @@ Bits   Field       Meaning
 =====  ==========  ===============================================================
 4:0    warp        warp slot, 0 to 23
 9:5    register    destination register
-25:10  lanes       bit l set writes lane l
+25:10  lanes       bit l set writes lane l. A result with no lane set writes
+                   nothing. It still uses and returns a credit, makes its
+                   register live and wakes its bank, as any other result does.
 39:26  reserved    ignored
 =====  ==========  ===============================================================
 
@@ -195,11 +197,15 @@ An operation whose valid source lies in a bank that is not awake, or whose warp
 already has an operation waiting, enters the replay queue instead of a
 collector. hint_valid is high for one cycle for each such operation, one cycle
 after the operation entered the queue. hint_warp is its warp. hint_delay is the
-number of cycles, counted from the cycle in which it entered the queue, until
-the last of its banks that was not awake can be granted a read. It is zero when
-every bank was awake and the operation only keeps its warp's order, and it
-saturates at 31. The hint is informational and asks nothing of the warp
-scheduler.
+number of cycles, counted from the second cycle before the one in which
+hint_valid is high, until the last of its banks that was not awake can be
+granted a read. It is zero when every bank was awake and the operation only
+keeps its warp's order, and it saturates at 31. If edge h samples hint_valid,
+the operation's operand set can be transferred at edge h + hint_delay + 3 at
+the earliest. For example, an isolated operation accepted at edge I whose
+sources lie in one sleeping bank gives hint_valid sampled at I+5 with
+hint_delay 4, and its operand set can be transferred at I+12. The hint is
+informational and asks nothing of the warp scheduler.
 
 6 Register Port
 ===============
@@ -268,8 +274,8 @@ base reads 0 at address 0x07, in STATUS bits 21:16 and in CTRL bit 1, and
 ignores writes to CTRL bit 1.
 
 A write to sleep_enable or idle_limit applies from the second clk cycle after
-the core performs it. A read of a counter returns its value at the clk edge
-at which the core performs the access.
+the core performs it. The events that a read of a counter includes are given
+in section 9.
 
 8 Resets
 ========
@@ -376,7 +382,9 @@ given below, or the order is stated to be free.
    * - Read and result on one register
      - A result accepted at or before the edge at which the operation is
        accepted is seen by the operation's read. A result accepted later may
-       or may not be seen, and that order is free. The warp scheduler must not
+       or may not be seen, and that order is free. It is seen in all its lanes
+       or in none, and a later operation of the warp never reads an older
+       value than an earlier one read. The warp scheduler must not
        issue a read of a register whose result is still outstanding.
    * - Two results to one register
      - They are applied in arrival order, and each writes only the lanes of its
@@ -438,8 +446,15 @@ given below, or the order is stated to be free.
        the pins, an operation accepted at the third edge may follow either
        setting.
    * - Counter read and counted event
-     - An event in the cycle in which the core performs the read may or may not
-       be counted, and that order is free.
+     - A read performed at clk edge A counts the operand sets transferred up
+       to edge A-2 (OPS), the operations whose hint_valid was sampled up to
+       edge A-1 (REPLAYS), the bank wakes commanded up to edge A-3 (WAKES)
+       and, in the final revision, the last-use releases of the operations
+       allocated up to edge A-3 (RELEASES). Wake commands and allocations
+       are timed as in the Operand Register File Specification, sections 4
+       and 5.4. Later events may or may not be counted, and that order is
+       free. For example, with an operand set transferred at every edge, a
+       read of OPS performed at A misses the transfer at A-1.
    * - Register port and operations
      - Independent, and the order is free.
    * - Register port and either reset

@@ -290,9 +290,12 @@ informational.
 Each bank index is asleep, waking (with a countdown) or awake, and is asleep
 after reset. A bank has demand when an intake queue entry, a replay entry, an
 outstanding collector request, a dirty cache entry or a pending result names
-it. A bank with demand is woken, and it cannot sleep until that demand is
-served. Demand is what keeps a bank woken for a replayed operation awake until
-the operation is dispatched.
+it. A pending result is demand from the second edge after the edge that
+accepts it at the pins. A sleep decided at an earlier edge ignores it, and the
+bank wakes again for the write-back at the cost of one more wake. A bank with
+demand is woken, and it cannot sleep until that demand is served. Demand is
+what keeps a bank woken for a replayed operation awake until the operation is
+dispatched.
 
 A wake request gets a start cycle t, the later of the current cycle and the
 sequencer's next free cycle, and the next free cycle becomes t + 2. The bank's
