@@ -138,6 +138,7 @@ flat-timing: $(FLAT_FIGURES)
 	      for (name in figure) if (name ~ /^clock_.*_latency_max_ps$$/ && name !~ /_(registers|macros)_latency/ && figure[name] > insertion) \
 	        fault(name " " figure[name] " ps over " insertion); \
 	      if (figure["clock_clk_skew_ps"] > skew) fault("clk skew " figure["clock_clk_skew_ps"] " ps over " skew); \
+	      if (session ~ /\.shift\./ && figure["scan_enable_loads"] + 0 == 0) fault("no timed path from scan_en"); \
 	      if (figure["spef_warnings"] + figure["unannotated_drivers"] + figure["partly_annotated_drivers"] > unread) \
 	        fault(figure["spef_warnings"] " parasitics warnings, " figure["unannotated_drivers"] " unannotated and " \
 	              figure["partly_annotated_drivers"] " partly annotated drivers"); \
@@ -146,13 +147,20 @@ flat-timing: $(FLAT_FIGURES)
 	        value("clock_clk_latency_min_ps"), value("clock_clk_latency_mean_ps"), value("clock_clk_latency_max_ps"), \
 	        value("clock_clk_skew_ps"), value("clock_reg_clk_latency_min_ps"), value("clock_reg_clk_latency_mean_ps"), \
 	        value("clock_reg_clk_latency_max_ps"), value("clock_reg_clk_skew_ps"), (session in failed) ? "fail" : "pass"); \
-	      rows = rows line "\n" } \
+	      rows = rows line "\n"; \
+	      if (figure["scan_enable_loads"] + 0 > 0) \
+	        scan_rows = scan_rows sprintf("%-22s %8s %8s %7s %7s %7s\n", session, value("scan_enable_setup_wns_ps"), \
+	          value("scan_enable_hold_wns_ps"), value("scan_enable_tree_min_ps"), value("scan_enable_tree_max_ps"), \
+	          value("scan_enable_loads")) } \
 	    END { finish(); \
 	      printf "%-22s %8s %9s %8s %9s %7s %7s %7s %6s %7s %7s %7s %6s %s\n", "session", "setup", "setup", "hold", "hold", \
 	        "clk", "clk", "clk", "clk", "reg_clk", "reg_clk", "reg_clk", "reg", "verdict"; \
 	      printf "%-22s %8s %9s %8s %9s %7s %7s %7s %6s %7s %7s %7s %6s\n", "", "wns", "tns", "wns", "tns", \
 	        "min", "mean", "max", "skew", "min", "mean", "max", "skew"; \
 	      printf "%s", rows; \
+	      printf "\n%-22s %8s %8s %7s %7s %7s\n", "scan_en", "setup", "hold", "tree", "tree", "loads"; \
+	      printf "%-22s %8s %8s %7s %7s %7s\n", "", "wns", "wns", "min", "max", ""; \
+	      printf "%s", scan_rows; \
 	      printf "\nLimits: setup and hold slack at least %s and %s ps, insertion delay at most %s ps, clk skew at most %s ps, %s unread parasitics.\n", \
 	        setup, hold, insertion, skew, unread; \
 	      if (faults != "") { printf "\nFailed:\n%s", faults; exit 1 } }' \

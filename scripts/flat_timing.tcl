@@ -142,6 +142,30 @@ if {$worst ne {}} {
     puts $figures "gate_enable_paths 0"
 }
 
+# Scan enable: worst setup and hold from scan_en and the tree's delay from
+# the pin to each timed load, where the mode leaves it free. The
+# functional mode holds it by case analysis, so no path starts there.
+set scan_enable [get_ports -quiet scan_en]
+set scan_loads 0
+foreach {side delay} {setup max hold min} {
+    set ends {}
+    if {$scan_enable ne {}} {
+        set ends [find_timing_paths -from $scan_enable -path_delay $delay \
+            -group_path_count 1000000 -endpoint_path_count 1 -unique_paths_to_endpoint -sort_by_slack]
+    }
+    if {$ends eq {}} {
+        continue
+    }
+    set scan_loads [llength $ends]
+    # Every path starts at the pin's own arrival
+    set start  [get_property [lindex [get_property [lindex $ends 0] points] 0] arrival]
+    set delays [lmap end $ends { expr {[get_property $end arrival] - $start} }]
+    set bound [expr {$delay eq "max" ? [tcl::mathfunc::max {*}$delays] : [tcl::mathfunc::min {*}$delays]}]
+    puts $figures "scan_enable_${side}_wns_ps [format %.1f [get_property [lindex $ends 0] slack]]"
+    puts $figures "scan_enable_tree_${delay}_ps [format %.1f $bound]"
+}
+puts $figures "scan_enable_loads $scan_loads"
+
 # Worst ten of each side over every path group, one line each
 set listing [open $out.paths w]
 foreach {side delay} {setup max hold min} {
