@@ -45,7 +45,8 @@ scan_out     out  9                       chain outputs
 ===========  ===  =====  =======  ======  ======================================================
 
 The scan ports have 625 ps in the functional mode and 2.5 ns in the shift mode,
-in which both clocks run at 10 ns. Their inputs are driven by BUFx4_ASAP7_75t_R
+in which both clocks run at 10 ns. In the shift mode scan_en's budget holds
+against clk for chains 0 to 7 and against reg_clk for chain 8. Their inputs are driven by BUFx4_ASAP7_75t_R
 and their outputs loaded with 4 fF.
 
 Release 1.3 gates each register-file macro's write clock per write inside the
@@ -287,8 +288,7 @@ rst_n and reg_rst_n are asserted asynchronously, with both clocks running.
 rst_n must stay low for at least four rising edges of clk, because the core
 reset passes two synchronizer stages and then one more register at each
 partition input before it clears the slices' output stage. reg_rst_n must stay
-low for at least three rising edges of reg_clk. A core reset must also span four
-rising edges of reg_clk to reach the register port (section 8.3). The reset
+low for at least three rising edges of reg_clk. The reset
 interval at the pins lasts from the pin falling until the third rising edge of
 its own clock after the pin rises. During the core reset interval op_ready,
 res_credit, opd_valid and hint_valid are low from the moment rst_n falls.
@@ -325,24 +325,23 @@ once, possibly without a transfer, and must discard any operand set not taken.
 The result sender is reset with the block and starts again at zero credits.
 
 On the register port, a core reset ends the core side's part of any access in
-progress. If rp_ack is high, it falls by the fifth rising reg_clk edge after
-rst_n falls, also while rp_req is still high, and it stays low until an access
-is performed after the reset. rp_ack never rises while rp_req is low, and it
-never rises for a request that was dropped before it was performed after the
-reset.
+progress. An access that the core side performed before rst_n fell may still be
+acknowledged up to the third rising reg_clk edge after rst_n falls, with its
+read data from before the reset. Any rp_ack that is high then falls by the
+fifth rising reg_clk edge after rst_n falls, also while rp_req is still high,
+and it rises again only for an access performed after the reset. rp_ack never
+rises while rp_req is low.
 
-The core side takes up the register port again at the end of the core reset
-interval (the third rising clk edge after rst_n rises). If the acknowledge of an
-access from before the reset has not yet fallen on the reg_clk side by then,
-the core side waits for that, at the latest until the reg_clk edge at which
-rp_ack falls. A request counts as held across the reset if the last rising
-reg_clk edge before that point samples rp_req high, and a reg_clk edge less
-than one clk period before the point may count either way. A held request is
-performed after the reset, even if it was performed before, and rp_ack rises
-for it as in section 6 with rp_rdata from the new access. A write that is
-requested across a core reset therefore takes effect after it, and a read
-returns a value from after it. A request raised after that point, with rp_ack
-low, is acknowledged at its third edge as in section 6 with its own read data.
+A request counts as held across the reset if the last rising reg_clk edge
+before the end of the core reset interval (the third rising clk edge after
+rst_n rises) samples rp_req high, and a reg_clk edge less than one clk period
+before that point may count either way. A held request is performed at the
+second clk edge after that point, even if it was performed before the reset,
+so a write that is held across a core reset takes effect after it. If rp_req
+is still high, rp_ack then rises for the access, with read data taken after the
+reset, by the fourth rising reg_clk edge after the later of that point and the
+edge at which rp_ack falls. A request raised after that point while rp_ack is
+low is acknowledged at its third edge as in section 6, with its own read data.
 
 8.4 Register port reset alone
 -----------------------------

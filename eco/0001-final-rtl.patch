@@ -493,9 +493,9 @@ also open for the release lanes, decoded beside the top's release registers.
 +  localparam logic [31:0] FINAL_ID    = 32'h0F0A_0101;
 +
    logic        port_req;
-   logic        port_write;
-   logic [7:0]  port_addr;
-@@ -39,6 +46,7 @@
+   logic        port_req_held;
+   logic        port_armed;
+@@ -46,6 +53,7 @@
    logic [31:0] ops_count;
    logic [31:0] replay_count;
    logic [31:0] wake_count;
@@ -503,7 +503,7 @@ also open for the release lanes, decoded beside the top's release registers.
  
    // --------------------------------------------------------------------------
    // Port side request
-@@ -94,14 +102,15 @@
+@@ -136,14 +144,15 @@
  
    always_comb begin
      case (port_addr)
@@ -527,7 +527,7 @@ also open for the release lanes, decoded beside the top's release registers.
      endcase
    end
  
-@@ -140,13 +149,15 @@
+@@ -182,13 +191,15 @@
  
    always_ff @(posedge clk) begin
      if (!rst_n) begin

@@ -130,8 +130,8 @@ resets to 0 with the core reset and reads back in CTRL. ID reads 0x0F0A0102.
 +  localparam logic [31:0] FINAL_ID    = 32'h0F0A_0102;
  
    logic        port_req;
-   logic        port_write;
-@@ -103,7 +104,7 @@
+   logic        port_req_held;
+@@ -145,7 +146,7 @@
    always_comb begin
      case (port_addr)
        RP_ID:       read_value = FINAL_ID;
@@ -140,7 +140,7 @@ resets to 0 with the core reset and reads back in CTRL. ID reads 0x0F0A0102.
        RP_STATUS:   read_value = {10'b0, status_live, 7'b0, status_empty, 2'b0, status_awake};
        RP_OPS:      read_value = ops_count;
        RP_REPLAYS:  read_value = replay_count;
-@@ -127,11 +128,13 @@
+@@ -169,11 +170,13 @@
  
    always_ff @(posedge clk) begin
      if (!rst_n) begin

@@ -265,8 +265,7 @@ proc address_is {value} {
 }
 
 set write      [register_value u_regport.port_write]
-set resync     [expr {[register_value u_regport.core_resync] & [register_value u_regport.u_ack_echo_sync.sync_out]}]
-set access     [expr {[register_value u_regport.u_req_sync.sync_out] & ~[register_value u_regport.core_ack] & ~$resync & $mask}]
+set access     [expr {[register_value u_regport.u_req_sync.sync_out] & ~[register_value u_regport.core_ack] & $mask}]
 set core_reset [register_value u_core_rst.rst_n]
 set ctrl_value [expr {$core_reset & $access & $write & [address_is 1]}]
 

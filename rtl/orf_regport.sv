@@ -37,6 +37,8 @@ module orf_regport
   logic        core_ack_echo;
   logic        core_resync;
   logic        access;
+  logic        capture;
+  logic        core_pending;
   logic        write_access;
   logic [31:0] read_value;
   logic [31:0] core_rdata;
@@ -95,9 +97,10 @@ module orf_regport
   );
 
   // A core reset clears core_ack while an earlier high may still be in the
-  // port side's synchronizer. The first access after the reset waits until
-  // the port side shows the acknowledge low, so read data never changes
-  // under a capture that a stale acknowledge starts.
+  // port side's synchronizer. Until the echo shows the port side has taken
+  // the reset, an access is performed at once, so a write takes effect, but
+  // its read data and acknowledge wait. Read data then never changes under
+  // a capture that a stale acknowledge starts.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       core_resync <= 1'b1;
@@ -107,13 +110,22 @@ module orf_regport
   end
 
   // One access per rising edge of the synchronized request
-  assign access       = core_req && !core_ack && !(core_resync && core_ack_echo);
+  assign access       = core_req && !core_ack && !core_pending;
   assign write_access = access && port_write;
+  assign capture      = core_req && !core_ack && (access || core_pending) && !(core_resync && core_ack_echo);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      core_pending <= 1'b0;
+    end else begin
+      core_pending <= core_req && !capture && (core_pending || access);
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       core_ack <= 1'b0;
-    end else if (access || !core_req) begin
+    end else if (capture || !core_req) begin
       core_ack <= core_req;
     end
   end
@@ -137,7 +149,7 @@ module orf_regport
 
   // A write returns zero read data
   always_ff @(posedge clk) begin
-    if (access) begin
+    if (capture) begin
       core_rdata <= port_write ? '0 : read_value;
     end
   end
