@@ -111,18 +111,26 @@ proc repair_electrical {} {
     }
 }
 
-# Hold repair, then again with the ports that the SDC holds by case
-# analysis set free, because the shift mode times the scan enable's paths
-# and the functional SDC leaves them out. Hold does not depend on the
-# period, so the functional clocks serve for both.
+# Hold repair, then a second pass on the scan enable's paths alone. The
+# functional SDC holds scan_en by case analysis, but the shift mode times its
+# paths into the scan flip-flops' enables, so the second pass frees it and
+# disables the flip-flops' data and scan data checks meanwhile. Left on, the
+# second pass padded data paths that the first had met, at the cost of setup
+# on the slice's input paths.
 proc repair_hold {margin args} {
     repair_timing -hold -hold_margin $margin {*}$args
-    if {[info exists ::common(case_ports)]} {
-        set held [get_ports $::common(case_ports)]
-        unset_case_analysis $held
-        repair_timing -hold -hold_margin $margin {*}$args
-        set_case_analysis 0 $held
+    if {![info exists ::common(case_ports)]} {
+        return
     }
+    set held  [get_ports $::common(case_ports)]
+    set flops [get_cells -hierarchical -filter "ref_name =~ SDF*"]
+    unset_case_analysis $held
+    set_disable_timing -from CLK -to D $flops
+    set_disable_timing -from CLK -to SI $flops
+    repair_timing -hold -hold_margin $margin {*}$args
+    unset_disable_timing -from CLK -to D $flops
+    unset_disable_timing -from CLK -to SI $flops
+    set_case_analysis 0 $held
 }
 
 proc write_stage {stage} {
