@@ -71,6 +71,10 @@ set_output_delay {*}$core -min 0    [get_ports {op_ready hint_valid hint_warp[*]
 
 set port [at_mean_arrival reg_clk]
 
+# Scan enable, against reg_clk for chain 8's flip-flops
+set_input_delay  {*}$port -max 2500 -add_delay [get_ports scan_en]
+set_input_delay  {*}$port -min 0    -add_delay [get_ports scan_en]
+
 # Scan chain 8
 set_input_delay  {*}$port -max 2500 [get_ports scan_in[8]]
 set_input_delay  {*}$port -min 0    [get_ports scan_in[8]]
@@ -105,3 +109,12 @@ set_max_delay -ignore_clock_latency 1250 -from [get_clocks clk] -to [get_clocks 
 # Acknowledge synchronizer and qualified read data: no hold check between
 # unrelated clocks
 set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]
+
+# ----------------------------------------------------------------------------
+# Scan enable
+# ----------------------------------------------------------------------------
+
+# scan_en has a budget on each clock, and each holds for that clock's loads
+# only, so its launch on the other clock is cut
+set_false_path -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks reg_clk]
+set_false_path -from [get_clocks reg_clk] -through [get_ports scan_en] -to [get_clocks clk]

@@ -578,14 +578,17 @@ The other timing exceptions are these, each with its reason.
   period. The raw reg_rst_n pin gates rp_ack and is timed against reg_clk like
   the rest of the register port, because one clk period cannot hold the port's
   output budget. Into their synchronizers both pins carry one clk period.
-* scan_en is held low in the functional mode and high in shift, at the top
-  and in each partition's own constraints, and it enters the slices
-  unregistered (section 3). Its 850 ps budget would otherwise reach the clock
-  gate enables, where it set the slice's worst path (+38.3 ps at SS in run
-  025) on a transition that never happens in operation. The port keeps its
-  input delay, so the constraint checks still find it. Because shift holds it
-  high, its own transitions are timed in neither mode, as at the top since
-  the first release.
+* scan_en is held low in the functional mode, at the top and in each
+  partition's own constraints, and it enters the slices unregistered (section
+  3). Its 850 ps budget would otherwise reach the clock gate enables, where it
+  set the slice's worst path (+38.3 ps at SS in run 025) on a transition that
+  never happens in operation. The shift mode leaves scan_en free, so both of
+  its transitions are timed there within the 10 ns cycle into every load: the
+  scan flip-flops, the register gates' test enables, the bank clock gates and
+  the awake flags' clears. Its budget is 2.5 ns at the block's pin and 3.5 ns
+  at a partition's pin, which leaves 1 ns for the top's tree. The layout's
+  hold repair runs a second pass with scan_en free for these paths, and flat
+  timing reports the tree's delay from the pin to its loads (section 12).
 
 8 Cells and Utilization
 =======================
@@ -915,7 +918,7 @@ routed database and routes only the changed nets.
 ===========
 
 The clocks are clk (1.25 ns) and reg_clk (10 ns, asynchronous to clk). The
-modes are func, and shift with both clocks at 10 ns and scan_en high. The
+modes are func, and shift with both clocks at 10 ns and scan_en free. The
 uncertainty is 40 ps for setup and 8 ps for hold.
 
 clk enters at the west edge. The top builds a trunk to each partition's clock
@@ -1132,6 +1135,17 @@ STATUS and the count RELEASES (section 14.5). OPS counts operand sets delivered 
 opd\_, from the top's pop register, and not allocations. The full map, the
 handshake and the reset behaviour are in the Operand Register File Interface,
 sections 6 to 8.
+
+The request crosses to the core side through a two-flop synchronizer and the
+core side's acknowledge comes back through another. The port side takes an
+acknowledge only once it has seen it low while the request was held, and it
+raises rp_ack only while rp_req is high, so an access that the core side
+performs again after a core reset for a request that the pins have dropped is
+never acknowledged. A third synchronizer echoes the port side's synchronized
+acknowledge to the core side. After a core reset the first access waits until
+the echo is low, so that an acknowledge caught before the reset never takes
+read data that the new access is changing. In operation the echo falls long
+before the next request can arrive, and the handshake keeps its timing.
 
 14 Revisions
 ============

@@ -157,9 +157,16 @@ foreach {side delay} {setup max hold min} {
         continue
     }
     set scan_loads [llength $ends]
-    # Every path starts at the pin's own arrival
-    set start  [get_property [lindex [get_property [lindex $ends 0] points] 0] arrival]
-    set delays [lmap end $ends { expr {[get_property $end arrival] - $start} }]
+    # A path starts at the pin's arrival on its launch clock, read once for
+    # each clock from the first point of one path
+    set starts {}
+    set delays [lmap end $ends {
+        set clock [get_name [get_property $end startpoint_clock]]
+        if {![dict exists $starts $clock]} {
+            dict set starts $clock [get_property [lindex [get_property $end points] 0] arrival]
+        }
+        expr {[get_property $end arrival] - [dict get $starts $clock]}
+    }]
     set bound [expr {$delay eq "max" ? [tcl::mathfunc::max {*}$delays] : [tcl::mathfunc::min {*}$delays]}]
     puts $figures "scan_enable_${side}_wns_ps [format %.1f [get_property [lindex $ends 0] slack]]"
     puts $figures "scan_enable_tree_${delay}_ps [format %.1f $bound]"
