@@ -33,7 +33,6 @@ include scripts/unit_power.mk
 include scripts/flat_timing.mk
 include flow/handoff.mk
 include flow/final.mk
-include flow/eco.mk
 -include model/model.mk
 
 # ----------------------------------------------------------------------------
@@ -76,7 +75,7 @@ ci-early: place-orf_slice views-orf_slice views-orf_sched synth-orf
 
 ci:
 	mkdir -p $(BUILD)
-	$(MAKE) -j 7 ci-function ci-function-final ci-function-eco
+	$(MAKE) -j 7 ci-function ci-function-final
 	$(MAKE) ci-flow ci-equivalence check-floorplan
 	$(MAKE) ci-early
 

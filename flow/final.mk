@@ -14,7 +14,8 @@ FINAL_PARTITIONS := orf_sched
 FINAL_BASE_BLOCKS := orf_slice
 
 # The final revision's patches, in this order, on a copy of these
-ECO_PATCHES      := eco/0001-final-rtl.patch eco/0002-final-bench.patch
+ECO_PATCHES      := eco/0001-final-rtl.patch eco/0002-final-bench.patch \
+                    eco/0003-release-disable-rtl.patch eco/0004-release-disable-bench.patch
 FINAL_COPIED     := rtl tb macros constraints design.json designs
 
 # The top takes the final partitions' views. Its placement may start from
@@ -246,7 +247,6 @@ signoff-final: layout-final
 	$(MAKE) own-checks-final || status=1; \
 	$(MAKE) -k check-frame FRAME_LEVELS="$(addsuffix _final,$(FINAL_LEVELS))" || status=1; \
 	$(MAKE) flat-timing-final || status=1; \
-	$(MAKE) signoff-eco || status=1; \
 	exit $$status
 
 # The checks' make files read the build folder given to them. Their

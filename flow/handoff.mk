@@ -26,13 +26,12 @@ HANDOFF_TIME      = /usr/bin/time -f '%e s %M kB' -o $(1).time
 HANDOFF_SUPPLY_LAYERS ?= $(strip $(shell awk '$$1 == "set" && $$2 == "pdn(pin_layer)" { $$1 = $$2 = ""; print }' \
                            flow/$(HANDOFF_TOP).tcl | tr -d '{}'))
 
-# The final revision hands off its top with the release_disable change,
-# which is the routed final top changed in its metal layers
-HANDOFF_TOP_DIR   ?= $(if $(filter final,$(HANDOFF_REVISION)),$(BUILD)/final_eco/$(HANDOFF_TOP),$(HANDOFF_SOURCE)/$(HANDOFF_TOP))
-HANDOFF_TOP_STAGE ?= $(if $(filter final,$(HANDOFF_REVISION)),9_eco,8_final)
+# Routed top of the revision
+HANDOFF_TOP_DIR   ?= $(HANDOFF_SOURCE)/$(HANDOFF_TOP)
+HANDOFF_TOP_STAGE ?= 8_final
 
 # Constraints of the same revision
-HANDOFF_CONSTRAINTS ?= $(if $(filter base,$(HANDOFF_REVISION)),constraints,$(BUILD)/final_eco/src/constraints)
+HANDOFF_CONSTRAINTS ?= $(if $(filter base,$(HANDOFF_REVISION)),constraints,$(BUILD)/final/src/constraints)
 
 # ----------------------------------------------------------------------------
 # Inputs

@@ -197,9 +197,8 @@ $(foreach level,$(CHECK_LEVELS),$(eval $(call slvt_rules,$(level))))
 # Each patch in tests/faults is applied to a copy of rtl/, tb/ and macros/
 # under build/case_faults/NAME. The run named in the patch must fail on the
 # copy and pass on the tree as it is. A patch whose header says "Revision:
-# final" goes onto the final sources, the copy with ECO_PATCHES applied first,
-# and one that says "Revision: release_disable" onto the final sources with
-# ECO_CHANGE_PATCHES (flow/eco.mk) applied after them.
+# final" or "Revision: release_disable" goes onto the final sources, the copy
+# with ECO_PATCHES applied first.
 CASE_FAULTS      = $(or $(BUILD),build)/case_faults
 CASE_FAULT_JOBS := 4
 CASE_FAULT_TB   := $(CHECK_ICG_MODEL) tb/orf_ref_pkg.sv tb/orf_stim_pkg.sv tb/orf_tb.sv
@@ -211,7 +210,6 @@ case-faults:
 	 $(CHECK_PYTHON) scripts/case_faults.py --out $(CASE_FAULTS) --jobs $(CASE_FAULT_JOBS) \
 	   --command '$(SIM) $(call sim_files,{list}) $(call sim_top,orf_tb)' \
 	   --macros $(CHECK_MACRO_MODEL) --bench $(CASE_FAULT_TB) --eco $(ECO_PATCHES) \
-	   --change $(ECO_CHANGE_PATCHES) \
 	   > $(CASE_FAULTS)/summary.txt 2>&1 \
 	 || { cat $(CASE_FAULTS)/summary.txt; exit 1; }
 	@cat $(CASE_FAULTS)/summary.txt
@@ -225,7 +223,7 @@ case-faults:
 # written from the release's routed DEFs. FRAME_SOURCE is the build folder
 # that both targets read, such as a checkout of the release.
 FRAME_SOURCE     ?= $(or $(BUILD),build)
-FRAME_LEVELS     ?= orf_slice orf_sched orf orf_sched_final orf_final orf_final_eco
+FRAME_LEVELS     ?= orf_slice orf_sched orf orf_sched_final orf_final
 FRAME_REFERENCES := signoff/frame
 FRAME_CHECKS      = $(CHECKS)/frame
 FRAME_LEFS        = $(KIT_CELL_LEFS) $(KIT_MACRO_LEFS)
@@ -235,7 +233,6 @@ FRAME_DEF_orf_sched       := orf_sched/8_final.def
 FRAME_DEF_orf             := orf/8_final.def
 FRAME_DEF_orf_sched_final := final/orf_sched/8_final.def
 FRAME_DEF_orf_final       := final/orf/8_final.def
-FRAME_DEF_orf_final_eco   := final_eco/orf/9_eco.def
 
 frame_def         = $(FRAME_SOURCE)/$(FRAME_DEF_$(1))
 frame_lefs        = $(addprefix --lef ,$(FRAME_LEFS))

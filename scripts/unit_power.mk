@@ -9,8 +9,7 @@
 UNIT_POWER           = $(or $(BUILD),build)/unit_power
 UNIT_POWER_DOC      ?= $(UNIT_POWER)/unit_power.rst
 UNIT_POWER_TITLE    ?= the build in $(POWER_SOURCE)
-UNIT_POWER_PARTS    := --parts orf=orf_slice,orf_sched --parts orf_final=orf_slice,orf_sched_final \
-                       --parts orf_final_eco=orf_slice,orf_sched_final
+UNIT_POWER_PARTS    := --parts orf=orf_slice,orf_sched --parts orf_final=orf_slice,orf_sched_final
 
 .PHONY: unit-power unit-power-fails
 unit-power:

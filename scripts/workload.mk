@@ -95,26 +95,23 @@ clock-step: $(CLOCK_STEP_SYNTH)
 # gate and the rest, and the register gates themselves are a line of the tree.
 POWER_SOURCE     ?= $(or $(BUILD),build)
 POWER_SPLIT       = $(or $(BUILD),build)/power_split
-POWER_LEVELS     ?= orf_slice orf_sched orf orf_sched_final orf_final orf_final_eco
+POWER_LEVELS     ?= orf_slice orf_sched orf orf_sched_final orf_final
 
 power_run_orf_slice       = $(POWER_SOURCE)/signoff/orf_slice
 power_run_orf_sched       = $(POWER_SOURCE)/signoff/orf_sched
 power_run_orf             = $(POWER_SOURCE)/signoff/orf
 power_run_orf_sched_final = $(POWER_SOURCE)/final/signoff/orf_sched
 power_run_orf_final       = $(POWER_SOURCE)/final/signoff/orf
-power_run_orf_final_eco   = $(POWER_SOURCE)/final_eco/signoff/orf
 power_def_orf_slice       = $(POWER_SOURCE)/orf_slice/8_final.def
 power_def_orf_sched       = $(POWER_SOURCE)/orf_sched/8_final.def
 power_def_orf             = $(POWER_SOURCE)/orf/8_final.def
 power_def_orf_sched_final = $(POWER_SOURCE)/final/orf_sched/8_final.def
 power_def_orf_final       = $(POWER_SOURCE)/final/orf/8_final.def
-power_def_orf_final_eco   = $(POWER_SOURCE)/final_eco/orf/9_eco.def
 
 # A top takes each partition's power from that partition's own run
 power_block          = --block $(1)=$(power_run_$(2)),$(power_def_$(2))
 power_blocks_orf           = $(call power_block,orf_slice,orf_slice) $(call power_block,orf_sched,orf_sched)
 power_blocks_orf_final     = $(call power_block,orf_slice,orf_slice) $(call power_block,orf_sched,orf_sched_final)
-power_blocks_orf_final_eco = $(power_blocks_orf_final)
 
 .PHONY: power-split
 power-split:
