@@ -141,8 +141,8 @@ set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
 
 # Acknowledge into a two-flop synchronizer, and read data held stable until
 # the synchronized acknowledge takes it: one clk period. After a core reset
-# the core side waits for the echo to fall before the next access, so a
-# stale acknowledge never takes read data that is changing.
+# the core side takes no read data until the echo has fallen, so a stale
+# acknowledge never takes read data that is changing.
 set_max_delay -ignore_clock_latency 1250 -from [get_clocks clk] -to [get_clocks reg_clk]
 
 # Acknowledge synchronizer and qualified read data: no hold check between

@@ -54,8 +54,8 @@ source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 
 # Scan chains 0 to 7
-set_input_delay  {*}$core -max 2500 [get_ports {scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
-set_input_delay  {*}$core -min 0    [get_ports {scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+set_input_delay  {*}$core -max 2500 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+set_input_delay  {*}$core -min 0    [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
 set_output_delay {*}$core -max 2500 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
 set_output_delay {*}$core -min 0    [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
 
@@ -70,10 +70,6 @@ set_output_delay {*}$core -min 0    [get_ports {op_ready hint_valid hint_warp[*]
 # ----------------------------------------------------------------------------
 
 set port [at_mean_arrival reg_clk]
-
-# Scan enable, against reg_clk for chain 8's flip-flops
-set_input_delay  {*}$port -max 2500 -add_delay [get_ports scan_en]
-set_input_delay  {*}$port -min 0    -add_delay [get_ports scan_en]
 
 # Scan chain 8
 set_input_delay  {*}$port -max 2500 [get_ports scan_in[8]]
@@ -102,8 +98,8 @@ set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
 
 # Acknowledge into a two-flop synchronizer, and read data held stable until
 # the synchronized acknowledge takes it: one clk period. After a core reset
-# the core side waits for the echo to fall before the next access, so a
-# stale acknowledge never takes read data that is changing.
+# the core side takes no read data until the echo has fallen, so a stale
+# acknowledge never takes read data that is changing.
 set_max_delay -ignore_clock_latency 1250 -from [get_clocks clk] -to [get_clocks reg_clk]
 
 # Acknowledge synchronizer and qualified read data: no hold check between
@@ -114,7 +110,16 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]
 # Scan enable
 # ----------------------------------------------------------------------------
 
-# scan_en has a budget on each clock, and each holds for that clock's loads
-# only, so its launch on the other clock is cut
-set_false_path -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks reg_clk]
-set_false_path -from [get_clocks reg_clk] -through [get_ports scan_en] -to [get_clocks clk]
+# scan_en reaches flip-flops of both clocks, chain 8's on reg_clk among
+# them, so it is timed as an asynchronous input, as rst_n is in the
+# functional mode: every load within one clk period of the pin, which leaves
+# over 6 ns of the cycle after its 2.5 ns budget. Its delay takes no
+# reference pin, which would add the tree's insertion delay to the bound.
+set_input_delay -clock clk 0 [get_ports scan_en]
+
+# Asynchronous pin: one clk period to every load
+set_max_delay -ignore_clock_latency 1250 -from [get_ports scan_en]
+
+# Asynchronous pin: no hold check against either clock. The partitions
+# check hold into their flip-flops in their own shift mode.
+set_false_path -hold -from [get_ports scan_en]

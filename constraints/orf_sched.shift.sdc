@@ -55,8 +55,9 @@ set core [at_mean_arrival clk]
 set_input_delay  {*}$core -max 2500 [all_inputs -no_clocks]
 set_input_delay  {*}$core -min 0    [all_inputs -no_clocks]
 
-# scan_en reaches the pin through the top's tree, which may take 1000 ps
-set_input_delay  {*}$core -max 3500 [get_ports scan_en]
+# scan_en reaches the pin through the top, which bounds its path from the
+# block's pin by one clk period
+set_input_delay  {*}$core -max 3750 [get_ports scan_en]
 
 set_output_delay {*}$core -max 2500 [all_outputs]
 set_output_delay {*}$core -min 0    [all_outputs]

@@ -109,10 +109,10 @@ own, and must not derate its checks again.
 These inputs have no arc in a view:
 
 * scan_en, which the functional mode holds low. The shift SDC leaves it free
-  and times both of its transitions, from its 2.5 ns budget, into every scan
-  flip-flop, clock gate test enable, bank clock gate and awake flag clear
-  within the 10 ns cycle. The chip judges these paths on the netlist and
-  parasitics with the shift SDC (section 2.5).
+  and bounds both of its transitions to one clk period from the pin into
+  every scan flip-flop, clock gate test enable, bank clock gate and awake flag
+  clear, as an asynchronous input. The chip judges these paths on the netlist
+  and parasitics with the shift SDC (section 2.5).
 * The bits of op_data and res_tag that the block never reads. These are the 38
   last-use and reserved bits in the base revision and the 35 reserved bits in
   the final revision, whose views check op_data[25:23].
@@ -158,9 +158,8 @@ lie inside a partition, and the lists of register pins in the reset bounds
 name every register of the block. Every input is driven by BUFx4_ASAP7_75t_R
 of the corner's library and every output loads 4 fF. The clock-domain
 crossings between clk and reg_clk and the reset bounds are the exceptions. In
-the shift SDC scan_en has an input delay on each clock, and the paths that it
-launches on one clock into the other clock's flip-flops are false, because each
-budget holds for its own clock's chains.
+the shift SDC scan_en is bounded in the same way as the resets, because it
+reaches the flip-flops of both clocks.
 
 2.5 Netlist and Parasitics
 --------------------------

@@ -45,8 +45,11 @@ scan_out     out  9                       chain outputs
 ===========  ===  =====  =======  ======  ======================================================
 
 The scan ports have 625 ps in the functional mode and 2.5 ns in the shift mode,
-in which both clocks run at 10 ns. In the shift mode scan_en's budget holds
-against clk for chains 0 to 7 and against reg_clk for chain 8. Their inputs are driven by BUFx4_ASAP7_75t_R
+in which both clocks run at 10 ns. In the shift mode scan_en is an
+asynchronous input, because it reaches the flip-flops of both clocks. The
+block holds its path from the pin to every load within one clk period
+(1.25 ns), so a transition that reaches the pin within the 2.5 ns budget after
+a clock edge settles everywhere more than 6 ns before the next edge. Their inputs are driven by BUFx4_ASAP7_75t_R
 and their outputs loaded with 4 fF.
 
 Release 1.3 gates each register-file macro's write clock per write inside the

@@ -583,12 +583,16 @@ The other timing exceptions are these, each with its reason.
   3). Its 850 ps budget would otherwise reach the clock gate enables, where it
   set the slice's worst path (+38.3 ps at SS in run 025) on a transition that
   never happens in operation. The shift mode leaves scan_en free, so both of
-  its transitions are timed there within the 10 ns cycle into every load: the
-  scan flip-flops, the register gates' test enables, the bank clock gates and
-  the awake flags' clears. Its budget is 2.5 ns at the block's pin and 3.5 ns
-  at a partition's pin, which leaves 1 ns for the top's tree. The layout's
-  hold repair runs a second pass with scan_en free for these paths, and flat
-  timing reports the tree's delay from the pin to its loads (section 12).
+  its transitions are timed there into every load: the scan flip-flops, the
+  register gates' test enables, the bank clock gates and the awake flags'
+  clears. A partition times it as an input of its single clock, with a
+  budget of 3.75 ns, which is the block's 2.5 ns and one clk period for the
+  top. At the top it reaches chain 8 on reg_clk too, so the top times it as
+  an asynchronous input, as rst_n in the functional mode: at most one clk
+  period from the pin to every load, flat, with no hold check. Hold into a
+  partition's flip-flops is checked in the partition's shift mode. The
+  layout's hold repair runs a second pass with scan_en free, and flat timing
+  reports the tree's delay from the pin to its loads (section 12).
 
 8 Cells and Utilization
 =======================

@@ -16,6 +16,11 @@ set common(slew_margin)             10
 # Held low by the functional SDC, and freed for electrical and hold repair
 set common(case_ports)              scan_en
 
+# The second hold pass pads the scan enables and the data pins, whose
+# shift-mode hold into gated flip-flops read up to 16 ps shorter in flat
+# timing
+set common(shift_hold_skip)         {SI}
+
 # Straps: width, spacing of the VSS and VDD pair, pitch, offset of VSS.
 # The grid ends on M7, which crosses the partitions' M6 supply pins and
 # carries the block's supply pins. M8 and M9 belong to the chip's grid.

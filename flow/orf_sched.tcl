@@ -16,6 +16,9 @@ set common(slew_margin)             10
 # Held low by the functional SDC, and freed for electrical and hold repair
 set common(case_ports)              scan_en
 
+# Only the scan enables are padded in the second hold pass
+set common(shift_hold_skip)         {D SI}
+
 # Straps: width, spacing of the VSS and VDD pair, pitch, offset of VSS
 set common(straps)                  {
     M5 {0.120 0.072 5.4 0.300}

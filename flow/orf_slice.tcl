@@ -16,6 +16,9 @@ set common(slew_margin)             10
 # Held low by the functional SDC, and freed for electrical and hold repair
 set common(case_ports)              scan_en
 
+# Only the scan enables are padded in the second hold pass
+set common(shift_hold_skip)         {D SI}
+
 # Straps: width, spacing of the VSS and VDD pair, pitch, offset of VSS.
 # The macros' supply stripes run on M4 and reach M5 only where a pair
 # crosses them. At a 5.4 um pitch an 8.36 um macro got one pair or two, and

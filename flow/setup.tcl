@@ -111,12 +111,13 @@ proc repair_electrical {} {
     }
 }
 
-# Hold repair, then a second pass on the scan enable's paths alone. The
-# functional SDC holds scan_en by case analysis, but the shift mode times its
-# paths into the scan flip-flops' enables, so the second pass frees it and
-# disables the flip-flops' data and scan data checks meanwhile. Left on, the
-# second pass padded data paths that the first had met, at the cost of setup
-# on the slice's input paths.
+# Hold repair, then a second pass with scan_en free. The functional SDC
+# holds it by case analysis, but the shift mode times its paths into the
+# scan enables, and with scan_en free the gated clocks' leaves read later,
+# so data hold into gated flip-flops reads shorter. The second pass
+# disables the flip-flops' checks on the pins that common(shift_hold_skip)
+# names, so that it pads only what the shift mode needs: a second pass over
+# the slice's data pins padded input paths close in setup.
 proc repair_hold {margin args} {
     repair_timing -hold -hold_margin $margin {*}$args
     if {![info exists ::common(case_ports)]} {
@@ -125,11 +126,13 @@ proc repair_hold {margin args} {
     set held  [get_ports $::common(case_ports)]
     set flops [get_cells -hierarchical -filter "ref_name =~ SDF*"]
     unset_case_analysis $held
-    set_disable_timing -from CLK -to D $flops
-    set_disable_timing -from CLK -to SI $flops
+    foreach pin $::common(shift_hold_skip) {
+        set_disable_timing -from CLK -to $pin $flops
+    }
     repair_timing -hold -hold_margin $margin {*}$args
-    unset_disable_timing -from CLK -to D $flops
-    unset_disable_timing -from CLK -to SI $flops
+    foreach pin $::common(shift_hold_skip) {
+        unset_disable_timing -from CLK -to $pin $flops
+    }
     set_case_analysis 0 $held
 }
 

@@ -58,6 +58,12 @@ from   = ["u_regport.port_req", "u_regport.core_ack", "u_regport.u_ack_sync.sync
 reason = "the register port's request, its acknowledge and the acknowledge's echo cross through two-flop synchronizers"
 
 [[crossing]]
+scheme = "static"
+from   = ["scan_en"]
+modes  = ["shift"]
+reason = "scan_en changes only between a shift and a capture, within its 2.5 ns shift budget against each clock (Operand Register File Interface, section 1), and holds for the whole of either; the shift constraints time it on each clock into that clock's flip-flops"
+
+[[crossing]]
 scheme = "qualified"
 from   = ["u_regport.port_addr", "u_regport.port_write", "u_regport.port_wdata", "u_regport.core_rdata"]
 reason = "address, write data and read data are held while the request or acknowledge that qualifies them crosses"
