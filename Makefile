@@ -33,6 +33,7 @@ include scripts/unit_power.mk
 include scripts/flat_timing.mk
 include flow/handoff.mk
 include flow/final.mk
+include scripts/regport_reset.mk
 -include model/model.mk
 
 # ----------------------------------------------------------------------------
@@ -77,6 +78,7 @@ ci:
 	mkdir -p $(BUILD)
 	$(MAKE) -j 7 ci-function ci-function-final
 	$(MAKE) ci-flow ci-equivalence check-floorplan
+	$(MAKE) regport-reset regport-reset-fails
 	$(MAKE) ci-early
 
 clean:

@@ -330,10 +330,11 @@ The result sender is reset with the block and starts again at zero credits.
 On the register port, a core reset ends the core side's part of any access in
 progress. An access that the core side performed before rst_n fell may still be
 acknowledged up to the third rising reg_clk edge after rst_n falls, with its
-read data from before the reset. Any rp_ack that is high then falls by the
-fifth rising reg_clk edge after rst_n falls, also while rp_req is still high,
-and it rises again only for an access performed after the reset. rp_ack never
-rises while rp_req is low.
+read data from before the reset. By the fifth rising reg_clk edge after rst_n
+falls, rp_ack is low, also while rp_req is still high, unless it acknowledges
+a held request's access after the reset, with read data from after it. It
+rises again only for an access performed after the reset, and it never rises
+while rp_req is low.
 
 A request counts as held across the reset if the last rising reg_clk edge
 before the end of the core reset interval (the third rising clk edge after

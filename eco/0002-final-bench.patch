@@ -335,7 +335,7 @@ diff -ruN a/tb/orf_tb.sv b/tb/orf_tb.sv
  
    // Both clocks keep their phase while held low, so a held clock resumes
    // on its own grid.
-@@ -242,6 +242,7 @@
+@@ -250,6 +250,7 @@
    bit          ack_forbidden       = 1'b0;
    longint      access_start        = 0;
    longint      access_end          = 0;
@@ -343,7 +343,7 @@ diff -ruN a/tb/orf_tb.sv b/tb/orf_tb.sv
  
    // hints and deliveries seen by directed steps
    int          hint_warps [$];
-@@ -838,8 +839,18 @@
+@@ -1337,8 +1338,18 @@
        error(regmodel.message);
      awake        = data[5:0];
      intake_empty = data[8];
@@ -362,7 +362,7 @@ diff -ruN a/tb/orf_tb.sv b/tb/orf_tb.sv
    endtask
  
    task automatic read_wakes(output logic [31:0] data);
-@@ -922,6 +933,15 @@
+@@ -1421,6 +1432,15 @@
      scheduler.directed.push_back(scheduler.direct_op(warp, source0, source1, source2, 1'b0));
    endtask
  
@@ -378,7 +378,7 @@ diff -ruN a/tb/orf_tb.sv b/tb/orf_tb.sv
    function automatic bit quiet();
      return scheduler.idle() && board.waiting.size() == 0 && sender.queued() == 0 && res_current == null && op_current == null;
    endfunction
-@@ -1007,6 +1027,7 @@
+@@ -1506,6 +1526,7 @@
      read_register(RP_OPS, ops);
      if (ops != 32'(ops_since_reset))
        error($sformatf("OPS reads %0d, %0d operand sets delivered since core reset", ops, ops_since_reset));
@@ -386,7 +386,7 @@ diff -ruN a/tb/orf_tb.sv b/tb/orf_tb.sv
    endtask
  
    task automatic finish_run();
-@@ -1017,6 +1038,7 @@
+@@ -1516,6 +1537,7 @@
      cycles(40);
      read_status(awake, intake_empty);
      read_wakes(wakes);
@@ -394,7 +394,7 @@ diff -ruN a/tb/orf_tb.sv b/tb/orf_tb.sv
      if (sender.credits != RESULT_DEPTH)
        error($sformatf("sender holds %0d credits with the block idle, expected %0d", sender.credits, RESULT_DEPTH));
      if (board.waiting.size() != 0)
-@@ -1026,6 +1048,7 @@
+@@ -1525,6 +1547,7 @@
                     board.passes, board.later_matches, same_edge_reads, latency_max));
      note($sformatf("bank states: %0d STATUS bits and %0d exact WAKES reads judged, %0d macro cycles held quiet, %0d macro clock starts",
                     bank_states.status_judged, bank_states.wakes_judged, quiet_checks, macro_starts));
@@ -402,7 +402,7 @@ diff -ruN a/tb/orf_tb.sv b/tb/orf_tb.sv
      $display("FIGURE cycles %0d", cycle);
      if (errors == 0)
        $display("BENCH PASS");
-@@ -1208,6 +1231,7 @@
+@@ -1707,6 +1730,7 @@
      scheduler.warp_mask       = 24'h000FFF;
      scheduler.valid_percent   = 90;
      scheduler.partial_percent = 10;
@@ -410,7 +410,7 @@ diff -ruN a/tb/orf_tb.sv b/tb/orf_tb.sv
      scheduler.enabled         = 1'b1;
  
      stall_percent = 15;
-@@ -1395,6 +1419,66 @@
+@@ -1894,6 +1918,66 @@
      check_idle_saturation();
      scan_pulses();
      read_wakes(wakes_after);
@@ -477,7 +477,7 @@ diff -ruN a/tb/orf_tb.sv b/tb/orf_tb.sv
    endtask
  
    // --------------------------------------------------------------------------
-@@ -1547,8 +1631,10 @@
+@@ -2046,8 +2130,10 @@
      scheduler.register_span   = 8;
      scheduler.partial_percent = 70;
      scheduler.valid_percent   = 90;
@@ -488,7 +488,7 @@ diff -ruN a/tb/orf_tb.sv b/tb/orf_tb.sv
  
      // two partial writes to one register, read at once and after eviction
      for (int k = 0; k < 12; k++) begin
-@@ -1594,9 +1680,42 @@
+@@ -2093,9 +2179,42 @@
          wait_delivered(200);
        end
      end
@@ -531,7 +531,7 @@ diff -ruN a/tb/orf_tb.sv b/tb/orf_tb.sv
    // --------------------------------------------------------------------------
    // Warp exit and a new occupant
    // --------------------------------------------------------------------------
-@@ -1609,6 +1728,7 @@
+@@ -2108,6 +2227,7 @@
      write_register(RP_CTRL, 32'h0000_FF01);
      warm_up(0, 6);
      scheduler.warp_mask = 24'h00003F;
@@ -539,7 +539,7 @@ diff -ruN a/tb/orf_tb.sv b/tb/orf_tb.sv
      scheduler.enabled   = 1'b1;
      cycles(300);
  
-@@ -1646,6 +1766,36 @@
+@@ -2145,6 +2265,36 @@
      wait_asleep(200);
  
      exit_behind_result();
@@ -576,7 +576,7 @@ diff -ruN a/tb/orf_tb.sv b/tb/orf_tb.sv
    endtask
  
    // Operations two cycles ahead queue the wakes of banks 0 to 4, so that of
-@@ -1702,6 +1852,8 @@
+@@ -2201,6 +2351,8 @@
      logic [31:0] value;
      logic [31:0] data;
      logic [31:0] unused;
@@ -585,7 +585,7 @@ diff -ruN a/tb/orf_tb.sv b/tb/orf_tb.sv
      bit          done;
      bit          finished;
  
-@@ -1711,6 +1863,7 @@
+@@ -2210,6 +2362,7 @@
      write_register(RP_SCRATCH, 32'h1234_5678);
      scheduler.warp_mask       = 24'h0000FF;
      scheduler.partial_percent = 20;
@@ -593,7 +593,7 @@ diff -ruN a/tb/orf_tb.sv b/tb/orf_tb.sv
      scheduler.enabled         = 1'b1;
      stall_percent = 5;
      stall_min     = 1;
-@@ -1754,6 +1907,7 @@
+@@ -2253,6 +2406,7 @@
      cycles(30);
      core_reset(10);
      ready_forced_low = 1'b0;
@@ -601,7 +601,7 @@ diff -ruN a/tb/orf_tb.sv b/tb/orf_tb.sv
      wait_core_open();
      rp_access(1'b0, RP_SCRATCH, '0, 1'b1, data, done);
      if (!done)
-@@ -1762,6 +1916,8 @@
+@@ -2261,6 +2415,8 @@
        error($sformatf("SCRATCH reads %08h after core reset, expected 0", data));
      if (first_accept_since == 0 || first_accept_since > 7)
        error($sformatf("first operation after core reset not accepted in time (edge %0d after release)", first_accept_since));
@@ -610,7 +610,7 @@ diff -ruN a/tb/orf_tb.sv b/tb/orf_tb.sv
      wait_initial_credits(40);
      warm_up(0, 4);
      cycles(500);
-@@ -1778,6 +1934,8 @@
+@@ -2277,6 +2433,8 @@
      logic [31:0] new_value;
      logic [31:0] data;
      logic [31:0] unused;
@@ -619,7 +619,7 @@ diff -ruN a/tb/orf_tb.sv b/tb/orf_tb.sv
      bit          done;
      bit          finished;
  
-@@ -1785,6 +1943,7 @@
+@@ -2284,6 +2442,7 @@
      scheduler.results_on      = 1'b1;
      scheduler.warp_mask       = 24'h00003F;
      scheduler.partial_percent = 20;
@@ -627,7 +627,7 @@ diff -ruN a/tb/orf_tb.sv b/tb/orf_tb.sv
      scheduler.enabled         = 1'b1;
      old_value = random.word();
      write_register(RP_SCRATCH, old_value);
-@@ -1837,7 +1996,7 @@
+@@ -2336,7 +2495,7 @@
      reg_rst_n = 1'b1;
      wait_reg_open();
      rp_access(1'b0, RP_ID, '0, 1'b1, data, done);
@@ -636,7 +636,7 @@ diff -ruN a/tb/orf_tb.sv b/tb/orf_tb.sv
        error($sformatf("ID read in the first reg_clk cycle after reset gave %08h", data));
  
      // reset while idle, then a write in the first cycle
-@@ -1856,9 +2015,26 @@
+@@ -2355,9 +2514,26 @@
      check_register(RP_SCRATCH);
      check_register(RP_CTRL);
  
@@ -663,7 +663,7 @@ diff -ruN a/tb/orf_tb.sv b/tb/orf_tb.sv
    endtask
  
    // --------------------------------------------------------------------------
-@@ -1869,6 +2045,7 @@
+@@ -2368,6 +2544,7 @@
      start_up();
      warm_up(0, 4);
      scheduler.valid_percent = 70;
@@ -671,7 +671,7 @@ diff -ruN a/tb/orf_tb.sv b/tb/orf_tb.sv
      scheduler.enabled       = 1'b1;
      cycles(1200);
  
-@@ -1888,6 +2065,42 @@
+@@ -2387,6 +2564,42 @@
    // Register port map
    // --------------------------------------------------------------------------
  
@@ -714,7 +714,7 @@ diff -ruN a/tb/orf_tb.sv b/tb/orf_tb.sv
    task automatic test_regport();
      logic [7:0]  unlisted [11];
      logic [31:0] patterns [8];
-@@ -1897,7 +2110,7 @@
+@@ -2396,7 +2609,7 @@
      logic [5:0]  awake;
      bit          intake_empty;
  
@@ -723,7 +723,7 @@ diff -ruN a/tb/orf_tb.sv b/tb/orf_tb.sv
      patterns = '{32'hFFFF_FFFF, 32'h0000_0000, 32'hA5A5_A5A5, 32'h5A5A_5A5A,
                   32'h0000_8001, 32'h0080_0000, 32'h8000_0000, 32'h0F0F_F0F0};
      controls = '{32'h0000_0000, 32'h0000_FF01, 32'h0000_AA00, 32'h0000_5501, 32'hFFFF_FFFF};
-@@ -1912,6 +2125,7 @@
+@@ -2411,6 +2624,7 @@
      expect_read(RP_OPS, '0, "OPS after reset");
      expect_read(RP_REPLAYS, '0, "REPLAYS after reset");
      expect_read(RP_WAKES, '0, "WAKES after reset");
@@ -731,7 +731,7 @@ diff -ruN a/tb/orf_tb.sv b/tb/orf_tb.sv
      foreach (unlisted[i])
        check_register(unlisted[i]);
  
-@@ -1922,6 +2136,8 @@
+@@ -2421,6 +2635,8 @@
      write_register(RP_OPS, random.word());
      write_register(RP_REPLAYS, random.word());
      write_register(RP_WAKES, random.word());
@@ -740,7 +740,7 @@ diff -ruN a/tb/orf_tb.sv b/tb/orf_tb.sv
      expect_read(RP_STATUS, 32'h0000_0100, "STATUS after a write");
      expect_read(RP_OPS, '0, "OPS after a write");
      expect_read(RP_REPLAYS, '0, "REPLAYS after a write");
-@@ -1949,10 +2165,15 @@
+@@ -2448,10 +2664,15 @@
      check_register(RP_CTRL);
      check_register(RP_ID);
  
@@ -757,7 +757,7 @@ diff -ruN a/tb/orf_tb.sv b/tb/orf_tb.sv
      check_counters();
      read_register(RP_REPLAYS, data);
      if (longint'(data) < hints_since_reset)
-@@ -2127,6 +2348,43 @@
+@@ -2626,6 +2847,43 @@
      end
    endtask
  
@@ -801,7 +801,7 @@ diff -ruN a/tb/orf_tb.sv b/tb/orf_tb.sv
    task automatic test_wake_replay();
      logic [BANKS-1:0] chain [];
      int          gaps [12];
-@@ -2196,6 +2454,8 @@
+@@ -2695,6 +2953,8 @@
          cold_op(warp, random.below(REGS), random.below(REGS), random.below(REGS));
      end
  
@@ -810,7 +810,7 @@ diff -ruN a/tb/orf_tb.sv b/tb/orf_tb.sv
      // A result's bank and three banks of an operation named in or near one
      // cycle, then an operation on a fifth bank. With an idle limit of 0 the
      // written bank sleeps as soon as it is written back.
-@@ -2426,6 +2686,117 @@
+@@ -2925,6 +3185,117 @@
      note($sformatf("%0d reads accepted at the edge of their register's result", same_edge_reads));
  
      results_backlog();
@@ -928,7 +928,7 @@ diff -ruN a/tb/orf_tb.sv b/tb/orf_tb.sv
    endtask
  
    // --------------------------------------------------------------------------
-@@ -2501,13 +2872,16 @@
+@@ -3000,13 +3371,16 @@
    // Directed cases of the protocol models
    // --------------------------------------------------------------------------
  
@@ -947,7 +947,7 @@ diff -ruN a/tb/orf_tb.sv b/tb/orf_tb.sv
  
    // The block returns its first credit 20 edges after the reset pin rises,
    // against two cycles in the pipeline model, so a pipeline case's cycle 0
-@@ -2551,8 +2925,8 @@
+@@ -3050,8 +3424,8 @@
          // Behind the dirty cache an exit goes without sources, because a
          // read of the result that it waits for would hold it just as long.
          bare = case_behind_cache && c.exit_op[i];

@@ -364,7 +364,7 @@ diff -ruN a/tb/orf_ref_pkg.sv b/tb/orf_ref_pkg.sv
 diff -ruN a/tb/orf_tb.sv b/tb/orf_tb.sv
 --- a/tb/orf_tb.sv	2026-12-23 14:09:41.509215239 +0000
 +++ b/tb/orf_tb.sv	2026-12-23 14:11:48.089065072 +0000
-@@ -206,6 +206,9 @@
+@@ -214,6 +214,9 @@
    longint      same_edge_reads     = 0;
    int          exits_right_after   = 0;
    int          exits_accepted      = 0;
@@ -374,7 +374,7 @@ diff -ruN a/tb/orf_tb.sv b/tb/orf_tb.sv
    longint      last_result_cycle [WARPS];
    longint      results_since_reset = 0;
    longint      last_result_index [WARPS];
-@@ -419,6 +422,13 @@
+@@ -430,6 +433,13 @@
                              op.warp, scheduler.owed[op.warp]));
            if (accepted_address >= 0 && op.reads(accepted_address))
              same_edge_reads++;
@@ -388,7 +388,7 @@ diff -ruN a/tb/orf_tb.sv b/tb/orf_tb.sv
            board.accept(op, registers, cycle);
            bank_states.op_accepted(op, cycle);
            if (op.exit_op)
-@@ -737,16 +747,22 @@
+@@ -1236,16 +1246,22 @@
      rp_wdata = wdata;
      rp_req   = 1'b1;
      access_start = cycle;
@@ -412,7 +412,7 @@ diff -ruN a/tb/orf_tb.sv b/tb/orf_tb.sv
        if (rp_ack === 1'b1)
          break;
        waited++;
-@@ -759,8 +775,10 @@
+@@ -1258,8 +1274,10 @@
      rdata = rp_rdata;
      done  = 1'b1;
      access_end = cycle;
@@ -424,7 +424,7 @@ diff -ruN a/tb/orf_tb.sv b/tb/orf_tb.sv
  
      @(negedge reg_clk);
      rp_req = 1'b0;
-@@ -1049,6 +1067,7 @@
+@@ -1548,6 +1566,7 @@
      note($sformatf("bank states: %0d STATUS bits and %0d exact WAKES reads judged, %0d macro cycles held quiet, %0d macro clock starts",
                     bank_states.status_judged, bank_states.wakes_judged, quiet_checks, macro_starts));
      note($sformatf("releases: %0d live flags and %0d exact RELEASES reads judged", bank_states.live_judged, bank_states.releases_judged));
@@ -432,7 +432,7 @@ diff -ruN a/tb/orf_tb.sv b/tb/orf_tb.sv
      $display("FIGURE cycles %0d", cycle);
      if (errors == 0)
        $display("BENCH PASS");
-@@ -1252,6 +1271,48 @@
+@@ -1751,6 +1770,48 @@
      if (op_refused == 0)
        error("op_ready never fell although opd_ready was held low for up to 60 cycles");
      note($sformatf("op_ready low on %0d offered cycles", op_refused));
@@ -481,7 +481,7 @@ diff -ruN a/tb/orf_tb.sv b/tb/orf_tb.sv
    endtask
  
    // --------------------------------------------------------------------------
-@@ -1923,6 +1984,34 @@
+@@ -2422,6 +2483,34 @@
      cycles(500);
      drain(3000);
      check_counters();
@@ -516,7 +516,7 @@ diff -ruN a/tb/orf_tb.sv b/tb/orf_tb.sv
    endtask
  
    // --------------------------------------------------------------------------
-@@ -2031,6 +2120,25 @@
+@@ -2530,6 +2619,25 @@
        error(bank_states.message);
      read_status(awake, intake_empty);
  
@@ -542,7 +542,7 @@ diff -ruN a/tb/orf_tb.sv b/tb/orf_tb.sv
      cycles(200);
      drain(3000);
      check_counters();
-@@ -2104,7 +2212,7 @@
+@@ -2603,7 +2711,7 @@
    task automatic test_regport();
      logic [7:0]  unlisted [11];
      logic [31:0] patterns [8];
@@ -551,7 +551,7 @@ diff -ruN a/tb/orf_tb.sv b/tb/orf_tb.sv
      logic [31:0] data;
      logic [31:0] awake_first;
      logic [5:0]  awake;
-@@ -2113,7 +2221,8 @@
+@@ -2612,7 +2720,8 @@
      unlisted = '{8'h17, 8'h08, 8'h0E, 8'h16, 8'h26, 8'h46, 8'h7F, 8'h80, 8'h86, 8'hC6, 8'hFF};
      patterns = '{32'hFFFF_FFFF, 32'h0000_0000, 32'hA5A5_A5A5, 32'h5A5A_5A5A,
                   32'h0000_8001, 32'h0080_0000, 32'h8000_0000, 32'h0F0F_F0F0};
@@ -561,7 +561,7 @@ diff -ruN a/tb/orf_tb.sv b/tb/orf_tb.sv
  
      start_up();
  
-@@ -2717,6 +2826,11 @@
+@@ -3216,6 +3325,11 @@
    // its slot for one cycle more, while the older operation reads the bank 4
    // register that has just moved into the cache. Source 1 reads stale data
    // from the bank if the entry dies at the grant of source 0.
@@ -573,7 +573,7 @@ diff -ruN a/tb/orf_tb.sv b/tb/orf_tb.sv
    task automatic dead_writeback();
      int                     bank_five [$];
      int                     fill [CACHE_ENTRIES];
-@@ -2724,18 +2838,21 @@
+@@ -3223,18 +3337,21 @@
      int                     position;
      int                     spare;
      int                     writes;
@@ -596,7 +596,7 @@ diff -ruN a/tb/orf_tb.sv b/tb/orf_tb.sv
        spare    = 0;
        position = CACHE_ENTRIES - 1 - round % 4;
        foreach (fill[e]) begin
-@@ -2758,6 +2875,8 @@
+@@ -3257,6 +3374,8 @@
        core_reset(40);
        wait_core_open();
        wait_initial_credits(60);
@@ -605,7 +605,7 @@ diff -ruN a/tb/orf_tb.sv b/tb/orf_tb.sv
  
        for (int m = 0; m < MACROS; m++)
          writes_before[m] = orf_macro_watch_pkg::write_edges[m];
-@@ -2776,11 +2895,13 @@
+@@ -3275,11 +3394,13 @@
          send_last(target / REGS, target % REGS, 5, target % REGS, round % 2 == 0 ? 3'b001 : 3'b100, 1'b0);
        wait_delivered(300);
        cycles(40);
@@ -622,7 +622,7 @@ diff -ruN a/tb/orf_tb.sv b/tb/orf_tb.sv
        end
        note($sformatf("dead entry %0d: %0d writes in the last bank 5 macro for %0d dirty entries",
                       position, int'(orf_macro_watch_pkg::write_edges[MACROS-1] - writes_before[MACROS-1]),
-@@ -2797,6 +2918,8 @@
+@@ -3296,6 +3417,8 @@
        scheduler.directed.push_back(reader);
        wait_delivered(200);
      end

@@ -130,10 +130,18 @@ module orf_tb;
     end
   end
 
+  // A run may move reg_clk against clk, as two asynchronous clocks drift,
+  // by lengthening one low phase of reg_clk by reg_stretch_ns.
+  real reg_stretch_ns = 0.0;
+
   initial begin
     #(REG_PHASE_NS);
     forever begin
       #(REG_PERIOD_NS / 2.0);
+      if (!reg_phase && reg_stretch_ns > 0.0) begin
+        #(reg_stretch_ns);
+        reg_stretch_ns = 0.0;
+      end
       reg_phase = ~reg_phase;
       reg_clk = reg_phase && !clock_hold;
     end
@@ -260,10 +268,13 @@ module orf_tb;
   // Reporting
   // --------------------------------------------------------------------------
 
+  // A run that counts its failures by check may raise the limit
+  int          error_limit         = ERROR_LIMIT;
+
   function automatic void error(input string text);
     errors++;
     $display("ERROR cycle %0d: %s", cycle, text);
-    if (errors >= ERROR_LIMIT) begin
+    if (errors >= error_limit) begin
       $display("BENCH FAIL: %0d errors in run %s", errors, test_name);
       $finish;
     end
@@ -682,6 +693,502 @@ module orf_tb;
   end
 
   // --------------------------------------------------------------------------
+  // Register port across core resets (sections 6 and 8.3)
+  // --------------------------------------------------------------------------
+
+  // Each rising reg_clk edge is numbered and keeps the request that it
+  // samples. A request is one rise of rp_req as the edges sample it, with
+  // the fields sampled at its first edge. Below, F is the last edge before
+  // rst_n falls, E3 and E5 are the third and fifth rising clk edges after
+  // rst_n rises, and L is the last edge before E3.
+  //
+  // Three checks hold in every run. rp_ack rises only at an edge that
+  // samples rp_req high. An rp_ack that is high when rst_n falls, or rises at
+  // F+1 to F+3, is low after F+5, unless it acknowledges a held request's
+  // access after the reset with read data from after it. rp_rdata never loads within one clk period
+  // of a change of the read data register, before or after the loading edge.
+  // The runs rp_reset_* switch on the rest (rpx_model):
+  //
+  //   * a rise at F+1 to F+3 is for a request first sampled by F, not before
+  //     its third edge, and carries read data from before the reset, or from
+  //     after it if the request is held and E5 has passed
+  //   * no other rise comes after F and before E5, where a held request is
+  //     performed
+  //   * the request sampled at L is held, or, if L lies less than one clk
+  //     period before E3, the one sampled at L-1, and SCRATCH then holds the
+  //     write of either
+  //   * a held request still high is acknowledged once, not before its own
+  //     third edge and by the fourth edge after L or after the fall of the
+  //     carried rp_ack, whichever is later, with read data from after E5
+  //   * any other request is acknowledged at its third edge if rp_ack was low
+  //     at its first edge
+  //   * rp_ack falls at the third edge after rp_req falls unless it is
+  //     carried
+
+  localparam int RPX_HISTORY = 64;
+  localparam int RPX_OPS_LAG = 3;
+
+  localparam int RPX_ACK_LOW   = 0;
+  localparam int RPX_ACK_EDGE  = 1;
+  localparam int RPX_ACK_RESET = 2;
+  localparam int RPX_ACK_FALL  = 3;
+  localparam int RPX_RDATA     = 4;
+  localparam int RPX_LOAD      = 5;
+  localparam int RPX_CHECKS    = 6;
+  localparam string RPX_CHECK_NAMES [RPX_CHECKS] = '{"ack_low_req", "ack_edge", "ack_in_reset", "ack_fall",
+                                                     "rdata", "rdata_load"};
+
+  typedef struct {
+    bit          write;
+    logic [7:0]  addr;
+    logic [31:0] wdata;
+    longint      first;       // edge that first samples it high
+    longint      dropped;     // edge that first samples it low, 0 while high
+    bit          raised_low;  // rp_ack low at its first edge
+    longint      ops_low;     // the bench's operand sets at its first edge
+    int          acks;        // since its first edge, or since E3 if held
+    bit          early;       // acknowledged at F+1 to F+3
+    int          reset;       // core reset that it may be held across, 0 none
+    bit          late_told;
+  } rpx_request_t;
+
+  bit           rpx_model        = 1'b0;
+  rpx_request_t rpx_requests [int];
+  int           rpx_ids          = 0;
+  int           rpx_current      = 0;
+  longint       rpx_edge         = 0;
+  real          rpx_time [RPX_HISTORY];
+  int           rpx_sample [RPX_HISTORY];
+  bit           rpx_ack          = 1'b0;
+  bit           rpx_carry        = 1'b0;
+  int           rpx_last_ack_id  = 0;
+  int           rpx_fails [RPX_CHECKS];
+  longint       rpx_acks_judged  = 0;
+  longint       rpx_acks_early   = 0;
+  longint       rpx_acks_held    = 0;
+  longint       rpx_carried_held = 0;
+  longint       rpx_early_after  = 0;
+  longint       rpx_held_writes  = 0;
+  logic [31:0]  rpx_scratch [$];
+  bit           rpx_injected     = 1'b0;
+
+  // latest core reset
+  int           rs_index         = 0;
+  bit           rs_open          = 1'b0;   // rst_n fallen, E5 not reached
+  bit           rs_pending       = 1'b0;   // rst_n fallen, E3 not reached
+  longint       rs_fall_edge     = 0;
+  real          rs_fall_time     = 0.0;
+  longint       rs_carry_rise    = 0;      // 0 if rp_ack was high as rst_n fell
+  longint       rs_carry_fall    = 0;
+  int           rs_clk_since     = 0;
+  real          rs_e3_time       = 0.0;
+  longint       rs_e3_edge       = 0;
+  longint       rs_lo            = 0;
+  int           rs_held [$];
+  logic [31:0]  rs_scratch_before [$];
+  longint       rs_ops_before    = 0;
+  longint       rs_ops           = 0;
+
+  real          rdl_change       = -1.0e6;
+  real          rdl_load         = -1.0e6;
+  longint       rdl_loads        = 0;
+  longint       rdl_fired        = 0;
+  real          rdl_closest      = 1.0e6;   // closest change either side of a load
+  real          rdl_closest_load = 1.0e6;   // closest load after a change
+
+  // The first rpx_print failures of each check are printed (+rpx_print=N)
+  int           rpx_print        = 8;
+  initial void'($value$plusargs("rpx_print=%d", rpx_print));
+
+  function automatic void rpx_fail(input int check, input string text);
+    rpx_fails[check]++;
+    if (rpx_fails[check] <= rpx_print)
+      error($sformatf("%s: %s", RPX_CHECK_NAMES[check], text));
+    else
+      errors++;
+  endfunction
+
+  function automatic string rpx_describe(input int id);
+    if (id == 0)
+      return "no request";
+    return $sformatf("request %0d (%s %02h%s, first edge %0d)", id, rpx_requests[id].write ? "write" : "read",
+                     rpx_requests[id].addr, rpx_requests[id].write ? $sformatf(" %08h", rpx_requests[id].wdata) : "",
+                     rpx_requests[id].first);
+  endfunction
+
+  function automatic bit rpx_member(input logic [31:0] value, input logic [31:0] values [$]);
+    foreach (values[i])
+      if (values[i] === value)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  function automatic string rpx_values_text(input logic [31:0] values [$]);
+    string text;
+    text = "";
+    foreach (values[i])
+      text = {text, i == 0 ? "" : " or ", $sformatf("%08h", values[i])};
+    return text;
+  endfunction
+
+  function automatic string rpx_held_text();
+    string text;
+    text = "";
+    foreach (rs_held[i])
+      text = {text, i == 0 ? "" : " or ", rs_held[i] == 0 ? "none" :
+              $sformatf("%s %0d", rpx_requests[rs_held[i]].write ? "write" : "read", rs_held[i])};
+    return text;
+  endfunction
+
+  function automatic bit rpx_is_held(input int id);
+    if (id == 0 || rs_pending || rpx_requests[id].reset != rs_index)
+      return 1'b0;
+    foreach (rs_held[i])
+      if (rs_held[i] == id)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // At E3 the requests sampled at the deciding edges may count as held, and
+  // SCRATCH holds the write of a held one or its reset value
+  function automatic void rpx_resolve();
+    logic [31:0] effect;
+    int          id;
+    bit          seen;
+    rs_lo = rs_e3_edge;
+    if (rs_e3_time - rpx_time[rs_e3_edge % RPX_HISTORY] < period_ns)
+      rs_lo--;
+    rs_held.delete();
+    for (longint e = rs_lo; e <= rs_e3_edge; e++) begin
+      id   = rpx_sample[e % RPX_HISTORY];
+      seen = 1'b0;
+      foreach (rs_held[i])
+        if (rs_held[i] == id)
+          seen = 1'b1;
+      if (!seen)
+        rs_held.push_back(id);
+    end
+    rpx_scratch.delete();
+    foreach (rs_held[i]) begin
+      id     = rs_held[i];
+      effect = '0;
+      if (id != 0 && rpx_requests[id].write && rpx_requests[id].addr == RP_SCRATCH)
+        effect = rpx_requests[id].wdata;
+      if (!rpx_member(effect, rpx_scratch))
+        rpx_scratch.push_back(effect);
+      if (id != 0) begin
+        rpx_requests[id].reset     = rs_index;
+        rpx_requests[id].acks      = 0;
+        rpx_requests[id].late_told = 1'b0;
+      end
+    end
+    if (rs_held.size() == 1 && rs_held[0] != 0 && rpx_requests[rs_held[0]].write
+        && rpx_requests[rs_held[0]].addr == RP_SCRATCH)
+      rpx_held_writes++;
+    rs_pending = 1'b0;
+  endfunction
+
+  // Last edge for the acknowledge of a held request, once any carried
+  // rp_ack has fallen
+  function automatic longint rpx_held_last();
+    return (rs_carry_fall > rs_e3_edge ? rs_carry_fall : rs_e3_edge) + 4;
+  endfunction
+
+  // Read data of an acknowledge against SCRATCH's possible values and the
+  // operand sets delivered from ops_low to ops_high
+  function automatic bit rpx_data_ok(input int id, input logic [31:0] scratch [$], input longint ops_low,
+                                     input longint ops_high);
+    rpx_request_t r;
+    longint       value;
+    r     = rpx_requests[id];
+    value = longint'(rp_rdata);
+    if (r.write)
+      return rp_rdata === '0;
+    if (r.addr == RP_SCRATCH)
+      return rpx_member(rp_rdata, scratch);
+    if (r.addr == RP_OPS)
+      return !$isunknown(rp_rdata) && value <= ops_high && value + RPX_OPS_LAG >= ops_low;
+    return 1'b1;
+  endfunction
+
+  function automatic string rpx_data_text(input int id, input logic [31:0] scratch [$], input longint ops_low,
+                                          input longint ops_high);
+    if (rpx_requests[id].write)
+      return "0";
+    if (rpx_requests[id].addr == RP_SCRATCH)
+      return $sformatf("SCRATCH %s", rpx_values_text(scratch));
+    return $sformatf("%0d to %0d", ops_low > RPX_OPS_LAG ? ops_low - RPX_OPS_LAG : 0, ops_high);
+  endfunction
+
+  // An acknowledge rose at edge k with request id sampled high
+  function automatic void rpx_judge_ack(input int id, input longint k);
+    rpx_request_t r;
+    bit           pre_reset;
+    bit           post_reset;
+    r = rpx_requests[id];
+    rpx_acks_judged++;
+
+    // an access performed before rst_n fell
+    if (rs_index > 0 && k > rs_fall_edge && k <= rs_fall_edge + 3) begin
+      rpx_acks_early++;
+      if (r.first > rs_fall_edge || k < r.first + 3)
+        rpx_fail(RPX_ACK_RESET, $sformatf("rp_ack rose at the %0d. edge after rst_n fell for %s, not performed before it",
+                                          k - rs_fall_edge, rpx_describe(id)));
+      else if (r.early || (r.acks > 0 && r.reset != rs_index))
+        rpx_fail(RPX_ACK_RESET, $sformatf("rp_ack rose again at the %0d. edge after rst_n fell for %s",
+                                          k - rs_fall_edge, rpx_describe(id)));
+      rpx_requests[id].early = 1'b1;
+
+      // A held request performed at E5 may already be acknowledged here,
+      // with read data from after the reset
+      pre_reset  = rpx_data_ok(id, rs_scratch_before, r.ops_low, rs_ops_before);
+      post_reset = !rs_open && rpx_is_held(id) && k >= r.first + 3 && rpx_data_ok(id, rpx_scratch, rs_ops, ops_since_reset);
+      if (!pre_reset && !post_reset)
+        rpx_fail(RPX_RDATA, $sformatf("%s, acknowledged at the %0d. edge after rst_n fell, returns %08h, %s expected%s",
+                                      rpx_describe(id), k - rs_fall_edge, rp_rdata,
+                                      rpx_data_text(id, rs_scratch_before, r.ops_low, rs_ops_before),
+                                      !rs_open && rpx_is_held(id) ?
+                                        $sformatf(" from before the reset or %s from after it",
+                                                  rpx_data_text(id, rpx_scratch, rs_ops, ops_since_reset)) : ""));
+      if (post_reset && !pre_reset) begin
+        rpx_early_after++;
+        if (r.addr == RP_SCRATCH && !r.write) begin
+          rpx_scratch.delete();
+          rpx_scratch.push_back(rp_rdata);
+        end
+      end
+      return;
+    end
+
+    if (rs_open) begin
+      rpx_fail(RPX_ACK_RESET, $sformatf("rp_ack rose at the %0d. edge after rst_n fell, before E5, for %s, rp_rdata %08h",
+                                        k - rs_fall_edge, rpx_describe(id), rp_rdata));
+      rpx_requests[id].acks++;
+      return;
+    end
+
+    if (rpx_is_held(id)) begin
+      rpx_acks_held++;
+      if (r.acks > 0)
+        rpx_fail(RPX_ACK_RESET, $sformatf("rp_ack rose twice after core reset %0d for %s", rs_index, rpx_describe(id)));
+      else if (!r.late_told && (k < r.first + 3 || k > rpx_held_last()))
+        rpx_fail(RPX_ACK_EDGE, $sformatf("%s, held across core reset %0d, acknowledged at edge L+%0d (edges %0d to %0d allowed, L %0d)",
+                                         rpx_describe(id), rs_index, k - rs_e3_edge, r.first + 3, rpx_held_last(), rs_e3_edge));
+      if (!rpx_data_ok(id, rpx_scratch, rs_ops, ops_since_reset))
+        rpx_fail(RPX_RDATA, $sformatf("%s, held across core reset %0d, returns %08h, %s expected", rpx_describe(id), rs_index,
+                                      rp_rdata, rpx_data_text(id, rpx_scratch, rs_ops, ops_since_reset)));
+    end
+    else begin
+      if (r.acks > 0)
+        rpx_fail(RPX_ACK_RESET, $sformatf("rp_ack rose again for %s", rpx_describe(id)));
+      else if (r.raised_low && k != r.first + 3 && !r.late_told)
+        rpx_fail(RPX_ACK_EDGE, $sformatf("%s acknowledged at the %0d. edge after the edge that first sampled it, the third expected",
+                                         rpx_describe(id), k - r.first));
+      if (!rpx_data_ok(id, rpx_scratch, r.ops_low, ops_since_reset))
+        rpx_fail(RPX_RDATA, $sformatf("%s returns %08h, %s expected", rpx_describe(id), rp_rdata,
+                                      rpx_data_text(id, rpx_scratch, r.ops_low, ops_since_reset)));
+    end
+    rpx_requests[id].acks++;
+
+    // SCRATCH after the access
+    if (r.addr == RP_SCRATCH && (r.write || rpx_member(rp_rdata, rpx_scratch))) begin
+      rpx_scratch.delete();
+      rpx_scratch.push_back(r.write ? r.wdata : rp_rdata);
+    end
+  endfunction
+
+  always @(negedge rst_n) begin : rpx_reset_fall
+    rs_index++;
+    rs_open           = 1'b1;
+    rs_pending        = 1'b1;
+    rs_fall_edge      = rpx_edge;
+    rs_fall_time      = $realtime;
+    rs_carry_rise     = 0;
+    rs_carry_fall     = 0;
+    rs_scratch_before = rpx_scratch;
+    rs_ops_before     = ops_since_reset;
+    rpx_carry         = rp_ack === 1'b1;
+  end
+
+  always @(posedge clk) begin : rpx_reset_end
+    if (!rst_n)
+      rs_clk_since = 0;
+    else if (rs_clk_since < 1000)
+      rs_clk_since++;
+    if (rs_pending && rs_clk_since == 3) begin
+      rs_e3_time = $realtime;
+      rs_e3_edge = rpx_edge;
+      rs_ops     = ops_since_reset;
+      rpx_resolve();
+    end
+    if (rs_open && rs_clk_since == 5)
+      rs_open = 1'b0;
+  end
+
+  always @(posedge reg_clk) begin : rpx_monitor
+    bit           req;
+    bit           ack_after;
+    int           id;
+    longint       k;
+    real          now;
+    real          gap;
+    rpx_request_t r;
+
+    // what this edge samples
+    now = $realtime;
+    req = rp_req === 1'b1 && reg_rst_n === 1'b1;
+    rpx_edge++;
+    k = rpx_edge;
+    rpx_time[k % RPX_HISTORY] = now;
+    if (req && rpx_current == 0) begin
+      rpx_ids++;
+      r.write      = rp_write === 1'b1;
+      r.addr       = rp_addr;
+      r.wdata      = rp_wdata;
+      r.first      = k;
+      r.dropped    = 0;
+      r.raised_low = rp_ack !== 1'b1;
+      r.ops_low    = ops_since_reset;
+      r.acks       = 0;
+      r.early      = 1'b0;
+      r.reset      = 0;
+      r.late_told  = 1'b0;
+      rpx_requests[rpx_ids] = r;
+      rpx_current = rpx_ids;
+    end
+    else if (!req && rpx_current != 0) begin
+      rpx_requests[rpx_current].dropped = k;
+      rpx_current = 0;
+    end
+    rpx_sample[k % RPX_HISTORY] = rpx_current;
+    id = rpx_current;
+
+    // what it does, once the design's flip-flops have taken it
+    #0.001;
+    ack_after = rp_ack === 1'b1;
+
+    // rst_n may fall at this very edge, before or after rp_ack rises
+    if (rs_open && k == rs_fall_edge && ack_after)
+      rpx_carry = 1'b1;
+
+    if (ack_after && !rpx_ack) begin
+      rdl_loads++;
+      rdl_load = now;
+      gap = now - rdl_change;
+      if (gap < rdl_closest)
+        rdl_closest = gap;
+      if (gap < rdl_closest_load)
+        rdl_closest_load = gap;
+      rdata_load_before: assert (gap >= period_ns) else begin
+        rdl_fired++;
+        rpx_fail(RPX_LOAD, $sformatf("rp_rdata loaded %08h %0d ps after the read data register changed",
+                                     rp_rdata, longint'(gap * 1000.0)));
+      end
+      if (!req) begin
+        rpx_fail(RPX_ACK_LOW, $sformatf("rp_ack rose at an edge that samples rp_req low, rp_rdata %08h", rp_rdata));
+        rpx_last_ack_id = 0;
+      end
+      else begin
+        if (rpx_model)
+          rpx_judge_ack(id, k);
+        rpx_last_ack_id = id;
+      end
+      if (rs_index > 0 && k > rs_fall_edge && k <= rs_fall_edge + 3) begin
+        rpx_carry     = 1'b1;
+        rs_carry_rise = k;
+      end
+    end
+
+    // A carried rp_ack may fall at any edge up to F+5, also while rp_req is
+    // still high
+    if (rpx_carry) begin
+      if (!ack_after) begin
+        rpx_carry     = 1'b0;
+        rs_carry_fall = k;
+      end
+      else if (k >= rs_fall_edge + 5) begin
+        // Still high, it must be the held request's acknowledge of its access
+        // after the reset, with read data from after it
+        if (rpx_model && rpx_last_ack_id != 0 && !rs_open && rpx_is_held(rpx_last_ack_id)
+            && rpx_requests[rpx_last_ack_id].acks == 0
+            && rpx_data_ok(rpx_last_ack_id, rpx_scratch, rs_ops, ops_since_reset)) begin
+          rpx_requests[rpx_last_ack_id].acks++;
+          rpx_acks_held++;
+          rpx_carried_held++;
+        end
+        else
+          rpx_fail(RPX_ACK_FALL, $sformatf("rp_ack, %s, still high at the fifth edge after rst_n fell, not the acknowledge of a held request with read data from after the reset (rst_n fell at %0.3f ns, edge F %0d at %0.3f ns, F+5 at %0.3f ns, rp_req %s)",
+                                           rs_carry_rise == 0 ? "high when rst_n fell" :
+                                             $sformatf("risen at the %0d. edge after rst_n fell", rs_carry_rise - rs_fall_edge),
+                                           rs_fall_time, rs_fall_edge, rpx_time[rs_fall_edge % RPX_HISTORY], now,
+                                           req ? "high" : "low"));
+        rpx_carry     = 1'b0;
+        rs_carry_fall = k;
+      end
+    end
+    else if (rpx_model && rpx_last_ack_id != 0) begin
+      r = rpx_requests[rpx_last_ack_id];
+      if (rpx_ack && !ack_after) begin
+        if (r.dropped == 0)
+          rpx_fail(RPX_ACK_FALL, $sformatf("rp_ack fell with %s still high and no core reset", rpx_describe(rpx_last_ack_id)));
+        else if (k != r.dropped + 3)
+          rpx_fail(RPX_ACK_FALL, $sformatf("rp_ack fell at the %0d. edge after the edge that first sampled rp_req low, the third expected",
+                                           k - r.dropped));
+      end
+      else if (ack_after && r.dropped != 0 && k == r.dropped + 3) begin
+        rpx_fail(RPX_ACK_FALL, "rp_ack still high at the third edge after the edge that first sampled rp_req low");
+      end
+    end
+
+    // a request still waiting for its acknowledge
+    if (rpx_model && id != 0 && !ack_after && !rs_open) begin
+      r = rpx_requests[id];
+      if (r.acks == 0 && !r.late_told) begin
+        if (rpx_is_held(id)) begin
+          if (!rpx_carry && k >= rpx_held_last()) begin
+            rpx_fail(RPX_ACK_EDGE, $sformatf("%s, held across core reset %0d, not acknowledged by edge %0d (L %0d, carried rp_ack fell at %0d)",
+                                             rpx_describe(id), rs_index, rpx_held_last(), rs_e3_edge, rs_carry_fall));
+            rpx_requests[id].late_told = 1'b1;
+          end
+        end
+        else if (r.reset == 0 && r.raised_low && r.first > rs_e3_edge && k >= r.first + 3) begin
+          rpx_fail(RPX_ACK_EDGE, $sformatf("%s not acknowledged at the third edge after the edge that first sampled it", rpx_describe(id)));
+          rpx_requests[id].late_told = 1'b1;
+        end
+      end
+    end
+
+    rpx_ack = ack_after;
+  end
+
+  // A change of the read data register within one clk period after a load
+  always @(dut.u_regport.core_rdata) begin : rdata_change_watch
+    real gap;
+    gap = $realtime - rdl_load;
+    if (rdl_loads > 0) begin
+      if (gap < rdl_closest)
+        rdl_closest = gap;
+      rdata_load_after: assert (gap >= period_ns) else begin
+        rdl_fired++;
+        rpx_fail(RPX_LOAD, $sformatf("the read data register changed to %08h %0d ps after rp_rdata loaded",
+                                     dut.u_regport.core_rdata, longint'(gap * 1000.0)));
+      end
+    end
+    rdl_change = $realtime;
+  end
+
+  function automatic void rpx_summary(input string run, input int trials);
+    string text;
+    text = "";
+    for (int c = 0; c < RPX_CHECKS; c++)
+      text = {text, $sformatf(" %s %0d", RPX_CHECK_NAMES[c], rpx_fails[c])};
+    note($sformatf("%s: %0d trials, %0d requests, %0d acknowledges judged (%0d at F+1 to F+3, %0d of them with read data from after the reset, %0d of held requests later, %0d of them still high at F+5), %0d writes of SCRATCH held for certain, failures by check:%s",
+                   run, trials, rpx_ids, rpx_acks_judged, rpx_acks_early, rpx_early_after, rpx_acks_held, rpx_carried_held, rpx_held_writes, text));
+    note($sformatf("%s: rp_rdata loaded %0d times, closest change of the read data register %0d ps from a load (closest load after a change %0d ps), assertion fired %0d times",
+                   run, rdl_loads, longint'(rdl_closest * 1000.0), longint'(rdl_closest_load * 1000.0), rdl_fired));
+  endfunction
+
+  // --------------------------------------------------------------------------
   // Register port monitor
   // --------------------------------------------------------------------------
 
@@ -702,12 +1209,16 @@ module orf_tb;
       error($sformatf("rp_ack high in register port reset (%0d edges after release)", reg_since));
     if (reg_closed && reg_low_edges >= 4 && rp_rdata !== '0)
       error($sformatf("rp_rdata %08h during register port reset", rp_rdata));
-    if (ack_forbidden && rp_ack)
+    // An rp_ack that is high when rst_n falls, or rises in the three edges
+    // after, may stay high up to the fifth edge (section 8.3), which
+    // rpx_monitor holds it to. No other rp_ack may be high in the core
+    // reset. Whether rp_ack rises only with rp_req high is judged there too,
+    // at the edge that raises it, since the requester may drop rp_req as
+    // soon as rp_ack has risen.
+    if (ack_forbidden && rp_ack && !rpx_carry)
       error("rp_ack high during core reset");
 
     if (!reg_closed) begin
-      if (rp_ack && !ack_seen && !rp_req)
-        error("rp_ack rose with no request");
       if (rp_ack && ack_seen && rp_rdata !== ack_rdata)
         error($sformatf("rp_rdata changed from %08h to %08h while rp_ack was high", ack_rdata, rp_rdata));
     end
@@ -2819,6 +3330,326 @@ module orf_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // Register port across core resets
+  // --------------------------------------------------------------------------
+
+  // The runs rp_reset_long, rp_reset_short and rp_reset_rdata put core
+  // resets into register port handshakes and judge every acknowledge by
+  // the model above (section 8.3). Their failures are counted by check, so
+  // a run goes on to its last trial, and each prints its counts and the
+  // closest load of rp_rdata to a change of the read data register.
+
+  // The requester of rp_reset_long samples rp_ack at each rising reg_clk
+  // edge and drives its outputs RPX_DRIVE_NS after it
+  localparam real RPX_DRIVE_NS = 0.1;
+
+  task automatic rpx_begin();
+    error_limit = 1_000_000;
+    rpx_model   = 1'b1;
+    rpx_scratch.delete();
+    rpx_scratch.push_back('0);
+  endtask
+
+  function automatic longint rpx_now_ps();
+    return longint'($realtime * 1000.0);
+  endfunction
+
+  // Moves reg_clk so that its rising edges lie offset_ps after a rising clk
+  // edge, with the port idle
+  task automatic rpx_reg_offset(input int offset_ps);
+    longint period_ps;
+    longint current;
+    longint stretch;
+    @(posedge reg_clk);
+    period_ps = longint'(period_ns * 1000.0);
+    current   = (rpx_now_ps() - period_ps / 2) % period_ps;
+    stretch   = ((longint'(offset_ps) - current) % period_ps + period_ps) % period_ps;
+    if (stretch != 0) begin
+      reg_stretch_ns = real'(stretch) / 1000.0;
+      repeat (2) @(posedge reg_clk);
+    end
+  endtask
+
+  // until a rising edge samples rp_ack low
+  task automatic rpx_wait_ack_low();
+    int waited;
+    waited = 0;
+    forever begin
+      @(posedge reg_clk);
+      if (rp_ack === 1'b0)
+        return;
+      waited++;
+      if (waited > RP_TIMEOUT) begin
+        error($sformatf("rp_ack still high %0d reg_clk cycles on", RP_TIMEOUT));
+        return;
+      end
+    end
+  endtask
+
+  // until a rising edge samples rp_ack high
+  task automatic rpx_wait_ack(output logic [31:0] rdata, output bit done);
+    int waited;
+    waited = 0;
+    done   = 1'b0;
+    rdata  = '0;
+    forever begin
+      @(posedge reg_clk);
+      if (rp_ack === 1'b1) begin
+        rdata = rp_rdata;
+        done  = 1'b1;
+        return;
+      end
+      waited++;
+      if (waited > RP_TIMEOUT) begin
+        error($sformatf("no rp_ack for %0d reg_clk cycles, address %02h", RP_TIMEOUT, rp_addr));
+        return;
+      end
+    end
+  endtask
+
+  // One process puts in the core resets of rp_reset_short and
+  // rp_reset_rdata. Once armed, it waits for rp_req to rise and, with stage
+  // set, for the reg_clk synchronizer's first stage to take the
+  // acknowledge; delay_ns later rst_n falls, for edges rising clk edges and
+  // rise_frac of a period, or with rise_frac 0 for edges clk periods.
+  bit  rpx_inject_armed = 1'b0;
+  bit  rpx_inject_stage = 1'b0;
+  real rpx_inject_delay = 0.0;
+  int  rpx_inject_edges = 0;
+  real rpx_inject_frac  = 0.0;
+
+  task automatic rpx_inject(input bit stage, input real delay_ns, input int edges, input real rise_frac);
+    rpx_inject_stage = stage;
+    rpx_inject_delay = delay_ns;
+    rpx_inject_edges = edges;
+    rpx_inject_frac  = rise_frac;
+    rpx_injected     = 1'b0;
+    rpx_inject_armed = 1'b1;
+  endtask
+
+  initial begin : rpx_injector
+    forever begin
+      wait (rpx_inject_armed);
+      wait (rp_req === 1'b1);
+      if (rpx_inject_stage)
+        @(posedge dut.u_regport.u_ack_sync.stage);
+      #(rpx_inject_delay);
+      rst_n = 1'b0;
+      if (rpx_inject_frac > 0.0) begin
+        repeat (rpx_inject_edges) @(posedge clk);
+        #(period_ns * rpx_inject_frac);
+      end
+      else begin
+        #(period_ns * rpx_inject_edges);
+      end
+      rst_n = 1'b1;
+      rpx_inject_armed = 1'b0;
+      rpx_injected     = 1'b1;
+    end
+  end
+
+  task automatic rpx_raise(input bit write, input logic [7:0] word_address, input logic [31:0] wdata);
+    #(RPX_DRIVE_NS);
+    rp_write = write;
+    rp_addr  = word_address;
+    rp_wdata = wdata;
+    rp_req   = 1'b1;
+  endtask
+
+  // A write of SCRATCH is acknowledged and rp_req stays high. 1 ns later
+  // rst_n falls for length clk edges. The requester drops rp_req drop_ns
+  // after rst_n rises and raises a read of SCRATCH at once, and a later read
+  // shows what SCRATCH holds.
+  task automatic rpx_long_trial(input int trial, input int length, input real drop_ns);
+    logic [31:0] value;
+    logic [31:0] data;
+    logic [31:0] later;
+    bit          done;
+    bit          later_done;
+    int          waited;
+    int          errors_before;
+    longint      period_ps;
+    longint      now_ps;
+    longint      ack_ps;
+    longint      fall_ps;
+    longint      rise_ps;
+    longint      drop_ps;
+    longint      edge_ps;
+    string       held;
+
+    errors_before = errors;
+    period_ps = longint'(period_ns * 1000.0);
+    value     = random.word() | 32'h0001_0000;
+    rpx_wait_ack_low();
+    rpx_raise(1'b1, RP_SCRATCH, value);
+    waited = 0;
+    while (rp_ack !== 1'b1 && waited <= RP_TIMEOUT) begin
+      @(posedge rp_ack or posedge reg_clk);
+      waited++;
+    end
+    if (rp_ack !== 1'b1) begin
+      error($sformatf("long reset trial %0d: write of SCRATCH not acknowledged", trial));
+      rp_req = 1'b0;
+      rpx_wait_ack_low();
+      return;
+    end
+
+    // rst_n falls 1 ns after the acknowledge and rises 500 ps after the
+    // length-th rising clk edge; rp_req falls drop_ns after that, never on
+    // a reg_clk edge
+    ack_ps  = rpx_now_ps();
+    fall_ps = ack_ps + 1000;
+    rise_ps = ((fall_ps - period_ps / 2) / period_ps + length) * period_ps + period_ps / 2 + 500;
+    drop_ps = rise_ps + longint'(drop_ns * 1000.0);
+    edge_ps = ((drop_ps - ack_ps) % 10000 + 10000) % 10000;
+    if (edge_ps < 3 || edge_ps > 9997)
+      drop_ps += 7;
+    now_ps = rpx_now_ps();
+    fork
+      begin
+        #(real'(fall_ps - now_ps) / 1000.0);
+        rst_n = 1'b0;
+        #(real'(rise_ps - fall_ps) / 1000.0);
+        rst_n = 1'b1;
+      end
+      begin
+        #(real'(drop_ps - now_ps) / 1000.0);
+        rp_req = 1'b0;
+        rpx_wait_ack_low();
+        rpx_raise(1'b0, RP_SCRATCH, '0);
+        rpx_wait_ack(data, done);
+        #(RPX_DRIVE_NS);
+        rp_req = 1'b0;
+        rpx_wait_ack_low();
+      end
+    join
+    held = rpx_held_text();
+    wait_core_open();
+    cycles(8);
+    rp_access(1'b0, RP_SCRATCH, '0, 1'b0, later, later_done);
+    note($sformatf("long reset trial %0d: %0d clk edges, rp_req dropped %0.3f ns after rst_n rose, write %08h, held: %s, read %s %08h, later read %08h%s",
+                   trial, length, real'(drop_ps - rise_ps) / 1000.0, value, held, done ? "returns" : "not done", data, later,
+                   errors != errors_before ? $sformatf(", %0d failures", errors - errors_before) : ""));
+  endtask
+
+  task automatic test_rp_reset_long();
+    int trials;
+    run_limit = 200_000;
+    start_up();
+    rpx_begin();
+    trials = 0;
+    // 64 edges put E3 3.6 ns after a reg_clk edge, 62 edges 1.1 ns after
+    // one, within the clk period in which that edge may count either way
+    for (int variant = 0; variant < 2; variant++)
+      for (int step = 0; step < 40; step++) begin
+        rpx_long_trial(trials, variant == 0 ? 64 : 62, -10.0 + 30.0 * real'(step) / 39.0);
+        trials++;
+      end
+    rpx_summary("rp_reset_long", trials);
+  endtask
+
+  // A short core reset starts start_ns after rp_req rises for a read or a
+  // write of SCRATCH and spans length rising clk edges. The requester
+  // follows section 6 and raises the next request, a read of SCRATCH, at
+  // once. A later read shows what SCRATCH holds.
+  task automatic rpx_short_trial(input int trial, input bit write, input int length, input real start_ns, input real rise_frac);
+    logic [31:0] old_value;
+    logic [31:0] value;
+    logic [31:0] data;
+    logic [31:0] next_data;
+    logic [31:0] later;
+    bit          done;
+    int          errors_before;
+    string       held;
+
+    errors_before = errors;
+    old_value = random.word() | 32'h0000_0001;
+    value        = (random.word() | 32'h0000_0100) ^ old_value;
+    if (value == '0)
+      value = 32'h0000_0200;
+    rp_access(1'b1, RP_SCRATCH, old_value, 1'b0, data, done);
+    rpx_inject(1'b0, start_ns, length, rise_frac);
+    rp_access(write, RP_SCRATCH, write ? value : '0, 1'b0, data, done);
+    rp_access(1'b0, RP_SCRATCH, '0, 1'b0, next_data, done);
+    wait (rpx_injected);
+    held = rpx_held_text();
+    wait_core_open();
+    cycles(8);
+    rp_access(1'b0, RP_SCRATCH, '0, 1'b0, later, done);
+    if (errors != errors_before)
+      note($sformatf("short reset trial %0d: %s of SCRATCH (%08h before), %0d clk edges from %0.1f ns after rp_req rose, held: %s, %s returns %08h, next read %08h, later read %08h: %0d failures",
+                     trial, write ? "write" : "read", old_value, length, start_ns, held, write ? "write" : "read",
+                     data, next_data, later, errors - errors_before));
+  endtask
+
+  task automatic test_rp_reset_short();
+    int  trials;
+    real step_ns;
+    step_ns = 1.7;
+    void'($value$plusargs("rpx_step=%f", step_ns));
+    run_limit = 2_000_000;
+    start_up();
+    rpx_begin();
+    trials = 0;
+    for (int write = 0; write < 2; write++)
+      for (int length = 4; length <= 13; length++)
+        for (real start = 0.0; start < 105.0; start += step_ns) begin
+          rpx_short_trial(trials, write[0], length, start, 0.15 + 0.1 * real'(trials % 8));
+          trials++;
+        end
+    rpx_summary("rp_reset_short", trials);
+  endtask
+
+  // A read of OPS in traffic is acknowledged on the core side. rst_n falls
+  // delay_ns after the reg_clk synchronizer's first stage takes that
+  // acknowledge, and stays low for length clk cycles.
+  task automatic rpx_rdata_trial(input int trial, input int offset_ps, input real delay_ns, input int length);
+    logic [31:0] data;
+    bit          done;
+    int          errors_before;
+    string       held;
+    errors_before = errors;
+    rpx_reg_offset(offset_ps);
+    cycles(100);
+    rpx_inject(1'b1, delay_ns, length, 0.0);
+    rp_access(1'b0, RP_OPS, '0, 1'b0, data, done);
+    wait (rpx_injected);
+    held = rpx_held_text();
+    wait_core_open();
+    wait_initial_credits(60);
+    if (errors != errors_before)
+      note($sformatf("read data trial %0d: reg_clk edges %0d ps after clk edges, rst_n low %0.1f ns after the first stage took the acknowledge for %0d cycles, held: %s, OPS read returns %0d: %0d failures",
+                     trial, offset_ps, delay_ns, length, held, data, errors - errors_before));
+  endtask
+
+  task automatic test_rp_reset_rdata();
+    int  trials;
+    real delays [2];
+    delays = '{0.4, 2.3};
+    run_limit = 400_000;
+    start_up();
+    warm_up(0, 8);
+    scheduler.warp_mask       = 24'h0000FF;
+    scheduler.partial_percent = 20;
+    scheduler.enabled         = 1'b1;
+    stall_percent = 5;
+    stall_min     = 1;
+    stall_max     = 4;
+    rpx_begin();
+    trials = 0;
+    for (int offset = 76; offset < 1250; offset += 100)
+      foreach (delays[d])
+        for (int length = 7; length <= 13; length++) begin
+          rpx_rdata_trial(trials, offset, delays[d], length);
+          trials++;
+        end
+    rpx_reg_offset(175);
+    drain(3000);
+    check_counters();
+    rpx_summary("rp_reset_rdata", trials);
+  endtask
+
+  // --------------------------------------------------------------------------
   // Run selection and watchdog
   // --------------------------------------------------------------------------
 
@@ -2845,6 +3676,9 @@ module orf_tb;
       "credit":      test_credit();
       "wb_hazard":   test_wb_hazard();
       "cases":       test_cases();
+      "rp_reset_long":  test_rp_reset_long();
+      "rp_reset_short": test_rp_reset_short();
+      "rp_reset_rdata": test_rp_reset_rdata();
       default: begin
         $display("BENCH FAIL: unknown run %s", test_name);
         $finish;
