@@ -30,6 +30,11 @@ REGPORT_RUNS     := rp_reset_long rp_reset_short rp_reset_rdata
 REGPORT_OLD_REV  ?= 398adb8
 REGPORT_OLD_RTL   = $(REGPORT_RESET)/old/rtl/orf_regport.sv
 
+# The read data assertion learns of each change of the read data register
+# from a probe bound into the register port, since the bench names nothing
+# inside the design
+REGPORT_PROBE    := tests/probe/regport_rdata_probe.sv
+
 REGPORT_OLD_CHECKS_rp_reset_long  := ack_low_req rdata
 REGPORT_OLD_CHECKS_rp_reset_short := ack_low_req rdata
 REGPORT_OLD_CHECKS_rp_reset_rdata := rdata_load
@@ -40,9 +45,9 @@ regport_design_old   = $(patsubst rtl/orf_regport.sv,$(REGPORT_OLD_RTL),$(DESIGN
 regport_design_final = $$$$($(CHECK_PYTHON) -c 'import json; print(" ".join(json.load(open("$(FINAL_SOURCES)/design.json"))["files"]))')
 
 # Macro model and bench of a revision
-regport_bench_base   = $(CHECK_MACRO_MODEL) $(CASE_FAULT_TB)
+regport_bench_base   = $(CHECK_MACRO_MODEL) $(CASE_FAULT_TB) $(REGPORT_PROBE)
 regport_bench_old    = $(regport_bench_base)
-regport_bench_final  = $(addprefix $(FINAL_SOURCES)/,$(regport_bench_base))
+regport_bench_final  = $(addprefix $(FINAL_SOURCES)/,$(CHECK_MACRO_MODEL) $(CASE_FAULT_TB)) $(REGPORT_PROBE)
 
 # The run's two summary lines, from its log
 regport_summary      = sed -n 's/^cycle [0-9]*: \($(2): \)/  $(1): \1/p' $(REGPORT_RESET)/$(1)/$(2).log

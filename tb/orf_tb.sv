@@ -1161,8 +1161,11 @@ module orf_tb;
     rpx_ack = ack_after;
   end
 
-  // A change of the read data register within one clk period after a load
-  always @(dut.u_regport.core_rdata) begin : rdata_change_watch
+  // A change of the read data register within one clk period after a load.
+  // The register port runs bind tests/probe/regport_rdata_probe.sv, which
+  // calls this at each change, so that the bench itself names no signal
+  // inside the design.
+  function automatic void rdl_note_change(input logic [31:0] value);
     real gap;
     gap = $realtime - rdl_load;
     if (rdl_loads > 0) begin
@@ -1171,11 +1174,11 @@ module orf_tb;
       rdata_load_after: assert (gap >= period_ns) else begin
         rdl_fired++;
         rpx_fail(RPX_LOAD, $sformatf("the read data register changed to %08h %0d ps after rp_rdata loaded",
-                                     dut.u_regport.core_rdata, longint'(gap * 1000.0)));
+                                     value, longint'(gap * 1000.0)));
       end
     end
     rdl_change = $realtime;
-  end
+  endfunction
 
   function automatic void rpx_summary(input string run, input int trials);
     string text;
@@ -3431,8 +3434,10 @@ module orf_tb;
     forever begin
       wait (rpx_inject_armed);
       wait (rp_req === 1'b1);
+      // The synchronizer's first stage takes the acknowledge at the second
+      // reg_clk edge of the request, the core having performed it in between
       if (rpx_inject_stage)
-        @(posedge dut.u_regport.u_ack_sync.stage);
+        repeat (2) @(posedge reg_clk);
       #(rpx_inject_delay);
       rst_n = 1'b0;
       if (rpx_inject_frac > 0.0) begin
