@@ -25,9 +25,8 @@ may be missing or unreliable, since it ignores them and never loses a value
 to a wrong bit. The interface's timing, budgets and reset behaviour are the
 same for both.
 
-From release 1.2 the final revision carries CTRL bit 1, release_disable,
-added in its metal layers alone, so its base layers are those of release 1.1
-and its ID reads 0x0F0A0102. With the bit at 0, which is its reset value and
+The final revision carries CTRL bit 1, release_disable, and its ID reads
+0x0F0A0102. With the bit at 0, which is its reset value and
 what every earlier driver writes, the final revision releases on last read as
 before. With the bit at 1 it releases registers only at warp exit, as the
 base does, and keeps the final revision's other behaviour. A chip that takes
@@ -44,9 +43,8 @@ stays the fallback.
 ``make handoff`` writes the views of one revision of the top into
 ``build/handoff/REVISION``, after ``make layout``, and checks each with the
 tools that read it. The base revision is the default, and
-``HANDOFF_REVISION=final`` takes the final one, whose top is the final top
-with the release_disable change (``build/final_eco/orf``) and whose
-partitions are those of ``build/final``. Every
+``HANDOFF_REVISION=final`` takes the final one, whose top and scheduler
+are those of ``build/final``. Every
 view comes from the routed databases, so the views of a revision always
 belong to one layout. The table lists them.
 
@@ -266,8 +264,7 @@ flip-flops that clear while scan_en is high, so the capture edge that follows
 a load starts no bank. A pattern must use one capture edge per load, because a
 second one would start every bank whose wake command was loaded. The macros
 themselves are on no chain, and neither are the spare flip-flops (prefix
-spare\_), among them the release_disable register of release 1.2, which is
-not scanned.
+spare\_).
 
 8 Supply and the Chip's Grid
 ============================

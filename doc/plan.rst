@@ -457,11 +457,11 @@ These groups stay on clk:
   the scheduler's queue copy and the lookahead head (56 %).
 * The directory entries, whose load follows the address lookup and victim
   choice late in the cycle, while the only early valid holds in 72 % of cycles.
-* The reg_clk registers, and the register port's clk registers (CTRL, SCRATCH
-  and the read data), because the release_disable stage finds the CTRL strobe
-  in the cone of the sleep enable's D pin and clocks its new flip-flop from
-  that register's clock leaf (J1). The final intake's last-use bits stay on
-  clk for the same stage.
+* The reg_clk registers.
+* The register port's clk registers (CTRL, SCRATCH and the read data) and the
+  final intake's last-use bits, which were left ungated for the release_disable
+  metal change (J1). That change is retired (section 14.9), and these groups
+  are not regrouped in release 1.4.
 
 Unlike the bank and write gates, which scan_en holds closed, every register
 gate passes the clock while scan_en is high, so shift clocks every scan
@@ -1563,52 +1563,18 @@ count included, and a register released before the bit rose stays released
 until a result writes it. The intake applies the bit one edge after
 acceptance, as it writes the slot, and CTRL loads at the edge at which the
 core performs the write, so an operation accepted before that edge keeps the
-old setting and one accepted at it or later takes the new one. The changed
+old setting and one accepted at it or later takes the new one. The final
 revision's ID reads 0x0F0A0102.
 
-The change is made in the metal layers of the routed final top of release 1.1
-(flow/eco_release_disable.tcl). Its RTL and testbench are the patches
+The bit is part of the final revision's RTL and testbench, the patches
 eco/0003-release-disable-rtl.patch and eco/0004-release-disable-bench.patch,
-applied after the final revision's, and the final revision's RTL, scripts and
-database stay as they are. The script finds every net that the change taps
-by what it computes, over 1,024 random states of the flip-flops, ports and
-partition pins that bound its cone, because repair renames buffers and their
-nets from one layout to the next, and it stops if a tap is missing or
-ambiguous. It takes the spare group nearest the cells that each new gate
-joins, reconnects the spares' inputs from their tie nets, moves the loads of
-the three last-use inverters and two read-data pins, destroys the wires of
-every net whose pins changed and routes them again. No cell is added, moved,
-resized or removed, fill included.
-
-The change uses the spare cells below. Group numbers are those of the release
-database, where the script reports them (run 026).
-
-==========================  ==========================================  =================
-Use                         Cells                                        Group
-==========================  ==========================================  =================
-register and its input      SDFH (flop0), AOI22, AND2, OR2, inverter,    nearest the CTRL
-                            and TIELO for the reset value                register
-read data of bits 0 and 1   OAI22, OR2, and TIEHI for bit 0 of ID        nearest the read
-                                                                         data register
-last-use gates              NOR2 for source 0 and 2, AOI22 with paired   nearest the
-                            inputs as a NOR2 for source 1                intake's slots
-repeater to the intake      buffer                                       on the way
-==========================  ==========================================  =================
-
-The flip-flop holds release_disable, and CTRL bit 1 reads it back. Its data
-input is the AOI22 of a CTRL write of port_wdata[1] or a hold of its own
-output, ANDed with the core reset ORed with a spare TIELO of its own, so that
-the reset value is that tie's level. The CTRL write strobe is taken from the
-combinational cone of cfg_sleep_enable's D pin, and the hold term is either
-the strobe's complement or the strobe's complement ANDed with the core reset,
-whichever net of that cone lies nearest: behind the AND with the core reset
-both give the same next state, and synthesis may build the cone either way
-(release 1.3.1, run 028). A later metal change can move that input
-to the group's spare TIEHI and make the fallback the default. The flip-flop's
-scan enable and scan input stay on its group's tie net, so it is on no scan
-chain, and it is listed as a non-scan flip-flop of the changed revision. Bit
-0 of ID loses its address term to a spare TIEHI, and bit 1 of the read data
-gains the ID address and CTRL bit 1 through the OAI22 and OR2.
+which apply after the final revision's first two, and it is laid out with the
+final top. Its register is a scan flip-flop on a clk chain like the rest of
+CTRL. Releases 1.2 to 1.3.1 brought the bit onto the routed final top of
+release 1.1 as a change of its metal layers alone, on spare cells, with a
+script that found its taps by what they compute (flow/eco.mk and
+flow/eco_release_disable.tcl, signed off by signoff/orf_final_eco.toml). That
+change is kept outside the build and CI and runs at commit 398adb8.
 
 15 Protocol Models
 ==================
