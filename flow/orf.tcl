@@ -199,11 +199,14 @@ set route(layer_adjustment)         {M2-M5 0.20 M6-M7 0}
 set route(congestion_iterations)    50
 set route(repair_timing)            1
 set route(setup_margin)             10
-# The top's own input paths lost 12 ps of hold at FF from the repaired
-# global routes (+10.0 ps) to flat timing on the extracted routes (-2.1 ps,
-# release 1.3's first layout), so repair aims higher here than in the
-# partitions.
-set route(hold_margin)              20
+# The top's own input paths read hold shorter in flat timing than here,
+# because their port delays count from the mean arrival over every
+# partition's registers too: 12 ps at FF in release 1.3's first layout, and
+# in release 1.4's trial layouts up to 28 ps in the base and 44 ps in the
+# final top (op_data into the intake, -7.9 ps flat at a margin of 20 and
+# +1.0 ps at 45). Repair aims that much higher here than in the partitions.
+# At 55 the final top's repair ran out of hold buffers.
+set route(hold_margin)              45
 # At that margin the repair stopped at its buffer limit (RSZ-0508, 2,907
 # hold buffers, release 1.3's release checkout) with op_data[33] to
 # u_intake.op_id[6] left at +5.8 ps, -2.7 ps in flat timing at FF. The
