@@ -16,8 +16,8 @@
 # opd_ leaves 550 + 75 = 625 ps. The single res_valid and opd_ready pins feed
 # all four slices through a buffer tree of 150 ps. res_valid arrives at
 # 625 + 150 = 775 ps. opd_ready reaches ordy_ready unregistered: of the
-# 1250 - 550 - 40 = 660 ps behind its pin, the tree takes 150 ps, so it
-# arrives at 700 ps and leaves 510 ps in the slice.
+# 1250 - 550 - 40 = 660 ps behind its pin, the built tree takes about 250 ps
+# to slice 3, so it arrives at 800 ps and leaves 410 ps in the slice.
 
 # ----------------------------------------------------------------------------
 # Clocks
@@ -86,7 +86,7 @@ set_input_delay  {*}$core -min 0   [get_ports res_valid]
 # Operands, north
 set_output_delay {*}$core -max 625 [get_ports {opd_valid opd_warp[*] opd_id[*] opd_data[*]}]
 set_output_delay {*}$core -min 0   [get_ports {opd_valid opd_warp[*] opd_id[*] opd_data[*]}]
-set_input_delay  {*}$core -max 700 [get_ports ordy_ready]
+set_input_delay  {*}$core -max 800 [get_ports ordy_ready]
 set_input_delay  {*}$core -min 0   [get_ports ordy_ready]
 
 # Scan chains

@@ -557,14 +557,12 @@ rp\_         register port flip-flops on reg_clk  5,960 ps
 ===========  ===================================  ========
 
 opd_ready is the timing exception. It arrives 550 ps after the clock edge, which
-leaves 660 ps behind the pin once the uncertainty is taken off. The slices
-constrain ordy_ready with an input delay of 700 ps, which allowed 150 ps for the
-top's buffer tree and leaves 510 ps to steer the load enable of the output
-register stage. With the opd_ready pin above the east end of slice 0, the built
-tree takes about 250 ps to slice 3 (run 007). The crossing still meets with
-60.4 ps to spare, because the slice's own path from ordy_ready takes 352 ps at
-SS (run 005). ordy_ready drives only that enable and the top's pop register,
-and no output depends on it combinationally.
+leaves 660 ps behind the pin once the uncertainty is taken off. With the
+opd_ready pin above the east end of slice 0, the built tree takes about 250 ps
+to slice 3 (run 007), so the slices constrain ordy_ready with an input delay of
+800 ps, which leaves 410 ps to steer the load enable of the output register
+stage. ordy_ready drives only that enable and the top's pop register, and no
+output depends on it combinationally.
 
 The other timing exceptions are these, each with its reason.
 
@@ -591,8 +589,10 @@ The other timing exceptions are these, each with its reason.
   an asynchronous input, as rst_n in the functional mode: at most one clk
   period from the pin to every load, flat, with no hold check. Hold into a
   partition's flip-flops is checked in the partition's shift mode. The
-  layout's hold repair runs a second pass with scan_en free, and flat timing
-  reports the tree's delay from the pin to its loads (section 12).
+  layout repairs scan_en's paths in a second pass with scan_en free, setup
+  against its functional budget, which keeps the tree within the top's bound,
+  and then hold. Flat timing reports the tree's delay from the pin to its
+  loads (section 12).
 
 8 Cells and Utilization
 =======================

@@ -19,7 +19,7 @@ set common(case_ports)              scan_en
 # The second hold pass pads the scan enables and the data pins, whose
 # shift-mode hold into gated flip-flops read up to 16 ps shorter in flat
 # timing
-set common(shift_hold_skip)         {SI}
+set common(shift_hold_skip)         {SDF* SI}
 
 # Straps: width, spacing of the VSS and VDD pair, pitch, offset of VSS.
 # The grid ends on M7, which crosses the partitions' M6 supply pins and
@@ -199,15 +199,19 @@ set route(layer_adjustment)         {M2-M5 0.20 M6-M7 0}
 set route(congestion_iterations)    50
 set route(repair_timing)            1
 set route(setup_margin)             10
+
 # The top's own input paths read hold shorter in flat timing than here,
 # because their port delays count from the mean arrival over every
-# partition's registers too: 12 ps at FF in release 1.3's first layout, and
-# in release 1.4's trial layouts up to 28 ps in the base and 44 ps in the
-# final top (op_data into the intake, -7.9 ps flat at a margin of 20 and
-# +1.0 ps at 45). Repair aims that much higher here than in the partitions.
-# At 55 the final top's repair ran out of hold buffers.
-set route(hold_margin)              45
-# At that margin the repair stopped at its buffer limit (RSZ-0508, 2,907
+# partition's registers too, which lies earlier than the top's own: in
+# release 1.4's trial layouts op_data into the intake read -7.9 ps flat at FF
+# at a margin of 20 ps, and up to 44 ps shorter than here on the final top.
+# Those inputs get that much more, as a lower early input delay. A margin of
+# 45 ps on every end instead took 8,608 hold buffers, mostly on the scan
+# data of the live table, and ran out of them.
+set route(hold_margin)              20
+set route(input_hold_pad)           {45 {op_valid op_data[*]}}
+
+# At the margin of 20 ps the repair stopped at its buffer limit (RSZ-0508, 2,907
 # hold buffers, release 1.3's release checkout) with op_data[33] to
 # u_intake.op_id[6] left at +5.8 ps, -2.7 ps in flat timing at FF. The
 # limit, a share of the top's instances, is raised so that every endpoint

@@ -88,7 +88,19 @@ if {$route(repair_timing)} {
     if {[info exists route(hold_buffer_percent)]} {
         lappend hold_repair -max_buffer_percent $route(hold_buffer_percent)
     }
+
+    # Input paths that flat timing reads shorter get their extra hold here
+    # as a lower early input delay, set back once they are repaired
+    if {[info exists route(input_hold_pad)]} {
+        lassign $route(input_hold_pad) pad names
+        set padded    [get_ports $names]
+        set reference [at_mean_arrival clk]
+        set_input_delay {*}$reference -min [expr {-$pad}] $padded
+    }
     repair_hold $route(hold_margin) {*}$hold_repair
+    if {[info exists route(input_hold_pad)]} {
+        set_input_delay {*}$reference -min 0 $padded
+    }
     detailed_placement
     check_placement -verbose
     tee -variable ::global_log -quiet [list global_route -end_incremental -verbose \

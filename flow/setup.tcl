@@ -115,23 +115,33 @@ proc repair_electrical {} {
 # holds it by case analysis, but the shift mode times its paths into the
 # scan enables, and with scan_en free the gated clocks' leaves read later,
 # so data hold into gated flip-flops reads shorter. The second pass
-# disables the flip-flops' checks on the pins that common(shift_hold_skip)
-# names, so that it pads only what the shift mode needs: a second pass over
-# the slice's data pins padded input paths close in setup.
+# disables the checks that common(shift_hold_skip) names, as cell pattern
+# and pin, so that it works only on what the shift mode needs: a pass over
+# the slice's data pins and clock gate enables padded input paths close in
+# setup, ordy_ready's among them, which the top then missed.
+#
+# Setup is repaired first, on the scan enable's paths alone, which miss the
+# functional budget: that builds a tree fast enough for the top's bound of
+# one clk period from the pin. Buffers are not removed there, since a
+# removal took the slice's port buffers. Hold repair then runs with the
+# scan enable's setup cut, so that it does not start that setup repair again
+# on every end. The false path stays in the session, where the case analysis
+# set again at the end holds scan_en constant anyway.
 proc repair_hold {margin args} {
     repair_timing -hold -hold_margin $margin {*}$args
     if {![info exists ::common(case_ports)]} {
         return
     }
-    set held  [get_ports $::common(case_ports)]
-    set flops [get_cells -hierarchical -filter "ref_name =~ SDF*"]
+    set held [get_ports $::common(case_ports)]
     unset_case_analysis $held
-    foreach pin $::common(shift_hold_skip) {
-        set_disable_timing -from CLK -to $pin $flops
+    foreach {pattern pin} $::common(shift_hold_skip) {
+        set_disable_timing -from CLK -to $pin [get_cells -hierarchical -filter "ref_name =~ $pattern"]
     }
+    repair_timing -setup -skip_buffer_removal
+    set_false_path -setup -from $held
     repair_timing -hold -hold_margin $margin {*}$args
-    foreach pin $::common(shift_hold_skip) {
-        unset_disable_timing -from CLK -to $pin $flops
+    foreach {pattern pin} $::common(shift_hold_skip) {
+        unset_disable_timing -from CLK -to $pin [get_cells -hierarchical -filter "ref_name =~ $pattern"]
     }
     set_case_analysis 0 $held
 }
