@@ -110,7 +110,9 @@ These inputs have no arc in a view:
   and bounds both of its transitions to one clk period from the pin into
   every scan flip-flop, clock gate test enable, bank clock gate and awake flag
   clear, as an asynchronous input. The chip judges these paths on the netlist
-  and parasitics with the shift SDC (section 2.5).
+  and parasitics with the shift SDC (section 2.5). Flat, its tree takes at
+  most 633.5 ps (base) and 705.5 ps (final) from the pin to its 30,848 and
+  31,029 loads at SS, and 349.3 and 390.9 ps at FF (run 030).
 * The bits of op_data and res_tag that the block never reads. These are the 38
   last-use and reserved bits in the base revision and the 35 reserved bits in
   the final revision, whose views check op_data[25:23].
@@ -127,24 +129,22 @@ The port budgets of the Operand Register File Interface, section 1, count
 from the mean clock arrival at the block's own registers. The chip's clock
 tree must bring its units' clock to that arrival, so that the budgets hold.
 The table gives the mean arrival from the clock pin, with the block's drivers
-and derates, over its 1,631 clk and 79 reg_clk registers.
+and derates, over the top's 81 reg_clk registers and its own clk registers,
+1,691 in the base and 1,786 in the final revision (run 030).
 
-======  =================  =================
-Corner  clk, early / late  reg_clk
-======  =================  =================
-SS      371.0 / 427.1 ps   74.6 / 88.2 ps
-TT      280.9 / 322.4 ps   55.7 / 65.3 ps
-FF      229.5 / 262.4 ps   45.2 / 52.7 ps
-======  =================  =================
+======  ======================  ======================  ==================  ==================
+Corner  clk, base, early/late   clk, final, early/late  reg_clk, base       reg_clk, final
+======  ======================  ======================  ==================  ==================
+SS      402.9 / 468.8 ps        390.8 / 453.1 ps        52.8 / 63.4 ps      63.3 / 75.2 ps
+TT      300.9 / 348.4 ps        290.3 / 335.2 ps        38.6 / 46.0 ps      45.8 / 54.1 ps
+FF      242.4 / 279.7 ps        233.4 / 268.2 ps        31.0 / 36.7 ps      36.4 / 42.7 ps
+======  ======================  ======================  ==================  ==================
 
 Counted from these arrivals, the block's budgets are met at every port and
-corner, by at least 102.1 ps of setup and 8.7 ps of hold in the base revision
-(run 018). The final revision's
-registers arrive earlier, at 344.4 / 395.2 ps (clk) and 55.1 / 66.1 ps
-(reg_clk) at SS, 258.6 / 296.0 and 40.2 / 47.9 ps at TT, and 210.1 / 239.8
-and 32.3 / 38.1 ps at FF, and its budgets are met by at least 101.4 ps of
-setup and 9.5 ps of hold. The chip must balance to the arrivals of the
-revision that it takes.
+corner, by at least 111.5 ps of setup and 10.6 ps of hold in the base revision
+and by at least 107.2 ps of setup and 12.7 ps of hold in the final revision
+(run 030). The chip must balance to the arrivals of the revision that it
+takes.
 
 2.4 Constraints
 ---------------
@@ -253,9 +253,11 @@ the block replays the operation itself.
 ======
 
 The block has nine scan chains. Chains 0 to 7 run on clk from scan_in[i]
-through the four slices (798 or 799 flip-flops each), the scheduler (355 or
-356) and 203 or 204 of the top's own flip-flops to scan_out[i], 3,750 to 3,756
-flip-flops a chain. Chain 8 holds the 79 reg_clk flip-flops. The chip's scan
+through the four slices (803 or 804 flip-flops each), the scheduler (356 or
+357, and 367 in the final revision) and 211 or 212 of the top's own
+flip-flops (223 or 224 in the final revision) to scan_out[i], 3,779 to 3,785
+flip-flops a chain (3,802 to 3,807 in the final revision). Chain 8 holds the
+81 reg_clk flip-flops (run 030). The chip's scan
 controller drives scan_en and scan_in and reads scan_out in the shift mode, and
 holds scan_en low in the functional mode. While scan_en is high the macros'
 enables are held low and the bank clocks stopped, so shifting leaves the
@@ -306,9 +308,9 @@ File Specification, section 5.7), so up to about 1,500 flip-flops a slice
 also start at one edge after an idle cycle. A flip-flop's clock pin takes
 1/2,151 of a macro clock pin's energy, and the chip should allow for a
 combined step of about 19 macro pin equivalents, 58 mA over a cycle. In
-simulation (make clock-step, run 029) the combined step is 12.00 pin
+simulation (make clock-step, run 030) the combined step is 12.00 pin
 equivalents (36.9 mA) on the sign-off workload of both revisions and 16.99
-(52.2 mA) on the final revision's six-warp run. The candidate draws
-248.9 mW (base) and 249.0 mW (final) on the workload run, each slice
-60.4 mW; its top measured 0.63 % static drop on VDD (run 029). These figures
-are estimates on the macro's typical view.
+(52.2 mA) on the final revision's six-warp run. The block draws 248.7 mW
+(base) and 249.1 mW (final) on the workload run, each slice 60.4 mW, and its
+top measured 0.63 % static drop on VDD (run 030). These figures are
+estimates on the macro's typical view.

@@ -1099,13 +1099,14 @@ stitched by location after a first global placement. The RTL carries the scan
 ports and ties their outputs low. Every flip-flop is scanned except the 24 bank
 awake flags, six in each slice. These stay non-scan flip-flops and are cleared
 at every clk edge while scan_en is high. Each partition has eight chains on clk,
-of 798 or 799 flip-flops in a slice and 355 or 356 in the scheduler. At the top,
+of 803 or 804 flip-flops in a slice and 356 or 357 in the scheduler. At the top,
 chain i (0 to 7) runs from scan_in[i] through slices 0 to 3, the scheduler and
-203 or 204 of the top's own clk flip-flops to scan_out[i], so a clk chain holds
-about 3,755 flip-flops. Chain 8 holds the 79 reg_clk flip-flops, and no chain
-ends on a synchronizer (run 007). Shift runs at 100 MHz with a 2.5 ns port
+211 or 212 of the top's own clk flip-flops to scan_out[i], so a clk chain holds
+about 3,782 flip-flops (run 030). Chain 8 holds the 81 reg_clk flip-flops, and
+no chain ends on a synchronizer. Shift runs at 100 MHz with a 2.5 ns port
 budget. scan_en gets a buffer tree at every level, and it is not registered at
-the slice inputs (section 3). While scan_en is high the macro enables are low
+the slice inputs (section 3). Flat, the tree takes 86.3 to 321.6 ps inside a
+slice and at most 633.5 ps from the block's pin to any load at SS (run 030). While scan_en is high the macro enables are low
 and the bank clock gates closed, so shifting neither writes the arrays nor turns
 all 24 banks on at once. The register gates pass every edge while scan_en is
 high (section 5.7), so the flip-flops behind them shift with the rest.
@@ -2304,6 +2305,9 @@ Run    Content
        the whole cone of the sleep enable
 029    release candidate 1.4, register groups behind register gates at
        every level; the base hand-off's flat check fails
+030    release candidate 1.4 with the register port's core reset mended,
+       scan_en timed in the shift mode and release_disable in the final
+       RTL; the final hand-off's flat check fails at rp_req
 =====  ====================================================================
 
 The base revision's RTL is frozen at commit a59a975, and changed once after

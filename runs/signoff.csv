@@ -41,27 +41,6 @@ orf_final,synth_cells,7628
 orf_final,throughput_margin,0.045
 orf_final,timed_endpoints,16346
 orf_final,wire_length_um,191002
-orf_final_eco,bench_awake_banks,6
-orf_final_eco,bench_collectors,3
-orf_final_eco,bench_cycles,4927
-orf_final_eco,bench_macro_reads,64600
-orf_final_eco,bench_macro_writes,27616
-orf_final_eco,bench_ops_per_cycle,0.745
-orf_final_eco,bench_releases,2720
-orf_final_eco,cell_area_um2,2005.86
-orf_final_eco,core_area_um2,70202.3
-orf_final_eco,die_area_um2,70710.1
-orf_final_eco,excepted_endpoints,444
-orf_final_eco,exceptions,16
-orf_final_eco,hold_slack_ns,0.015271
-orf_final_eco,max_delays_ns,1.25
-orf_final_eco,period_ns,1.25
-orf_final_eco,power_mw,273.643
-orf_final_eco,setup_slack_ns,0.095876
-orf_final_eco,synth_cells,7885
-orf_final_eco,throughput_margin,0.045
-orf_final_eco,timed_endpoints,14128
-orf_final_eco,wire_length_um,182129
 orf_sched,bench_awake_banks,6
 orf_sched,bench_collectors,3
 orf_sched,bench_cycles,4847
