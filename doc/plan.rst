@@ -2240,7 +2240,9 @@ mutants`` in each level's function run, commit 5f3ea33), and again in run
 the scheduler 30 of 30 and 19 of 20 in both revisions, and the tops 29 of 30
 and 15 of 20 (14 of 20 in run 028). The survivors of run 029's draw are those
 of the table above under new numbers (slice 11, 25, 92 and 101; scheduler
-108; top 91, 92, 94, 101 and 103) and two new ones. Each new one has a fault
+108; top 91, 92, 94, 101 and 103) and two new ones. Run 030 gives the same
+figures and the same survivors, the tops' under the numbers 10, 91, 92, 94
+and 102. Each new one has a fault
 in tests/faults, which ``make case-faults`` catches through the assertions,
 and stays listed. The design and the draw are unchanged.
 

@@ -237,3 +237,37 @@ Open in release candidate 1.4: the base hand-off's flat check, the tops'
 sign-off runs after the partitions', the tops' placement tool rows, and the
 mutants that survive the locked bench (the slice's wake counter and the
 tops' output FIFO entry decode), each copied by a fault.
+
+8 Release candidate 1.4, run 030, not released
+===============================================
+
+Commit 08b4353 keeps the register gating of section 7 and mends the register
+port across a core reset. rp_ack never rises while rp_req is low, a request
+raised with rp_ack low gets it at its third reg_clk edge with its own data,
+a write held across a core reset takes effect after it, and rp_rdata loads
+only read data that has settled (Operand Register File Interface, section
+8.3). scan_en is timed in the shift mode at every level (specification,
+section 7), and release_disable is part of the final revision's RTL and
+layout, so the final top is a new run in the base's frame. Ports, the
+workload's figures, outline, pins and macro placement are those of release
+1.3.1.
+
+It was built and signed off from one clean checkout (run 030). It is not a
+release, because the final hand-off's flat check fails at rp_req's setup
+slack (7.1 ps against 5.0 ps).
+
+==========  ==========================================  ==========================================
+Level       Base                                        Final
+==========  ==========================================  ==========================================
+orf_slice   SIGNOFF PASS, 60.36 mW, +45.6 / +11.7 ps    the base's
+orf_sched   SIGNOFF PASS, 4.38 mW, +72.8 / +9.2 ps      SIGNOFF PASS, 4.51 mW, +90.0 / +9.1 ps
+orf         SIGNOFF OPEN on the tool row, 248.69 mW,    SIGNOFF OPEN on the tool row, 249.06 mW,
+            +110.5 / +11.1 ps                           +119.7 / +13.8 ps
+flat top    +55.8 ps setup SS, +11.1 ps hold FF         +67.0 ps setup SS, +10.5 ps hold FF
+hand-off    every check passes (flat_SS 3.9 ps)         flat_SS fails at rp_req, 7.1 ps
+==========  ==========================================  ==========================================
+
+Open in release candidate 1.4: the final hand-off's flat check at rp_req,
+the tops' placement tool rows, scan_en's hold at the top's own flip-flops,
+which the shift mode does not check, and the mutants that survive the
+locked bench, each listed with its reason or fault.

@@ -155,8 +155,8 @@ ran out of hold buffers.
 * At the top, scan_en has no hold check. Its hold into the partitions'
   flip-flops is checked in their shift mode, and the top's own flip-flops
   rely on the layout's hold repair against the functional constraints.
-* Mutants of the draw survive at the slice (2 of 30) and the tops (1 of 30,
-  5 of 20 control), as many as in run 029. Which mutants they are was not
-  compared with run 029's list, whose survivors each have a fault that
-  ``make case-faults`` catches.
+* Mutants of the draw survive as in run 029: the slice's 11, 25, 92, 101
+  and 110 on the write gates' wake counter, the scheduler's 108, and the
+  tops' 10 (output FIFO entry decode), 91, 92 (OPS bit 28), 94 and 102. Each
+  is listed with its reason or fault in the specification, section 16.2.
 * CI was not run in the same session before this record was written.
