@@ -159,4 +159,5 @@ ran out of hold buffers.
   and 110 on the write gates' wake counter, the scheduler's 108, and the
   tops' 10 (output FIFO entry decode), 91, 92 (OPS bit 28), 94 and 102. Each
   is listed with its reason or fault in the specification, section 16.2.
-* CI was not run in the same session before this record was written.
+* CI (``bash .ci/run`` on a clean clone of commit b517f30, with CI set and
+  an empty HOME) passed in 17 minutes.
