@@ -107,7 +107,16 @@ if {[regexp -line {^set_driving_cell .*$} $written line]} {
     error "handoff: a port keeps its driver: $line"
 }
 
+# The writer times each input alone, from the port. Where the port's edge
+# reaches one gate on two inputs, as rp_req does at the next-state gate of
+# each rp_rdata bit, the timer's joint reading of those inputs puts several
+# ps on the setup arc that flat timing of the same layout does not read.
+# The view is written with a gate's inputs timed one by one. The hand-off's
+# flat checks compare every port figure with flat timing, which keeps the
+# joint reading.
+set_joint_inputs 0
 write_timing_model -library_name ${level}_$corner -cell_name $level $out/${level}_$corner.lib
+set_joint_inputs 1
 
 # Mean clock arrival at the level's own registers, early and late, in ps,
 # under the whole SDC with its port drivers. Port budgets count from it, and
