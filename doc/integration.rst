@@ -104,6 +104,15 @@ block's on-chip variation derates (0.95 early, 1.05 late). Its delay arcs do
 not, so the chip's SDC must derate the block's cell delays as it derates its
 own, and must not derate its checks again.
 
+A view times the inputs of each gate one by one. Where one input reaches a
+gate on two pins, as rp_req reaches the next-state gate of each rp_rdata bit
+through the load enable and its complement, the timer's default reads those
+pins as switching together when the input is timed alone, and would put up
+to 7.7 ps on the view's setup arc that flat timing of the block does not
+read. ``make handoff`` holds every port figure of the views at SS and FF
+within 5.0 ps of flat timing, which keeps the joint reading; they lie
+within 3.9 ps (base) and 3.6 ps (final) in run 031.
+
 These inputs have no arc in a view:
 
 * scan_en, which the functional mode holds low. The shift SDC leaves it free

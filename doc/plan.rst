@@ -2310,6 +2310,8 @@ Run    Content
 030    release candidate 1.4 with the register port's core reset mended,
        scan_en timed in the shift mode and release_disable in the final
        RTL; the final hand-off's flat check fails at rp_req
+031    release 1.4, the hand-off's timing views written with a gate's
+       inputs timed one by one
 =====  ====================================================================
 
 The base revision's RTL is frozen at commit a59a975, and changed once after

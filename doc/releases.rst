@@ -271,3 +271,29 @@ Open in release candidate 1.4: the final hand-off's flat check at rp_req,
 the tops' placement tool rows, scan_en's hold at the top's own flip-flops,
 which the shift mode does not check, and the mutants that survive the
 locked bench, each listed with its reason or fault.
+
+9 Release 1.4
+=============
+
+Commit 7bb45df, tagged v1.4, signed off from one clean checkout of that
+commit with build/ linked to an empty cache folder (run 031). It is release
+candidate 1.4 of run 030 with the hand-off's timing views written with the
+inputs of each gate timed one by one (Integration Notes, section 2.2). Every
+level's layout, sign-off verdict and figure equals run 030's, and both
+revisions' hand-offs pass every check.
+
+==========  ==========================================  ==========================================
+Level       Base                                        Final
+==========  ==========================================  ==========================================
+orf_slice   SIGNOFF PASS, 60.36 mW, +45.6 / +11.7 ps    the base's
+orf_sched   SIGNOFF PASS, 4.38 mW, +72.8 / +9.2 ps      SIGNOFF PASS, 4.51 mW, +90.0 / +9.1 ps
+orf         SIGNOFF OPEN on the tool row, 248.69 mW,    SIGNOFF OPEN on the tool row, 249.06 mW,
+            +110.5 / +11.1 ps                           +119.7 / +13.8 ps
+flat top    +55.8 ps setup SS, +11.1 ps hold FF         +67.0 ps setup SS, +10.5 ps hold FF
+hand-off    every check passes (flat_SS 3.9 ps)         every check passes (flat_SS 3.6 ps)
+==========  ==========================================  ==========================================
+
+Open in release 1.4: the tops' placement tool rows, scan_en's hold at the
+top's own flip-flops, which the shift mode does not check, the partitions'
+timing views, which keep the joint reading of a gate's inputs, and the
+mutants that survive the locked bench, each listed with its reason or fault.

@@ -87,3 +87,8 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 030,orf,sign-off,110.5,0.0,11.1,0,0,1651.0
 030,orf_sched (final),sign-off,90.0,0.0,9.1,1,0,2184.0
 030,orf (final),sign-off,119.7,0.0,13.8,3,0,2042.8
+031,orf_slice,sign-off,45.6,0.0,11.7,0,0,4679.6
+031,orf_sched,sign-off,72.8,0.0,9.2,0,0,2103.2
+031,orf,sign-off,110.5,0.0,11.1,0,0,1651.0
+031,orf_sched (final),sign-off,90.0,0.0,9.1,1,0,2184.0
+031,orf (final),sign-off,119.7,0.0,13.8,3,0,2042.8
