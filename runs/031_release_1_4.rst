@@ -131,3 +131,5 @@ section 3).
   not kept as scripts; the hand-off's flat check is the test of the change.
 * Mutants of the draw survive as in run 030, each listed with its reason or
   fault in the specification, section 16.2.
+* CI (``bash .ci/run`` on a clean clone of commit c8d821a, with CI set and
+  an empty HOME) passed in 19 minutes.
