@@ -127,8 +127,9 @@ section 3).
   scheduler's minimum period reads 3.4 ps (SS) and 2.1 ps (FF) lower. The
   tops' layouts read these views; sign-off and flat timing read the
   partitions' netlists.
-* The sessions of section 2 were run by hand on run 030's databases and are
-  not kept as scripts; the hand-off's flat check is the test of the change.
+* The sessions of section 2 ran on run 030's databases outside the build
+  and are not kept as scripts; the hand-off's flat check is the test of the
+  change.
 * Mutants of the draw survive as in run 030, each listed with its reason or
   fault in the specification, section 16.2.
 * CI (``bash .ci/run`` on a clean clone of commit c8d821a, with CI set and
